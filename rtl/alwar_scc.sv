@@ -132,6 +132,7 @@ module alwar_scc
   logic                sel_parity;
   logic [2:0]          sel_tone;
   logic [1:0]          frame_update;
+  logic [1:0]          frame_cancel;
   logic                clear_en;
   logic [7:0]          clear_addr;
 
@@ -159,6 +160,7 @@ module alwar_scc
     .sel_tone_slot  (sel_tone_slot),
     .sel_parity     (sel_parity),
     .frame_update   (frame_update),
+    .frame_cancel   (frame_cancel),
     .bist_request   (bist_request),
     .bist_active    (bist_active),
     .datapath_idle  (datapath_idle),
@@ -271,6 +273,7 @@ module alwar_scc
       .sample_gain   (sample_gain[5*C*l +: 5*C]),
       .frame_config  (frame_config),
       .frame_update  (frame_update),
+      .frame_cancel  (frame_cancel),
       .product_ref   (product_ref),
       .gradient_ref  (gradient_ref),
       .rd_en         (lane_rd_en[l]),

@@ -33,6 +33,7 @@ module frame_sequencer
   output logic [2:0]          sel_tone_slot,
   output logic                sel_parity,
   output logic [1:0]          frame_update,
+  output logic [1:0]          frame_cancel,
 
   input  logic                bist_request,
   input  logic                bist_active,
@@ -172,16 +173,21 @@ module frame_sequencer
     end
   end
 
-  // Frame parity and update flag
+  // Frame parity, update and cancel flags
+  // A frame off the grid is output uncancelled: its references were built
+  // for the grid point, and a late frame would get the spur up to doubled.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_parity <= 1'b0;
       frame_update <= '0;
+      frame_cancel <= '0;
     end else if (capture) begin
       frame_parity <= capture_parity;
       frame_update[capture_parity] <= on_grid
                                       && bank_config[capture_bank].cancel
                                       && bank_config[capture_bank].adapt;
+      frame_cancel[capture_parity] <= on_grid
+                                      && bank_config[capture_bank].cancel;
     end
   end
 

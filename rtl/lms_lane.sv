@@ -26,6 +26,7 @@ module lms_lane
 
   input  frame_config_t [1:0] frame_config,
   input  logic [1:0]          frame_update,
+  input  logic [1:0]          frame_cancel,
   input  logic [19:0]         product_ref,
   input  logic [19:0]         gradient_ref,
 
@@ -99,7 +100,7 @@ module lms_lane
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       lane_config[p] <= '{
-        cancel: frame_config[p].cancel,
+        cancel: frame_cancel[p],
         update: frame_update[p],
         loop:   frame_config[p].loop,
         step:   frame_config[p].step,
