@@ -1,0 +1,14 @@
+# Picture of a layout from its DEF
+source [file join [file dirname [info script]] helpers.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(PICTURE_DEF)
+
+# Rails and SRAM grid hidden
+set options {}
+foreach layer {Metal1 Metal4 Metal5} {
+  lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -resolution 1.0 {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,85 @@
+# Layout settings of alwar_scc
+
+set flow_dir [file dirname [file normalize [info script]]]
+
+# Kit views
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
+set corner_libs(slow) [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set wire_rc_script platforms/ihp-sg13g2/setRC.tcl
+set site_name CoreSite
+set threads 4
+
+# Outline, height over width
+set target_utilization 0.53
+set utilization_tolerance 0.005
+set aspect_ratio 1.6
+set die_margin 45.12
+
+# Routing tracks
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set route_layer_low Metal2
+set route_layer_high Metal5
+
+# Signal pins
+set pin_order_file $flow_dir/pin_order.txt
+set pin_layer(west) Metal3
+set pin_layer(north) Metal2
+set pin_length 1.0
+set pin_width 0.2
+
+# SRAM column
+set channel_height 80.0
+set back_gap 10.0
+set macro_halo 5.0
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 6.0
+set ring_offset 4.0
+set followpin_width 0.44
+set tm1_width 10.0
+set tm1_spacing 10.0
+set tm1_pitch 100.0
+set tm1_offset 30.0
+set tm2_width 10.0
+set tm2_spacing 10.0
+set tm2_pitch 100.0
+set tm2_offset 30.0
+set macro_m5_width 4.0
+set macro_m5_spacing 6.0
+set macro_m5_pitch 20.0
+set macro_m5_offset 4.0
+set sram_grid_halo 2.0
+set supply_pin_depth 8.0
+set supply_via_enclosure 0.5
+set wide_tm2_width 5.0
+set wide_tm2_run 50.0
+set wide_tm2_space 5.0
+
+# Scan twins, chains and enable tree
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chain_clocks {clk clk clk clk clk clk clk clk ring_clk}
+set scan_strip_width 40.0
+set scan_fanout 8
+set scan_leaf_buffer sg13g2_buf_2
+set scan_trunk_buffer sg13g2_buf_4
+set scan_buffer_prefix scan_enable_buffer_
+
+# Placement density
+set place_density 0.60
