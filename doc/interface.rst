@@ -1,127 +1,610 @@
 ALWAR-SCC interface
 ===================
 
-This document gives what is seen at the ports of ``alwar_scc`` and in its
-registers, with the outcome wherever two requests can meet on one address or
-resource. Formats, the schedule and the loop are in the specification.
+``alwar_scc`` talks to the receiver over four groups of ports. The frame port
+on ``clk`` takes a frame of twelve channels and returns it cancelled. The
+configuration ring on ``ring_clk`` loads the 297-bit configuration image. The
+test access port on ``tck`` reads an identification code and runs the memory
+BIST. The scan port serves production test. This document gives every port
+and register fully enough to verify from, and the outcome wherever two
+requests can meet on one address or resource. The formats, the schedule and
+the internal timing are in the specification, which is cited by section.
 
 Ports
 -----
 
-=================  =====  ====  ============================================
-Port               Dir    Bits  Use
-=================  =====  ====  ============================================
-``clk``            in     1     main clock, 137.5 MHz (25 MHz in shift)
-``rst_n``          in     1     main reset, active low, asynchronous assert
-``in_valid``       in     1     frame strobe, one cycle per frame
-``in_i``           in     168   channel ``c`` in bits ``14c+13:14c``
-``in_q``           in     168   as ``in_i``
-``in_gain``        in     60    channel ``c`` in bits ``5c+4:5c``
-``out_valid``      out    1     high for the one cycle in which a frame's
-                                output appears
-``out_i``          out    192   channel ``c`` in bits ``16c+15:16c``
-``out_q``          out    192   as ``out_i``
-``ring_clk``       in     1     ring clock, 25 MHz
-``ring_rst_n``     in     1     ring reset, active low
-``ring_in``        in     1     ring serial input
-``ring_shift``     in     1     shift enable
-``ring_update``    in     1     update request
-``ring_out``       out    1     ring serial output
-``tck``            in     1     test clock, 20 MHz
-``trst_n``         in     1     test reset, active low
-``tms``            in     1     test mode select
-``tdi``            in     1     test data input
-``tdo``            out    1     test data output, changes on the falling
-                                ``tck`` edge
-``tdo_en``         out    1     high while ``tdo`` carries data
-``scan_en``        in     1     scan shift enable
-``test_mode``      in     1     test mode
-``scan_in``        in     9     scan chain inputs, chain 8 on ``ring_clk``
-``scan_out``       out    9     scan chain outputs (zero in the RTL, chains
-                                are stitched in the layout)
-=================  =====  ====  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 12 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 137.5 MHz (25 MHz in the ``shift`` mode)
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - main reset, active low, asserted asynchronously
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - frame strobe, high for one cycle per frame
+   * - ``in_i``
+     - in
+     - 168
+     - ``clk``
+     - in-phase samples, channel ``c`` in bits ``14c+13:14c``
+   * - ``in_q``
+     - in
+     - 168
+     - ``clk``
+     - quadrature samples, channel ``c`` in bits ``14c+13:14c``
+   * - ``in_gain``
+     - in
+     - 60
+     - ``clk``
+     - gain states, channel ``c`` in bits ``5c+4:5c``
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - high for the one cycle in which a frame's output appears
+   * - ``out_i``
+     - out
+     - 192
+     - ``clk``
+     - cancelled in-phase samples, channel ``c`` in bits ``16c+15:16c``
+   * - ``out_q``
+     - out
+     - 192
+     - ``clk``
+     - cancelled quadrature samples, channel ``c`` in bits ``16c+15:16c``
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 25 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring reset, active low
+   * - ``ring_in``
+     - in
+     - 1
+     - ``ring_clk``
+     - serial input of the shift stage
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``ring_clk``
+     - shift enable
+   * - ``ring_update``
+     - in
+     - 1
+     - ``ring_clk``
+     - update request, acted on while ``ring_shift`` is low
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - serial output, bit 0 of the shift stage
+   * - ``tck``
+     - in
+     - 1
+     -
+     - test clock, 20 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - ``tck``
+     - test reset, active low, asynchronous
+   * - ``tms``
+     - in
+     - 1
+     - ``tck``
+     - test mode select
+   * - ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - test data input
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - test data output, changes on the falling edge
+   * - ``tdo_en``
+     - out
+     - 1
+     - ``tck``
+     - high while ``tdo`` carries data, enables the chip's ``tdo`` buffer
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in the field
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in the field
+   * - ``scan_in``
+     - in
+     - 9
+     - ``clk``
+     - scan chain inputs, chain 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - ``clk``
+     - scan chain outputs, chain 8 on ``ring_clk`` (tied low in the RTL,
+       the chains are added by scan insertion)
 
 Inputs are sampled on the rising edge of their clock and outputs change
-after it, except ``tdo`` and ``tdo_en``. Every input is timed for a
-``sg13g2_buf_4`` driver and every output for 25 fF.
+after it, except ``tdo`` and ``tdo_en``, which change on the falling edge of
+``tck``. Every input is timed as driven by an ``sg13g2_buf_4`` and every
+output as loaded by 25 fF. The port budgets, the share of each period that
+lies outside the block, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Budget outside the block
+   * - ``in_*``
+     - input delay 2.9 ns
+   * - ``out_*``
+     - output delay 3.3 ns
+   * - ring ports
+     - 45% of the ``ring_clk`` period (18 ns)
+   * - TAP ports
+     - 50% of the ``tck`` period (25 ns), ``tdo`` and ``tdo_en`` against
+       the falling edge
+   * - ``scan_in``, ``scan_out``
+     - 45% of the shift clock's period
 
 Frame interface
 ---------------
 
-A frame is one cycle with ``in_valid`` high. It is accepted or dropped as the
-specification's frame timer describes, and an accepted frame appears at the
-output 31 cycles later: if ``in_valid`` is sampled at edge ``b``,
-``out_valid`` is high in the cycle after edge ``b + 31`` and ``out_i`` and
-``out_q`` change at that edge and hold until the next output. There is no
-backpressure and no output for a dropped frame.
+A frame is one cycle with ``in_valid`` high. ``in_i``, ``in_q`` and
+``in_gain`` are sampled at the same rising edge ``b``. The frame is accepted
+or dropped as the specification's section *Frame timer* gives, which comes
+down to the following. The frame is accepted when ``rst_n`` and the weight
+clear that follows it are over, no BIST run is pending or active, and ``b`` is
+at least 24 edges after the last accepted frame. There is no backpressure, and a
+dropped frame gives no output and no other sign.
+
+An accepted frame appears at the output 31 edges after its capture.
+``out_i`` and ``out_q`` change at edge ``b + 31``, ``out_valid`` is high in
+the cycle after that edge and low in every other cycle, and the outputs hold
+their value until the next output or until ``rst_n``. Out of reset
+``out_valid``, ``out_i`` and ``out_q`` are zero. With the 24-cycle spacing, at
+most two frames are in flight.
+
+Each output sample is the error ``e`` of its channel, as the specification's
+section *Tone synthesis and weight update* defines it. How the frame is
+treated depends on where it falls on the timer's grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Frame
+     - Output
+     - Weight update
+     - Loop step
+   * - on the grid, cancel = 1, adapt = 1
+     - cancelled
+     - yes
+     - if loop = 1
+   * - on the grid, cancel = 1, adapt = 0
+     - cancelled
+     - no
+     - no
+   * - on the grid, cancel = 0
+     - ``in << 2``
+     - no
+     - no
+   * - off the grid, or first after the timer was idle
+     - ``in << 2``
+     - no
+     - no
+
+The configuration fields in this table are those of the frame's own copy
+(see `Configuration image`_).
 
 Configuration ring
 ------------------
 
-The ring is a 297-bit shift stage on ``ring_clk`` and an update stage on
-``clk``. At each rising ``ring_clk`` edge with ``ring_shift`` high the stage
-shifts one place toward bit 0: ``ring_in`` enters bit 296 and ``ring_out``
-shows bit 0, so the image goes in bit 0 first and the previous image comes
-out in the same order. With ``ring_shift`` low and ``ring_update`` high at a
-rising edge, the shift stage is copied into the update stage by a strobe
-that crosses to ``clk`` and loads all 297 bits at one ``clk`` edge, at most
-four ``clk`` cycles later. The master keeps ``ring_shift`` low for two
-``ring_clk`` cycles after ``ring_update`` and leaves two cycles between
-updates. ``ring_update`` together with ``ring_shift`` is ignored (the shift
-happens).
+The ring has a 297-bit shift stage on ``ring_clk`` and an update stage on
+``clk``. At a rising ``ring_clk`` edge with ``ring_shift`` high the shift
+stage moves one place toward bit 0, ``ring_in`` enters bit 296 and
+``ring_out`` shows bit 0. An image therefore goes in bit 0 first, and the
+previous content comes out in the same order while it does. The shift stage
+keeps its content after an update, so shifting 297 bits reads back the active
+image.
+
+A rising ``ring_clk`` edge with ``ring_update`` high and ``ring_shift`` low
+requests an update. The request crosses to ``clk`` and copies the whole
+shift stage into the update stage at one ``clk`` edge, 3 edges after that
+``ring_clk`` edge, or 4 if the first ``clk`` edge misses the request. The
+datapath reads the update stage only at timer period starts, as the
+specification's section *Configuration* describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Value
+   * - shift
+     - ``ring_shift`` high at a rising ``ring_clk`` edge
+   * - update request
+     - ``ring_update`` high and ``ring_shift`` low at a rising ``ring_clk``
+       edge
+   * - load into the update stage
+     - at most 4 ``clk`` edges after the request edge, which is 29.1 ns and
+       within the same ``ring_clk`` period
+   * - shift stage held still
+     - the master must not shift within 4 ``clk`` periods after the request
+       edge, so at the functional rates any later ``ring_clk`` edge may
+       shift
+   * - whole image
+     - 297 ``ring_clk`` cycles, 11.9 us at 25 MHz
+   * - ``ring_rst_n`` low
+     - at least 4 ``ring_clk`` cycles and 4 ``clk`` cycles
+   * - first useful edge after ``ring_rst_n``
+     - the third rising ``ring_clk`` edge after the release, or the fourth
+       if the release misses an edge
+
+Configuration image
+~~~~~~~~~~~~~~~~~~~
+
+Every field resets to zero with ``ring_rst_n``, which is pass-through with
+all NCO bases at zero. ``rst_n`` does not change the image. ``L`` is the
+edge at which the update stage loads, and ``G`` the first timer period start
+after ``L`` (an update that loads at a period start edge waits for the next
+one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 8 42 28
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+     - Applies to
+   * - 0
+     - cancel
+     - 0
+     - subtract the tone sum on frames on the grid
+     - the frame captured at the period start after ``G``
+   * - 1
+     - adapt
+     - 0
+     - write weight updates (with cancel = 1)
+     - as cancel
+   * - 2
+     - loop
+     - 0
+     - step the frequency loop (on updating frames)
+     - as cancel
+   * - 6:3
+     - step
+     - 0
+     - ``mu = 2**-step``, the gradient is rounded by ``9 + step`` bits
+     - as cancel
+   * - 10:7
+     - leak
+     - 0
+     - leakage shift of the weight, 0 for none
+     - as cancel
+   * - 16:11
+     - kp
+     - 0
+     - proportional shift of the PI step, 0 to 63
+     - as cancel
+   * - 22:17
+     - ki
+     - 0
+     - integral shift of the PI step, 0 to 63
+     - as cancel
+   * - 40:23
+     - map
+     - 0
+     - NCO tone of tone slot ``k`` in bits ``23+3k+2:23+3k``, slots 0 to 5.
+       Slots from ``T`` upward are unused (bits 40:35 with two lanes).
+     - as cancel, with references made under the new map
+   * - 296:41
+     - base
+     - 0
+     - base increment of NCO tone ``t`` in bits ``41+32t+31:41+32t``, in
+       units of 137.5 MHz / 2**32
+     - from ``G``, the increment changes in cycle ``G + 1``
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 (see the boundary-scan articles "Регистры и
-команды граничного сканирования", JTAG.TEST, and the laboratory guide
-"Система граничного сканування", section on the TAP controller). The
-instruction register has 4 bits and captures ``0101``.
+The TAP is the state machine of IEEE 1149.1 with 16 states, clocked by
+``tck`` and steered by ``tms``, as the laboratory guide "Система граничного
+сканування" describes in section 3.3. It has an instruction register, the
+bypass register and the identification register of section 3.2 of that
+guide, and one instruction of our own, ``MBIST``, with a code outside those
+of the standard's instructions (section 3.5 of the guide). The TAP has no
+boundary register.
 
-============  ======  ===============================================
-Instruction   Code    Data register
-============  ======  ===============================================
-``IDCODE``    0001    32-bit identification, ``0x1A5C0001``
-``MBIST``     1000    14-bit BIST register
-``BYPASS``    1111    1-bit bypass, captures 0
-others                bypass
-============  ======  ===============================================
+The edges follow the standard behaviour described in the article
+"Регистры и команды граничного сканирования" (JTAG.TEST, second article of
+the series on boundary-scan basics), introductory remarks 1 to 4. Capture
+happens at the rising edge that leaves Capture-IR or Capture-DR, ``tdi``
+shifts in at every rising edge that leaves Shift-IR or Shift-DR, and the
+register's bit 0 goes out on ``tdo`` at the falling edge. Update happens at
+the falling edge in Update-IR or Update-DR.
 
-``trst_n`` low or five ``tck`` edges with ``tms`` high put the TAP in
-Test-Logic-Reset, which selects ``IDCODE``. ``tdo_en`` is high from the
-falling edge after entering Shift-IR or Shift-DR to the falling edge after
-leaving it, and ``tdo`` changes only on falling edges.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-The BIST register captures ``{fail[11:0], fail_any, done}`` (bit 0 is
-``done``), with ``fail`` and ``fail_any`` zero while ``done`` is low. At
-Update-DR with ``MBIST`` selected, a shifted bit 0 of 1 starts a BIST run.
-``fail[c]`` is set when macro ``c`` returned a wrong word.
+   * - Event
+     - ``tck`` edge
+   * - state change
+     - rising
+   * - capture into the selected register
+     - rising edge that leaves Capture-IR or Capture-DR
+   * - ``tdi`` into the selected register
+     - every rising edge that leaves Shift-IR or Shift-DR
+   * - ``tdo`` shows bit 0 of the selected register
+     - every falling edge in Shift-IR or Shift-DR
+   * - ``tdo`` is 0
+     - every falling edge outside Shift-IR and Shift-DR
+   * - ``tdo_en`` rises
+     - first falling edge in Shift-IR or Shift-DR
+   * - ``tdo_en`` falls
+     - falling edge in Exit1-IR or Exit1-DR
+   * - instruction loads
+     - falling edge in Update-IR
+   * - ``IDCODE`` selected
+     - falling edge in Test-Logic-Reset, and at once while ``trst_n`` is
+       low
+   * - BIST start
+     - falling edge in Update-DR with ``MBIST`` selected and bit 0 set
+
+``tdo`` and ``tdo_en`` are valid at most 25 ns after the falling edge, in
+time for the next rising edge. ``trst_n`` low puts the TAP in
+Test-Logic-Reset, selects ``IDCODE`` and clears ``tdo`` and ``tdo_en``
+directly, without a synchronizer. The TAP then follows ``tms`` from the first
+rising ``tck`` edge after the release. Five rising edges with ``tms`` high
+reach Test-Logic-Reset from any state as well.
+
+The instruction register has 4 bits, shifts in bit 0 first and captures
+``0101``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 16 54
+
+   * - Instruction
+     - Code
+     - Data register
+     - Capture value
+   * - ``IDCODE``
+     - 0001
+     - 32 bits
+     - ``0x1A5C0001``
+   * - ``MBIST``
+     - 1000
+     - 14 bits
+     - see `BIST register`_
+   * - ``BYPASS``
+     - 1111
+     - 1 bit
+     - 0
+   * - every other code
+     -
+     - 1 bit
+     - 0, as ``BYPASS``
+
+Every data register shifts toward bit 0, with ``tdi`` entering its top bit
+and ``tdo`` showing bit 0.
+
+BIST register
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Name
+     - Capture value and use
+   * - 0
+     - done
+     - 1 when a run has finished since the last start or ``rst_n``. At
+       Update-DR, a 1 in this bit starts a run. After a full 14-bit shift
+       this is the first bit shifted in.
+   * - 1
+     - fail_any
+     - OR of ``fail[11:0]``
+   * - 13:2
+     - fail[11:0]
+     - ``fail[c]`` in bit ``c + 2`` is 1 when a read of the macro of
+       channel ``c`` returned a wrong word during the run
+
+The register captures ``{fail[11:0], fail_any, done}`` while the ``done``
+flag, synchronized into ``tck`` by two stages, is high, and 14 zeros while it
+is low. The result is thus all zeros during a run, after ``rst_n`` and before
+the first run. Bits 13:1 that are shifted in are ignored.
+
+A start raises a BIST request in ``clk`` at the third rising ``clk`` edge
+after the falling ``tck`` edge of Update-DR, or the fourth if the first edge
+misses it. The frame port then refuses frames, and the run waits until the
+datapath is idle and the weight clear after ``rst_n`` has finished. The
+controller takes the idle datapath at edge ``i``, at least one edge after the
+request and at least 49 edges after the last accepted frame's capture edge.
+``done`` rises at edge ``i + 2566``, 18.7 us later, and the TAP sees it two or
+three ``tck`` edges after that. The specification's section *Memory BIST*
+gives the sequence.
 
 Outcomes where requests meet
 ----------------------------
 
-These rules are normative and are what the testbench checks.
+These outcomes are normative, and the testbench checks them. ``b`` is a
+frame's capture edge, ``G`` a timer period start and ``e0`` the first edge
+at which the reset synchronizer samples ``rst_n`` high.
 
-- A configuration update that lands in a timer period applies from the next
-  period start: ``base`` at once, the rest with the frames captured after
-  the references of that period were built. An update that lands on the
-  period start edge itself waits for the following period start.
-- A tone-map change applies whole to the first frame whose references were
-  built under the new map, both to its references and to its weight
-  addresses and loop steps.
-- A gain-state change selects the weights of the new state in the same
-  frame; the weights of the old state are kept.
-- A frame sooner than 24 cycles after the last accepted one is dropped. A
-  missing frame changes nothing but the phase, which follows time. A frame
-  off the timer's grid realigns the timer and is cancelled and output
-  without weight update or loop step.
-- A frame offered during ``rst_n``, the weight clear, a BIST run or its
-  entry and exit is dropped. The first frame after ``rst_n`` or a BIST run
-  starts the timer, is output and does not update.
-- ``rst_n`` in mid-traffic drops every frame in flight (no ``out_valid``)
-  and clears ``out_valid``, ``out_i`` and ``out_q``.
-- A BIST start during traffic stops acceptance at once; frames already in
-  flight complete and are output. After the run every weight is zero.
-- A BIST start while a run is in progress is ignored. The result stays until
-  the next start or ``rst_n``. Reading the BIST register during a run gives
-  ``done`` = 0.
+Frames and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - frame while ``rst_n`` is low
+     - dropped
+   * - frame from ``e0`` to ``e0 + 259``, during the weight clear
+     - dropped, so a frame at ``e0 + 259`` gives no output
+   * - first frame from ``e0 + 260`` on
+     - accepted, starts the timer, output ``in << 2``, no update. The
+       update stage's image goes into the write bank, and the frame 24
+       edges later is the first that can be cancelled.
+   * - frame less than 24 edges after the last accepted one
+     - dropped, and the timer and the NCO phases go on unchanged
+   * - missing frames
+     - the timer starts its periods and swaps the banks as usual, and the
+       phase follows time. The next frame on the grid is cancelled and
+       updates normally.
+   * - frame off the grid
+     - accepted and output ``in << 2``, without weight update or loop
+       step. Its capture edge becomes a period start, the banks keep their
+       roles, and a frame 24 edges later is on the grid.
+   * - frame while a BIST run is requested or active
+     - dropped
+   * - first frame after a BIST run
+     - accepted, starts the timer, output ``in << 2``, no update, as after
+       ``rst_n``. The weights are zero.
+   * - ``rst_n`` asserted in mid-traffic
+     - frames whose output edge is at or after the assertion give no
+       output. ``out_valid``, ``out_i`` and ``out_q`` clear at once and
+       read zero until the next output. An output due within three edges
+       before the assertion may or may not appear.
+   * - ``ring_rst_n`` in mid-traffic
+     - frames are accepted and output as before. The period start after the
+       update stage clears takes the zero image, the frame captured there
+       still uses its older bank, and the frames from one period later on
+       are ``in << 2``.
+   * - frame in the first cycle after ``ring_rst_n`` is released
+     - accepted or dropped as any other frame, since the frame port does
+       not depend on the ring
+   * - ``trst_n`` at any time
+     - no effect on frames, the configuration or a BIST run
+   * - TAP access in the first ``tck`` cycle after ``trst_n`` is released
+     - the TAP acts on ``tms`` from the first rising edge after the release
+
+Configuration and ring
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - update stage loads at edge ``L``, first period start ``G > L``
+     - ``base`` from ``G``. The other fields and the map apply to the frame
+       captured at the period start after ``G``. If that frame is off the
+       grid it is output ``in << 2`` anyway, and the image applies from the
+       next period start.
+   * - update stage loads at a period start edge
+     - taken at the next period start
+   * - update while frames are in flight
+     - each frame keeps the copy it took at its capture edge up to its last
+       write-back and loop step
+   * - tone-map change
+     - applies whole to one frame, to its references, weight addresses and
+       loop steps. A tone that moves to another slot keeps its weights and
+       its reference phase.
+   * - one NCO tone named in two slots
+     - both slots read the same old word, the higher slot's write-back
+       stays, and the loop steps the tone twice in slot order
+   * - gain-state change of a channel
+     - the frame uses the new state's weights at once, and the old state's
+       words stay unchanged
+   * - ``ring_update`` and ``ring_shift`` high at one edge
+     - the shift happens and the update is ignored
+   * - updates at consecutive ``ring_clk`` edges
+     - each one loads the update stage
+   * - update while ``rst_n`` is low
+     - completes whole, since ``rst_n`` does not reach the ring
+   * - update meeting ``ring_rst_n``
+     - completes before the clear or is lost, and the update stage ends at
+       zero. Its bits never mix.
+   * - shift or update at the first two ``ring_clk`` edges after
+       ``ring_rst_n`` rises
+     - ignored, the shift stage stays zero
+   * - shift within 4 ``clk`` periods after an update request
+     - not allowed. The bits that change may load either value.
+
+Memory and BIST
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - read and write of one weight word
+     - never in one cycle. The next frame reads a word at least 5 cycles
+       after its write-back (specification, section *Schedule*).
+   * - weight clear and a lane's write
+     - cannot meet, since no frame is accepted during the clear. The clear
+       has priority in the wrapper.
+   * - BIST start during traffic
+     - frames up to the edge at which the request rises are accepted and
+       output normally, and later ones are dropped. The run starts once
+       those frames have drained, as given in `BIST register`_, and leaves
+       every weight zero.
+   * - BIST start during the weight clear
+     - the run waits for the clear to finish
+   * - BIST start while ``rst_n`` is low
+     - ignored
+   * - second start while a run is requested or active
+     - ignored, and the first run completes
+   * - start after a run
+     - a new run. ``done`` falls one ``clk`` edge after the request, and
+       ``fail`` keeps the last result until the new one loads.
+   * - end of a run
+     - ``done`` rises, ``fail`` loads and the frame port opens at one edge.
+       A frame at the next edge is accepted as the first after a reset.
+   * - ``rst_n`` during a run
+     - the run stops through its quiet exit within five edges, ``done``
+       reads 0 and ``fail`` keeps its old value without showing it. The
+       run does not resume, and the weight clear follows the release.
+   * - MBIST capture while ``done`` is low
+     - 14 zeros
+   * - MBIST capture after a run
+     - ``{fail[11:0], fail_any, 1}``, the same at every read until the next
+       start or ``rst_n``
+   * - Update-DR with ``MBIST`` and fewer than 14 bits shifted since
+       Capture-DR
+     - bit 0 as it stands decides, which is a captured bit. A capture of
+       ``done = 1`` followed by Update-DR without shifting starts a run.
+   * - ``trst_n`` during a run
+     - the TAP resets and the run goes on. The start flag has no reset, so
+       no start is seen. The synchronized ``done`` is valid again two
+       ``tck`` edges after the release.
+   * - ``trst_n`` before the falling edge of Update-DR
+     - no start

@@ -5,74 +5,108 @@ ALWAR-SCC removes clock-plan spurs from the twelve channels of the receiver.
 Every 24 cycles of the 137.5 MHz main clock it takes one frame of twelve
 14-bit I/Q samples, each with a 5-bit gain state, subtracts a synthesized sum
 of tones from every sample and returns twelve 16-bit cancelled samples. Each
-tone is a complex LMS weight times a reference from a shared NCO bank. The
-weights are kept in twelve two-port SRAMs, one per channel, addressed by gain
-state, so a gain-state change picks up the weights that were learned for that
-state. A frequency loop trims the increment of each NCO tone from the weight
-rotation summed over all channels.
+tone is a complex LMS weight times a reference taken from a shared bank of
+eight NCO tones. A tone map in the configuration names the NCO tones that the
+channels cancel, four per channel in the two-lane design that we build.
 
-The block is one flat level, ``alwar_scc``, on IHP SG13G2. This document is
-the reference for the RTL, the reference model in ``model/`` and the
-testbench. What is seen at the ports and registers is given in the interface
-specification (doc/interface.rst names the same document; it is cited as the
-*interface specification* below).
+The weights are kept in twelve two-port SRAMs, one per channel, addressed by
+gain state and NCO tone. A gain-state change therefore picks up the weights
+that were learned for that state, and a tone that the map moves to another
+slot keeps its own. Two LMS lanes serve six channels each and handle one
+channel-tone weight per cycle. A lane reads the weight, multiplies it by the
+reference, subtracts the products from the channel's sample to form the error,
+and writes the updated weight back to the word it came from.
+
+A frequency loop sums the rotation of each tone's weights over all twelve
+channels and trims the tone's NCO increment with a PI step, so the references
+follow a spur whose frequency is not exactly known. Frame n's summed error
+steers the references of frame n+2. The NCO phases advance every cycle, and a
+free-running 24-cycle frame timer decides when references are made, so the
+phase follows time whether frames arrive on time, early, late or not at all.
+Two reference banks alternate by timer period, so one frame's references are
+built while the frame before it still uses its own.
+
+A configuration ring on its own 25 MHz clock loads a 297-bit image that takes
+effect whole at a timer period start. A 1149.1 test access port on a 20 MHz
+clock reads an IDCODE and starts a memory BIST that runs March C- on all
+twelve SRAMs at speed.
+
+The block is one flat level, ``alwar_scc``, on IHP SG13G2. This specification
+is the reference for the RTL, the bit-exact reference model in ``model/`` and
+the testbench. The ports, the configuration image, the TAP and the outcome
+wherever two requests meet are given in the *interface specification*.
 
 Sizes and terms
 ---------------
 
-``LANES`` is the one sizing parameter (2 or 3). The names below are used
-throughout.
+``LANES`` is the one sizing parameter. It may be 2 or 3, and we build 2. The
+first trial synthesis at the slow corner gave about 45,800 cells (6,800 of
+them registers) with two lanes and 59,200 with three. A lane is about 12,300
+cells, and a third lane with the wider tone slots that come with it adds about
+13,400. Two lanes are nearer the estimate of 32,000 instances, and
+both sizes stay under the specification's limit of 64,000 cells. The count
+that the flow's own synthesis records is given in its run record in
+``runs/``.
 
-=============  ==========================  ===========  ===========
-Symbol         Meaning                     LANES = 2    LANES = 3
-=============  ==========================  ===========  ===========
-``T``          tone slots per channel,     4            6
-               ``2 * LANES``
-``C``          channels per lane,          6            4
-               ``12 / LANES``
-``s``          slot of a frame, 0 to 23    ``s = j*T + k``
-``j``          channel slot in a lane      0 to 5       0 to 3
-``k``          tone slot                   0 to 3       0 to 5
-=============  ==========================  ===========  ===========
+=============  =====================================  ===========  ===========
+Symbol         Meaning                                LANES = 2    LANES = 3
+=============  =====================================  ===========  ===========
+``T``          tone slots per channel, ``2 * LANES``  4            6
+``C``          channels per lane, ``12 / LANES``      6            4
+``s``          slot of a frame, ``s = j*T + k``       0 to 23      0 to 23
+``j``          channel slot within a lane             0 to 5       0 to 3
+``k``          tone slot                              0 to 3       0 to 5
+``t``          NCO tone                               0 to 7       0 to 7
+``l``          lane                                   0 to 1       0 to 2
+=============  =====================================  ===========  ===========
 
-Lane ``l`` serves the adjacent channels ``l*C`` to ``l*C + C - 1``; channel
-slot ``j`` of lane ``l`` is channel ``l*C + j``. The NCO bank always runs all
-eight NCO tones (``t`` = 0 to 7). The tone map of the configuration names the
-NCO tone of each tone slot, so each channel cancels ``T`` tones.
+Lane ``l`` serves the adjacent channels ``l*C`` to ``l*C + C - 1``, and
+channel slot ``j`` of lane ``l`` is channel ``l*C + j``. A frame has 24 slots.
+In slot ``s`` every lane works on its channel slot ``j = s / T`` and on tone
+slot ``k = s % T``, so all lanes work on the same tone slot in the same cycle
+and the loop can add their rotations at once. The NCO bank always runs all
+eight NCO tones, and the tone map names the NCO tone ``map[k]`` of each tone
+slot.
 
 Cycles are counted in rising edges of ``clk``. "Edge ``c``" is a rising edge
 and "cycle ``c``" the period that follows it, so a register loaded at edge
 ``c`` shows its new value in cycle ``c``. Within a frame, edge 0 is the edge
-that captures the frame in the input register.
+that captures the frame in the input register (its capture edge). ``G``
+denotes the start edge of a timer period, and ``e0`` the first edge at which
+the reset synchronizer samples ``rst_n`` high after a reset.
 
 Number formats
 --------------
 
 All values are two's complement. ``rnd(v, n)`` is ``(v + 2**(n-1)) >> n``
-with an arithmetic shift (round half up), ``sat16`` and ``sat32`` clamp to
-the signed 16-bit and 32-bit range, and ``>>>`` is an arithmetic shift that
-keeps the full width of its operand.
+with an arithmetic shift (round half up). ``sat16`` and ``sat32`` clamp to the
+signed 16-bit and 32-bit range, and ``>>>`` is an arithmetic shift that keeps
+the full width of its operand.
 
-==================  =======  ==============================================
+==================  =======  ===============================================
 Quantity            Bits     Definition
-==================  =======  ==============================================
-sample ``x``        14       ``in_i``/``in_q`` of one channel
+==================  =======  ===============================================
+sample ``x``        14 + 14  ``in_i``/``in_q`` of one channel
 reference ``r``     10 + 10  ``c + j*s``, cosine and sine, in -511 to 511
 weight ``w``        16 + 16  ``wi + j*wq``, SRAM word ``{wi, wq}``
 product ``y``       26 + 26  ``yi = wi*c - wq*s``, ``yq = wi*s + wq*c``
 tone sum ``S``      29 + 29  sum of ``y`` over the ``T`` tone slots
-error ``e``         16 + 16  ``sat16((x << 2) - rnd(S, 9))``, per part
+error ``e``         16 + 16  output sample, see `Tone synthesis and weight
+                             update`_
 gradient ``g``      26 + 26  ``gi = ei*c + eq*s``, ``gq = eq*c - ei*s``
-rotation ``rho``    42       ``eq*yi - ei*yq``, exactly ``Im(e * conj(y))``
+rotation ``rho``    42       ``eq*yi - ei*yq``
 loop sum ``R``      46       sum of ``rho`` over the twelve channels
 phase ``phi``       32       unsigned, one turn is ``2**32``
-increment           32       unsigned, per ``clk`` cycle
+increment ``inc``   32       unsigned, phase step per ``clk`` cycle
 trim                32       signed
-==================  =======  ==============================================
+integral ``I``      32       signed
+==================  =======  ===============================================
 
-A weight of 4 units cancels a tone of one input LSB at a reference of 512,
-so the weight range covers a full-scale spur. The output is ``e`` itself,
-which keeps two fractional bits of the input.
+A weight of 4 cancels a tone of one input LSB at a reference of 512, since
+``rnd(4 * 512, 9) = 4 = 1 << 2``. A full-scale spur of 8191 therefore needs a
+weight of about 32,764, which the 16-bit weight just holds. The output keeps
+two fractional bits of the input, so a sample that passes uncancelled comes
+out as ``x << 2``. One LSB of the increment is 137.5 MHz / 2**32 = 0.032 Hz.
 
 Tone synthesis and weight update
 --------------------------------
@@ -82,256 +116,726 @@ For one channel with sample ``x``, weights ``w_k`` and references ``r_k``
 
 .. code-block:: text
 
-   y_k  = w_k * r_k                           (complex, exact)
-   S    = sum over k of y_k
-   e    = sat16((x << 2) - rnd(S, 9))          if cancel = 1
-   e    = x << 2                               if cancel = 0
-   g_k  = e * conj(r_k)
-   w_k' = sat16(w_k - leak_term(w_k) + rnd(g_k, 9 + step))   for I and Q alike
+   y_k   = w_k * r_k                                      complex, exact
+   S     = sum over k of y_k
+   e     = sat16((x << 2) - rnd(S, 9))                    per part, if the frame is cancelled
+   e     = x << 2                                         otherwise
+   g_k   = e * conj(r_k)
+   w_k'  = sat16(w_k - leak_term(w_k) + rnd(g_k, 9 + step))   per part
    leak_term(v) = 0 if leak = 0, else v >>> leak
    rho_k = Im(e * conj(y_k)) = eq*yi_k - ei*yq_k
 
-``w_k'`` is written back to the word it was read from, and only when the
-frame updates (see `Frame timer`_). The rotation ``rho_k`` is the step
-``mu * Im(e * conj(r_k) * conj(w_k))`` scaled by ``2**(9 + step)``, with
-``mu = 2**-step``. It is taken from the full-precision product that the lane
-already holds, so the leakage and the rounding of ``w_k'`` are left out of it.
+A frame is cancelled when it is on the timer's grid and its configuration has
+cancel = 1 (see `Frame timer`_). It updates, which means that ``w_k'`` is
+written back and the loop is stepped, when it is cancelled and adapt = 1 as
+well. ``w_k'`` goes back to the word that ``w_k`` came from.
+
+The rotation ``rho_k`` is the weight step ``mu * Im(e * conj(r_k) *
+conj(w_k))`` with ``mu = 2**-step``, scaled by ``2**(9 + step)``. The lane
+forms it as ``Im(g_k * conj(w_k)) = gq*wi - gi*wq``, which equals
+``Im(e * conj(y_k))`` exactly in integers because ``y_k = w_k * r_k``. This
+way the lane needs the weight and the gradient at the update but not the
+product. Leakage and the rounding of ``w_k'`` are left out of ``rho_k``.
 
 Frequency loop
 --------------
 
-For each tone slot ``k`` of an updating frame, with loop = 1, the loop sums
-``rho_k`` over all twelve channels into ``R_k`` (46 bits, exact) and runs a PI
-step on the NCO tone ``t = map[k]`` that the frame used:
+For each tone slot ``k`` of an updating frame with loop = 1, the loop sums
+``rho_k`` over all lanes and channel slots into ``R_k`` (46 bits, exact) and
+runs a PI step on the NCO tone ``t = map[k]`` that the frame used:
 
 .. code-block:: text
 
    I[t]    <= sat32(I[t] + sat32(R_k >>> ki))
    trim[t] <= sat32(sat32(R_k >>> kp) + sat32(I[t] + sat32(R_k >>> ki)))
 
-The steps of one frame run in tone-slot order, so a tone named twice in the
-map is stepped twice. ``kp``, ``ki``, loop and the map are the frame's own
-configuration (see `Configuration`_). Both registers of the step of slot
-``k`` load at edge ``36 + k`` of the frame. ``I`` and ``trim`` are cleared by
-``rst_n`` and hold while the loop is off. A weight that turns
-counter-clockwise frame by frame gives a negative ``R``, which lowers the
-increment of an NCO that runs fast.
+``kp``, ``ki``, loop and the map are the frame's own configuration copy. The
+steps of one frame run in tone-slot order, one cycle apart. A tone named in
+two slots is stepped twice, and the second step uses the ``I[t]`` that the
+first one wrote. ``I`` and ``trim`` are cleared by ``rst_n`` and hold while
+no frame steps them.
 
-NCO bank and CORDIC
--------------------
+The loop's sign gives negative feedback with positive shifts. An NCO that runs
+fast makes the weights of its tone turn clockwise frame by frame. ``rho`` is
+then negative, ``R`` is negative and the trim lowers the increment.
+
+Loop delay
+~~~~~~~~~~
+
+The requirement is that frame n's summed error steers the references of frame
+n+2 at the latest. The table follows tone slot ``k`` of the last channel slot
+(``j = C - 1``, slot ``s = 24 - T + k``) of frame n, captured on the grid at
+edge 0, through every register to its first use in frame n+2. The edges hold
+for both values of ``LANES``, since ``C * T = 24``.
+
+=================================================  ===========  ==========
+Register                                           Unit         Edge
+=================================================  ===========  ==========
+Input register, frame n                            frame input  0
+Slot select                                        sequencer    s
+Read request                                       lane         s + 1
+Address at the SRAM pins                           wrapper      s + 2
+SRAM read                                          macro        s + 3
+Read-capture register, product reference           wrapper,     s + 4
+                                                   buffer
+Lane input registers                               lane         s + 5
+Product ``y``                                      lane         s + 6
+Running tone sum                                   lane         s + 7
+Gradient reference                                 buffer       29 + k
+Error of the last channel slot                     lane         30
+Lane's gradient reference                          lane         30 + k
+Gradient ``g`` and leaked weight                   lane         31 + k
+``rnd(g)``, halves of ``rho``                      lane         32 + k
+Write-back request and ``rho`` to the loop         lane         33 + k
+Loop sum ``R_k``                                   loop         34 + k
+Shifted PI terms                                   loop         35 + k
+``I[t]`` and ``trim[t]``                           loop         36 + k
+Increment ``inc[t]`` with the new trim             NCO          37 + k
+Phase sampled for frame n+2 (cycle 38 + k)         NCO          38 + k
+Projection register                                NCO          39 + k
+CORDIC stages 1 to 6                               CORDIC       40 + k to
+                                                                45 + k
+CORDIC output register                             CORDIC       46 + k
+Reference in the write bank                        buffer       47 + k
+Input register, frame n+2                          frame input  48
+Product reference of slot ``k``, frame n+2         buffer       52 + k
+=================================================  ===========  ==========
+
+The phase sampled in cycle 38 + k is ``phi`` in that cycle, which has already
+advanced once by the new increment, and the projection multiplies the new
+increment as well. Two margins remain, and together they are the loop's
+slack:
+
+- The trim could load one edge later, at 37 + k. The increment would then
+  change from cycle 38 + k, which the projection still uses. That is one
+  cycle.
+- The reference reaches its bank at edge 47 + k, and frame n+2 reads it for
+  its product reference at edge 52 + k, so the bank could be written as late
+  as edge 51 + k. That is four cycles, which a later phase sample can use.
+
+If ``g`` registers were added between the rotation sums and the trim and
+``b`` on the reference path, the design would still close the loop in time
+while ``g + b <= 5``. Frame n+1 cannot see frame n's trim, because its
+references were sampled in cycles 14 + k.
+
+NCO timebase and CORDIC
+-----------------------
 
 Each NCO tone ``t`` has a phase accumulator that advances every ``clk``
-cycle, so its phase always follows time, whatever frames arrive:
+cycle, so its phase follows time whatever frames arrive:
 
 .. code-block:: text
 
-   phi[t] at c+1 = phi[t] at c + inc[t] at c            (mod 2**32)
-   inc[t] at c+1 = base[t] at c + trim[t] at c           (mod 2**32)
+   phi[t] at c+1 = phi[t] at c + inc[t] at c          mod 2**32
+   inc[t] at c+1 = base[t] at c + trim[t] at c         mod 2**32
 
-``base[t]`` is the active base increment (see `Configuration`_). Both
-registers are cleared by ``rst_n`` and hold at zero until the first accepted
-frame after the reset, at whose capture edge ``G0`` they start: ``phi`` and
-``inc`` are zero in cycle ``G0``. A BIST run does not stop them.
+``base[t]`` is the active base increment, which the sequencer latches from the
+configuration at every period start. Both registers are cleared by ``rst_n``
+and hold at zero until the first accepted frame after the reset. From that
+frame's capture edge ``G0`` they run, so ``phi`` and ``inc`` are zero in
+cycle ``G0`` and ``inc`` takes ``base`` in cycle ``G0 + 1``. Nothing but
+``rst_n`` stops them again, and a BIST run does not.
 
-The reference of tone slot ``k`` for the frame at the next grid point is
-made from the phase ``phi[map[k]]`` in cycle ``G + 14 + k``, where ``G`` is
-the start edge of the current timer period and ``map`` the tone map latched
-at ``G``. A trim loaded at edge ``36 + k`` of frame ``n`` therefore changes
-the increment from cycle ``37 + k`` and the phase sampled for frame ``n + 2``
-in cycle ``38 + k``. The phase is sampled a fixed 10 - k cycles ahead of the
-grid point, and the weights absorb that constant offset.
-
-The CORDIC turns the phase into cosine and sine:
+The reference of tone slot ``k`` for the frame at the next grid point
+``G + 24`` is made from the registers of tone ``t = map[k]`` in cycle
+``G + 14 + k``, where ``map`` is the tone map of the write bank. The phase is
+carried forward to the grid point:
 
 .. code-block:: text
 
-   a  = (phi >> 16) + 8192                 (16 bits, mod 2**16)
+   p = phi[t] + (10 - k) * inc[t]        mod 2**32, both in cycle G + 14 + k
+
+``p`` is the phase that tone ``t`` reaches at edge ``G + 24`` if its
+increment does not change. A tone thus gets the same reference phase in
+whichever slot the map puts it, and the weights it learned stay valid when it
+moves. The projection register loads ``p[31:16]`` at edge ``G + 15 + k``, and
+the CORDIC returns the reference seven cycles later, in cycle ``G + 22 + k``.
+
+The CORDIC turns the 16-bit phase ``a0 = p[31:16]`` into cosine and sine:
+
+.. code-block:: text
+
+   a  = a0 + 8192                          16 bits, mod 2**16
    q  = a[15:14]                           quadrant
    z  = a[13:0] - 8192                     signed, one turn is 2**16
    x  = 9930, y = 0                        16-bit signed
    for i in 0 .. 11:
-       d  = +1 if z >= 0 else -1
+       d = +1 if z >= 0 else -1
        x, y, z = x - d*(y >>> i), y + d*(x >>> i), z - d*atan[i]
    cr = clamp(rnd(x, 5), -511, 511), sr = clamp(rnd(y, 5), -511, 511)
    (c, s) = (cr, sr), (-sr, cr), (-cr, -sr), (sr, -cr)   for q = 0, 1, 2, 3
 
 ``atan[i] = round(2**16 * atan(2**-i) / (2*pi))``, which is 8192, 4836, 2555,
-1297, 651, 326, 163, 81, 41, 20, 10, 5. All shifts are arithmetic and the
-three updates of one iteration use the values before it. The result is
-valid seven cycles after the phase is sampled.
+1297, 651, 326, 163, 81, 41, 20, 10 and 5. All shifts are arithmetic, and the
+three updates of one iteration use the values from before it. The start value
+9930 times the CORDIC gain of 1.6468 is 16,352, which rounds to 511 after the
+shift by 5. The clamp never acts, and the RTL leaves it out. Over all 65,536
+phases the result lies within 0.88 LSB of ``511 * cos`` and ``511 * sin``.
 
 Frame timer
 -----------
 
 The NCO timebase is a free-running 24-cycle frame timer, not the count of
-accepted frames. After ``rst_n`` and after a BIST run the timer is idle. The
-first accepted frame starts it: its capture edge is a period start, and the
+accepted frames. After ``rst_n`` and during a BIST run the timer is idle. The
+first accepted frame starts it, and its capture edge is a period start. The
 timer then starts a new period every 24 cycles whether or not a frame comes.
 
-A frame is accepted at edge ``b`` when ``in_valid`` is high there, the block
-is ready (not in reset, weight clear or BIST) and ``b`` is at least 24 edges
-after the last accepted frame. Other frames are dropped and give no output.
+A frame is accepted at edge ``b`` when ``in_valid`` is sampled high there,
+the weight clear after ``rst_n`` has finished, no BIST run was requested or
+active in cycle ``b - 1``, and ``b`` is at least 24 edges after the last
+accepted frame. Any other frame is dropped and gives no output.
 
-An accepted frame whose capture edge is a period start is on the grid. Any
-other accepted frame is off the grid and realigns the timer: its capture edge
-becomes a period start. A frame updates (writes weights and steps the loop)
-only when it is on the grid, is not the first frame after the timer was idle,
-and its configuration has cancel = 1 and adapt = 1. Every accepted frame is
-cancelled and output.
+An accepted frame whose capture edge is a period start of the running timer
+is on the grid. Any other accepted frame is off the grid. A frame off the grid
+realigns the timer, so that its capture edge becomes a period start and the
+grid moves with it. The first frame after the timer was idle counts as off
+the grid.
+
+Only frames on the grid with cancel = 1 are cancelled. A frame off the grid
+is output uncancelled (``out = in << 2``), without weight update or loop
+step. Its references were built for the grid point, and a late frame
+cancelled with them would leave a fast tone worse than uncancelled. A frame
+seven cycles late meets a 10 MHz spur with references 183 degrees off, and in
+the model cancelling it raised the spur by 6.1 dB.
 
 Reference buffer
 ----------------
 
-The reference buffer has two banks. In each period one bank is written (the
-write bank) and the other is read by the frame captured at the period's
-start edge (the read bank). At a period start the banks swap roles, except
-at a realignment, where they keep them: the off-grid frame reads the bank
-that the cut period was reading, and the new period writes the bank that the
-cut period was writing. A bank holds, for each tone slot, the reference and
-the NCO tone index it was built for, and the frame configuration.
+The reference buffer has two banks. In each timer period one bank is written
+(the write bank) while the frame captured at the period's start edge reads
+the other (its read bank). A bank holds a reference for every tone slot and
+the frame configuration, tone map included, under which those references
+were made.
 
-At each period start edge ``G`` the write bank takes the tone map and the
-frame configuration from the update stage of the configuration ring. The
-references follow from ``G + 14 + k``. The tone index of a slot is therefore
-in the bank long before the weight address needs it, whatever pipeline the
-loop and the broadcast have. A frame copies the configuration of its read bank
-at its capture edge and uses that copy until its last write-back and loop
-step. A tone-map change takes effect whole at the first frame whose
-references were built under the new map.
+At every period start that the timer makes itself, with or without a frame,
+the banks swap roles. At a realignment and at a start from idle they keep
+them. The frame that realigns then reads the bank that the cut period was
+reading, and the new period writes the bank that the cut period was writing.
+At every period start the write bank takes the frame configuration and tone
+map from the update stage of the configuration ring, and the reference of
+slot ``k`` arrives at edge ``G + 23 + k``. A reference that the cut period
+wrote late is overwritten before any frame reads it.
 
-Before the first frame after ``rst_n`` both banks hold zeros (cancel = 0 and
-zero references). After a BIST run they keep their contents.
+A frame copies the configuration of its read bank at its capture edge, into
+one of two copies chosen by frame parity, and uses that copy until its last
+write-back and loop step. The weight address of slot ``k`` and the loop step
+take the NCO tone from the copied map. The lanes read each slot's reference
+from the frame's bank twice, once for the product and once more for the
+gradient, instead of carrying it down the lane. A read bank is rewritten no
+sooner than 47 cycles after its frame's capture edge (period start plus 24,
+plus 23 for the first reference), while the frame's last read of it is in
+cycle 33 with three lanes, so the two reads see the same value.
+
+Before the first frame after ``rst_n`` both banks hold zeros, which is
+cancel = 0 with zero references. After a BIST run they keep their contents.
 
 Configuration
 -------------
 
-The ring image is 297 bits, shifted in bit 0 first (see the interface
-specification for the protocol).
+The configuration image has 297 bits, listed field by field in the interface
+specification (section *Configuration image*). The ring shifts it in on
+``ring_clk`` and then copies it into an update stage on ``clk``, all bits at
+one edge. The update stage is read at period starts only:
 
-=========  =====  ==========================================================
-Bits       Name   Use
-=========  =====  ==========================================================
-0          cancel subtract the tone sum
-1          adapt  write weight updates
-2          loop   run the frequency loop
-6:3        step   ``mu = 2**-step``
-10:7       leak   leakage shift, 0 for none
-16:11      kp     proportional shift of the PI step
-22:17      ki     integral shift of the PI step
-40:23      map    NCO tone of tone slot ``k`` in bits ``23 + 3k`` upward,
-                  slots 0 to 5 (slots from ``T`` upward unused)
-296:41     base   base increment of NCO tone ``t`` in bits ``41 + 32t``
-                  upward
-=========  =====  ==========================================================
+- An update stage loaded at edge ``L`` is taken by the first period start
+  ``G`` after ``L``. An update that loads at a period start edge is seen at
+  the next one.
+- ``base`` applies from ``G``, so the increments change from cycle ``G + 1``.
+- The frame fields and the tone map go into the write bank at ``G``. The
+  frame captured at the following period start uses them, together with
+  references made under the new map and base.
 
-Every field resets to zero with ``ring_rst_n``, which gives pass-through
-(``out = in << 2``). ``base`` and, at each frame's capture, the rest are taken
-from the update stage at period start edges as described above, so the whole
-image applies at once.
+The whole image thus applies at once to one frame, and no frame ever mixes
+two images. ``ring_rst_n`` clears the update stage to zero. The period start
+after the clear takes the zero image, the frame captured at that period start
+still uses its older bank, and the frame one period later is the first
+pass-through frame. ``rst_n`` does not reach the ring or the update stage, so
+the configuration survives it.
 
 Schedule
 --------
 
-Slot ``s`` issues at cycle ``1 + s``. In slot ``s`` every lane works on its
-channel slot ``j = s / T`` and on tone slot ``k = s % T``, so all lanes work
-on one tone in one cycle. A lane copies a channel's sample and gain from the
-input register in the channel's first slot, by cycle 21 at the latest.
+The sequencer selects slot ``s`` at edge ``s`` of a frame and the read issues
+in cycle ``s + 1``. The table gives the edge at which each register of the
+slot pipeline loads, for a frame captured at edge 0.
 
-=================================================  ==================
-Step                                               Edge or cycle
-=================================================  ==================
-Weight address at the SRAM pins (wrapper register) ``issue + 1``
-Read data in the wrapper's capture register        ``issue + 3``
-Product ``y_k`` in the lane                        ``issue + 5``
-Error of channel slot ``j`` (``jT + T + 6``)       30 for the last
-Output register with all twelve channels           edge 31
-Rotation ``rho`` of slot ``s`` at the lane output  cycle ``s + T + 9``
-Weight write-back of slot ``s`` at the lane output cycle ``s + T + 9``
-Loop sum of tone slot ``k`` complete               edge ``34 + k``
-PI step, ``I`` and ``trim`` of tone slot ``k``     edge ``36 + k``
-Increment with the new trim                        cycle ``37 + k``
-Phase of slot ``k`` sampled for frame ``n + 2``    cycle ``38 + k``
-Reference in the write bank                        by edge ``48 + k``
-First multiply with it in frame ``n + 2``          cycle ``53 + k``
-=================================================  ==================
+==============  ===========================================================
+Edge            Register
+==============  ===========================================================
+0               input register (clock gated), frame configuration copy
+s               slot select in the sequencer
+s + 1           read request ``rd_en`` with the address ``{gain_j, map[k]}``,
+                and at ``k = 0`` the lane's copy of ``x_j``
+s + 2           address at the SRAM pins
+s + 3           SRAM read
+s + 4           wrapper's read-capture register, product reference
+s + 5           lane input registers
+s + 6           product ``y``
+s + 7           running tone sum, and at ``k = T - 1`` the error ``e_j``
+                (edge ``j*T + T + 6``, 30 for the last channel slot)
+s + T + 5       gradient reference
+s + T + 6       lane's gradient reference register
+s + T + 7       gradient ``g`` and leaked weight
+s + T + 8       ``rnd(g, 9 + step)`` and the two halves of ``rho``
+s + T + 9       write-back request (saturated word) and ``rho`` to the loop
+s + T + 10      write address and data at the SRAM pins
+s + T + 11      SRAM write
+31              output register (clock gated), ``out_valid`` for that cycle
+34 + k          loop sum of tone slot ``k``
+35 + k          shifted PI terms
+36 + k          ``I`` and ``trim``
+==============  ===========================================================
 
-A weight is read at ``issue + 2`` at the array and written back by
-``issue + T + 11``, at most 17 cycles later, so the next frame's read of the
-same word, at least 24 cycles later, always sees the new weight, and a read
-and a write never meet on one word in one cycle.
+A lane copies a channel's sample from the input register at that channel's
+first slot, at edge 21 at the latest with two lanes, before the next frame
+can overwrite it at edge 24. The errors of a lane's earlier channel slots
+wait in staging registers, and the output register loads all twelve channels
+at edge 31.
 
-Frame ``n + 1`` multiplies up to cycle 29 of its own frame while frame
-``n + 2``'s references are written from cycle 45 of frame ``n``, which is cycle
-21 of frame ``n + 1``; the ping-pong banks keep the two apart. Each lane
-carries every slot's reference, weight and product down to its update.
+The timer's own events repeat every period, with ``G`` the period start:
 
-Memories
---------
+==============  ===========================================================
+Edge or cycle   Event
+==============  ===========================================================
+edge G          banks swap (on the grid), write bank takes the frame
+                configuration and map, ``base`` becomes active
+cycle G+14+k    phase of tone ``map[k]`` sampled
+edge G+15+k     projection register
+cycle G+22+k    CORDIC result
+edge G+23+k     reference of slot ``k`` in the write bank
+edge G+24       next period start
+==============  ===========================================================
 
-Each channel has one ``RM_IHPSG13_2P_256x32_c2_bm_bist``. The address is
-``{gain[4:0], t[2:0]}`` with ``t`` the NCO tone of the slot, and the word is
-``{wi, wq}``. Port A reads and port B writes. Bit masks are tied to all ones,
-``A_DLY`` and ``B_DLY`` to 1. BIST drives the macro's own BIST pins and
-``*_BIST_EN``, so the functional path has no extra multiplexer.
+A weight is read at edge ``s + 3`` and written back at edge ``s + T + 11``.
+The last write of channel slot ``j`` in a frame is at ``j*T + 2*T + 10`` and
+the next frame's first read of it at ``j*T + 27``, which is 9 cycles later
+with two lanes and 5 with three. The next frame therefore always reads the
+updated weight, and a read and a write never meet on one word in one cycle.
+Within a frame, every read of a channel comes before its first write, so two
+slots that name the same tone both read the old word, and the later slot's
+write-back is the one that stays.
+
+Memory use
+----------
+
+Each channel has one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 by 136.97 um,
+every signal pin on one long edge). Port A reads and port B writes. Bit masks
+are tied to all ones and ``A_DLY`` and ``B_DLY`` to 1, as the datasheet
+requires, and the unused enables and data inputs are tied to 0.
+
+=========  ===============  ===============================================
+Field      Bits             Contents
+=========  ===============  ===============================================
+address    7:3              gain state of the channel in the frame
+address    2:0              NCO tone ``t`` of the slot
+word       31:16            ``wi``
+word       15:0             ``wq``
+=========  ===============  ===============================================
+
+All 8 NCO tones of all 32 gain states have a word, so a remapped tone and a
+gain state that comes back keep what they learned. In an updating frame each
+macro is read ``T`` times and written ``T`` times.
+
+Weight clear
+~~~~~~~~~~~~
 
 After ``rst_n`` is released the sequencer writes zeros to all 256 words of
-every macro, and no frame is accepted until edge ``e0 + 260``, where ``e0`` is
-the first edge at which ``rst_n`` is sampled high.
+every macro through the functional write port, one word per cycle. Its write
+requests come in cycles ``e0 + 2`` to ``e0 + 257``, and the clear has
+priority over a lane's write in the wrapper. Frames are accepted from edge
+``e0 + 260``, after the last cleared word is in the array.
 
-Memory BIST runs March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) with solid
-data on all twelve macros at once, one operation per cycle, reading through
-port A and writing through port B. It leaves every word at zero. A BIST
-start stops frame acceptance, waits until no frame is in flight (48 cycles
-after the last accepted frame), holds every enable low for a cycle on each
-side of each ``*_BIST_EN`` edge, and only then runs. The exit uses the same
-sequence, after which frames are accepted again and the timer is idle.
+Memory BIST
+~~~~~~~~~~~
 
-Clocks, resets and modes
-------------------------
+Memory BIST runs March C- with solid data on all twelve macros at once, one
+operation per cycle, reading through port A's BIST pins and writing through
+port B's. Its six elements are w0 in any order, r0 w1 upward, r1 w0 upward,
+r0 w1 downward, r1 w0 downward and r0 in any order, which makes
+``256 + 4 * 512 + 256 = 2560`` operations and leaves every word at zero. Each wrapper compares every read with the
+expected value three edges after the read request, beside its read-capture
+register, and keeps a sticky fail flag. The macro's own BIST pins and
+``*_BIST_EN`` carry the run, so the functional path has no extra multiplexer.
 
-=============  =========================  =============================
-Clock          Period                     Relation
-=============  =========================  =============================
-``clk``        7.2727 ns, 40 ns in shift  main
-``ring_clk``   40 ns                      asynchronous to ``clk``
-``tck``        50 ns                      asynchronous to ``clk``
-=============  =========================  =============================
+The datasheet allows no read or write in the cycle before and the cycle after
+``*_BIST_EN`` changes, because that pin also switches the macro's clock. A
+BIST start therefore stops frame acceptance and waits for the datapath to
+drain. ``datapath_idle`` rises 48 cycles after the last capture, which covers
+the last SRAM write at edge 40 and the last loop step at edge 41 with three
+lanes. The controller then switches with a quiet cycle on each side of every
+``*_BIST_EN`` edge. With ``i`` the first edge at which the controller samples
+``datapath_idle`` high:
 
-=============  =====================================  ======================
-Reset          Effect alone                           Minimum length
-=============  =====================================  ======================
-``rst_n``      clears the datapath, NCO, loop, timer  8 ``clk`` cycles
-               and BIST result, then clears the
-               weights; BIST is left through its exit
-               sequence; the configuration is kept
-``ring_rst_n`` clears the shift and update stages     4 ``ring_clk`` and
-               (assertion and release synchronized    4 ``clk`` cycles
-               in both domains); the datapath applies
-               the defaults from the next period start
-``trst_n``     puts the TAP in Test-Logic-Reset with  one ``tck`` period
-               IDCODE selected, asynchronously
-=============  =====================================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 10 46
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-reset synchronizer. ``ring_rst_n`` is synchronized on both sides, so the
-update stage and the update strobe are cleared at one ``clk`` edge and an
-update never leaves a mix of old and new fields. ``rst_n`` does not reset
-the update stage or its strobe path, so an update that lands during
-``rst_n`` completes whole.
+   * - State
+     - Edges at the controller
+     - BIST_EN
+     - Activity
+   * - REQUEST
+     - before ``i``
+     - 0
+     - fail flags cleared, frames refused, waits for ``datapath_idle``
+   * - ENTER_QUIET
+     - ``i``
+     - 0
+     - every enable low
+   * - ENTER_ENABLE
+     - ``i + 1``
+     - 1
+     - every enable low
+   * - RUN
+     - ``i + 2`` to ``i + 2561``
+     - 1
+     - one March operation per cycle
+   * - LEAVE_ENABLE
+     - ``i + 2562``
+     - 1
+     - every enable low
+   * - LEAVE_QUIET
+     - ``i + 2563``
+     - 0
+     - every enable low
+   * - DRAIN, RESULT
+     - ``i + 2564``, ``i + 2565``
+     - 0
+     - the last compares reach the fail flags
+   * - IDLE
+     - ``i + 2566``
+     - 0
+     - ``done`` rises, ``fail`` loads, ``bist_active`` falls
 
-=========  ============================================  ===================
-Mode       Clocks                                        Case analysis
-=========  ============================================  ===================
-func       ``clk`` 7.2727, ``ring_clk`` 40, ``tck`` 50   ``scan_en`` 0,
-                                                         ``test_mode`` 0,
-                                                         BIST enable off
-shift      ``clk`` 40, ``ring_clk`` 40                   ``scan_en`` 1,
-                                                         ``test_mode`` 1
-bist       ``clk`` 7.2727, ``ring_clk`` 40, ``tck`` 50   ``scan_en`` 0,
-                                                         ``test_mode`` 0,
-                                                         BIST enable on
-=========  ============================================  ===================
+The wrappers' BIST pin registers follow one edge later. They have no reset,
+so ``rst_n`` can never drop ``*_BIST_EN`` out of turn. The controller sees
+``rst_n`` through its own synchronizer, which passes both assertion and
+release, and a reset during a run leaves through ABORT_ENABLE, ABORT_QUIET
+and IDLE, five edges after ``rst_n`` falls, with ``done`` low. While the run
+is requested or active the frame timer is idle, and after it the first frame
+starts the timer again as after a reset. The weights are zero then, and the
+reference banks keep their contents. ``fail`` is held until the next result,
+so it is stable whenever ``done`` is high.
+
+SRAM timing
+~~~~~~~~~~~
+
+The macro's clock-to-output at the slow corner is 5.21 ns (falling) to 5.32
+ns (rising) by its datasheet. With the 7.2727 ns period, 3% setup uncertainty
+(0.218 ns) and a 5% late derate, the read leaves
+``7.2727 - 0.2182 - 1.05 * 5.32 = 1.47 ns`` for the wire to the first
+register and its setup. That fits a register beside the pins and nothing
+more, so the wrapper's read-capture register sits next to ``A_DOUT`` and
+loads every cycle with no select in front of it. The lane takes the word from
+that register one cycle later.
+
+We clock every macro at least 0.35 ns before its wrapper registers. This adds
+0.35 ns to the read, which then has 1.82 ns, and it covers most of the
+macro's input hold. The address hold in the macro's slow-corner Liberty
+tables grows with the slew of its clock, to about 1.1 ns at a 0.35 ns slew,
+and with a common clock we would need delay cells on most of the roughly 100
+driven inputs of every macro. The wrapper registers that drive the pins lose
+the same 0.35 ns of setup, which they can spare because they sit beside the
+pins. The clock tree has to build this skew, and hold at every corner is
+checked after it.
+
+Clocking
+--------
+
+=============  ====================  ==================================
+Clock          Period                Relation
+=============  ====================  ==================================
+``clk``        7.2727 ns (137.5      main, 40 ns in the ``shift`` mode
+               MHz)
+``ring_clk``   40 ns (25 MHz)        asynchronous to ``clk``
+``tck``        50 ns (20 MHz)        asynchronous to ``clk``
+=============  ====================  ==================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5%
+OCV derates early and late. Setup and hold close at the slow corner (1.08 V,
+125 C), and hold also at the fast corner (1.32 V). Above the leaf buffers,
+every clock net uses double width and double spacing on Metal3 to Metal5.
+
+Three clock gates, each a kit ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper, switch the input register (open at a capture), the output register
+(open at edge 31) and the update stage of the ring (open for one load). The
+kit's Liberty marks the cell ``dont_use``, so synthesis keeps our instances
+but adds none.
+
+Every signal that crosses between clocks goes through one of the crossings
+below. The constraints bound each crossing path to one ``clk`` period with
+the clock latencies left out and drop its hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - From, to
+     - Method
+   * - ring update request
+     - ``ring_clk`` to ``clk``
+     - toggle flag, two-stage synchronizer, edge detect
+   * - shift stage into the update stage
+     - ``ring_clk`` to ``clk``
+     - held still by the protocol, loaded at one ``clk`` edge
+   * - ``ring_rst_n``
+     - port to both domains
+     - two-stage synchronizer in each domain, synchronous assertion and
+       release
+   * - ``rst_n`` to the datapath
+     - port to ``clk``
+     - asynchronous assertion, release after two edges
+   * - ``rst_n`` to the BIST controller
+     - port to ``clk``
+     - two-stage synchronizer, synchronous assertion and release
+   * - BIST start
+     - ``tck`` to ``clk``
+     - toggle flag, two-stage synchronizer, edge detect
+   * - BIST ``done``
+     - ``clk`` to ``tck``
+     - two-stage synchronizer
+   * - BIST ``fail``
+     - ``clk`` to ``tck``
+     - held while ``done`` is high, captured only while the synchronized
+       ``done`` is high
+   * - ``trst_n``
+     - port to ``tck``
+     - asynchronous, no synchronizer
+
+Resets
+------
+
+Each clock domain has its own active-low reset. The table gives what each
+does alone. ``test_mode`` bypasses the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Reset
+     - Effect alone
+     - Minimum length
+   * - ``rst_n``
+     - Clears the frame timer, the NCO bank, ``I`` and ``trim``, the
+       reference banks, the frames in flight, ``out_valid`` and the output
+       register at once. After release it clears every weight word. It
+       aborts a BIST run through the quiet exit and clears ``done``, but
+       keeps ``fail``. The ring, the update stage and the TAP are untouched.
+     - 8 ``clk`` cycles
+   * - ``ring_rst_n``
+     - Clears the shift stage, the update request and the update stage to
+       zero, each at one edge of its own clock. The datapath takes the zero
+       image at the next period start.
+     - 4 ``ring_clk`` cycles and 4 ``clk`` cycles
+   * - ``trst_n``
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected and clears
+       ``tdo``, ``tdo_en`` and the ``done`` synchronizer, without a
+       synchronizer. A BIST run goes on.
+     - one ``tck`` period
+
+The minimum lengths follow from what each reset has to clear, counted from
+any start state:
+
+- ``rst_n`` reaches the BIST controller through two stages, which take two
+  edges (three if the assertion just misses one). The longest way out of any
+  controller state is then RUN, ABORT_ENABLE, ABORT_QUIET and IDLE, three
+  more edges, and the wrappers' pins follow one edge later, so ``BIST_EN`` is
+  low at every macro within six edges. The macro also needs its quiet cycle
+  after that edge. Eight cycles keep this whole exit inside the reset, ahead
+  of the weight clear, whose first write reaches the pins at ``e0 + 3``.
+- ``ring_rst_n`` passes a two-stage synchronizer in each domain, and the
+  synchronous clear acts at the third edge, or the fourth if the assertion
+  misses one. On the ``ring_clk`` side this clears the request flag, and the
+  ``clk`` side must then see the cleared flag through its request
+  synchronizer before its own release, two ``clk`` edges after the port
+  rises. Four cycles of each clock cover both, which is 160 ns at the
+  functional rates.
+- ``trst_n`` clears every TAP register that it reaches asynchronously and
+  nothing behind it has to drain, so one ``tck`` period is enough.
+
+``rst_n`` is released through a two-stage synchronizer, so the datapath
+leaves reset at edge ``e0 + 1``. It does not reset the update stage or its
+strobe path, so an update that lands during ``rst_n`` completes whole. The
+BIST start toggle has no reset at all, so a ``trst_n`` can never look like a
+start request on the ``clk`` side.
+
+Modes
+-----
+
+=========  ================================  ==================================
+Mode       Clocks                            Case analysis
+=========  ================================  ==================================
+func       ``clk`` 7.2727, ``ring_clk`` 40,  ``scan_en`` 0, ``test_mode`` 0,
+           ``tck`` 50                        every ``*_BIST_EN`` pin 0
+shift      ``clk`` 40, ``ring_clk`` 40,      ``scan_en`` 1, ``test_mode`` 1
+           ``tck`` 50
+bist       ``clk`` 7.2727, ``ring_clk`` 40,  ``scan_en`` 0, ``test_mode`` 0,
+           ``tck`` 50                        every ``*_BIST_EN`` pin 1
+=========  ================================  ==================================
 
 ``test_mode`` bypasses the reset synchronizers, opens the clock gates and
-holds the SRAM enables low. Scan has nine chains, eight on ``clk`` and one on
-``ring_clk``.
+holds all four enable pins of every macro low. Scan has nine chains, eight on
+``clk`` and one on ``ring_clk``, stitched by location in the layout so that no
+chain crosses a clock. The TAP is not scanned. The RTL ties ``scan_out`` low,
+and the chains exist only in the netlist after scan insertion.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 to 1 with its long edge west. The core
+size follows from the starting utilization of 53%, counted as standard cells
+plus macros over the core. The twelve macros take
+``12 * 702.83 * 136.97 = 1.155 mm2``. With an estimate of 0.6 mm2
+of cells, the core is ``(0.6 + 1.155) / 0.53 = 3.31 mm2``, about 1439 um wide
+and 2302 um high. These are estimates, and the core of the synthesized
+netlist is given in the placed run's record in ``runs/``. The die adds about
+45 um on every side for the supply ring and the pins.
+
+The macros stand in one column along the east edge, centred in height, with
+channel 0 at the north end. Pairs face each other, the upper macro in R0 and
+the lower in MX, so both pin edges face an 80 um channel between them that
+holds both wrappers' registers (fenced there). The backs of neighbouring pairs
+stand 10 um apart under a placement blockage, and every macro keeps a 5 um
+halo. The column is ``12 * 136.97 + 6 * 80 + 5 * 10 = 2174 um`` high. With
+the estimate it fits the 2302 um core with 128 um to spare, and it fits at
+all while the cells take at least ``0.53 * 2174**2 / 1.6 - 1.155 mm2 =
+0.41 mm2``. The column is 703 um wide, about half the core width, which
+leaves the western half to the logic.
+
+The west edge carries all frame pins, 397 inputs (``in_valid``, ``in_i``,
+``in_q``, ``in_gain``) and 385 outputs (``out_valid``, ``out_i``,
+``out_q``), 782 pins on Metal3. Over a core height near 2300 um they stand
+about 2.9 um apart. ``in_valid`` and ``out_valid`` come first at the north
+end, and then channels 0 to 11 from north to south, each channel's input,
+gain and output bits grouped (65 pins a channel). A channel's group is then
+about as high as a macro pair's share of the column, 182 um, so each channel
+stands level with its macro. The north edge carries the 34 pins of the
+clocks, resets, ring, TAP and scan on Metal2.
+
+.. code-block:: text
+
+                  north: clk, rst_n, ring, TAP, scan, 2 supply pins per rail
+      +--------------------------------------------------------------+
+      | ring, TAP, BIST                |                             |
+    W | ch 0 pins  interface   lane 0  | [ SRAM ch 0   R0, pins down]|  E
+      | ch 1 ...   registers           |   wrappers of ch 0 and 1    |
+      |  ...                           | [ SRAM ch 1   MX, pins up  ]|  2 supply
+      |            NCO, CORDIC, loop   |   (pairs repeat to ch 11)   |  pins
+      |                                |                             |  per rail
+      | ch 11                  lane 1  | [ SRAM ch 11 ]              |
+      +--------------------------------------------------------------+
+                  south: 2 supply pins per rail
+
+The interface registers stand along the west edge. The lanes sit between
+them and the macro column, each level with its own channel group, and the
+NCO, CORDIC and frequency loop sit at mid-height, so that the cross-lane sums
+and the reference broadcast travel at most half the core height. The ring,
+TAP and BIST controller sit near the north edge. Only the macros and the
+wrapper registers are fixed by the floorplan, and the placer puts the rest by
+their connections. Signals stay on Metal1 to Metal5, with the router's
+wiring on Metal2 to Metal5, and cross the macros, whose blockage covers
+Metal1 to Metal4, only on Metal5.
+
+Power
+-----
+
+The grid has Metal1 rails along the rows, TopMetal1 straps running north to
+south and TopMetal2 straps running east to west, each 10 um wide in VDD and
+VSS pairs 10 um apart at a 100 um pitch, and a TopMetal1 and TopMetal2 ring
+round the core. Over every macro, Metal5 stripes of 4 um at a 20 um pitch
+cross the macro's Metal4 supply pins and tie them to TopMetal1. Each rail
+has six TopMetal2 pins, two on each of the north, east and south edges, near
+one and two thirds of the edge. The east pins end TopMetal2 straps, and the
+north and south pins end TopMetal1 straps lifted to TopMetal2 at the edge.
+The west edge has none, because the chip's bus channel runs there, so the
+interface registers are fed over TopMetal2 from the east and over TopMetal1
+from the north and south.
+
+Static drop is linear in current, so the requirement of 2% per rail at 1.25
+times the peak workload's power is ``2% / 1.25 = 1.6%`` at the peak workload
+as simulated, and the limit is set there. The electromigration bar is the
+technology LEF's DC limit, derated to 50% for the mission profile (125 C
+junction over 15 years), with every strap and via below 70% of that at 1.25
+times the peak power. At the simulated peak this is
+``0.5 * 0.7 / 1.25 = 0.28`` of the LEF's limit. The kit's process
+specification rates the cut layers per via (section on maximum current
+densities), and we read the LEF's cut values that way.
+
+==================  ==================  ==========================
+Layer               LEF DC limit        Bar at the simulated peak
+==================  ==================  ==========================
+Metal1              1 mA/um             0.28 mA/um
+Metal2 to Metal5    2 mA/um             0.56 mA/um
+Via1 to Via4        0.4 mA per cut      0.112 mA per cut
+TopVia1             1.4 mA per cut      0.392 mA per cut
+TopMetal1           15 mA/um            4.2 mA/um
+TopVia2             10 mA per cut       2.8 mA per cut
+TopMetal2           16 mA/um            4.48 mA/um
+==================  ==================  ==========================
+
+A TopMetal2 line wider than 5 um keeps 5 um from any parallel line that runs
+beside it for more than 50 um (the kit's rule TM2.bR). This holds for the
+straps, the ring and the supply pins, whose pairs stand 10 um and 6 um
+apart, and the grid script checks it.
+
+Peak workload and the workload run
+----------------------------------
+
+The peak workload has all channels at full scale and every tone active, just
+after a gain-state change on every channel at the largest step (between gain
+states 0 and 31), with every lane reading and writing its weight SRAM in
+every cycle. The testbench's sustained workload run realizes it, measures throughput, latency and tones per channel at the
+ports, and gives the activity for the power analysis. Its conditions, with
+two lanes, are these:
+
+- The configuration has step 3, leak 0, kp 22 and ki 25, with cancel,
+  adapt and loop on from the first frame.
+- The spurs are at 8.952, 26.855, 13.249 and 8.236 MHz on NCO tones 3, 0, 6
+  and 1 (the map of slots 0 to 3), and the NCO bases are off by +150, -120,
+  +100 and -200 Hz.
+- Each channel is scaled to a peak of 8100 (14-bit full scale is 8191) and
+  carries a uniform random signal of plus or minus 0.1 of the largest spur.
+- Every channel's gain state alternates between 0 and 31 every frame, with
+  neighbouring channels in opposite states.
+- The run has 560 frames, one every 24 cycles.
+- Suppression is measured over the last 128 frames as the ratio of the
+  input's and the output's complex correlation with each spur, the output
+  scaled by 1/4.
+
+Since every channel changes its gain state in every frame, every frame of
+the run comes just after a change, and every lane reads and writes in every
+cycle. A tone counts toward the tones per channel when every channel
+suppresses it by 20 dB or more. The spur frequencies are spaced evenly modulo
+half the frame rate, which keeps them apart at the rate at which each gain
+state's weights update.
+
+===========================  ==================  ===========================
+Figure                       Limit               Model
+===========================  ==================  ===========================
+frame interval               24 cycles at most   24
+latency                      36 cycles at most   31
+tones per channel            4 at least          4
+worst channel, slots 0 to 3  20 dB               45.8, 45.8, 42.9, 42.7 dB
+===========================  ==================  ===========================
+
+Known limitations
+-----------------
+
+- With the gain state alternating, each state's weights update at the frame
+  rate divided by the number of states in use. Spurs that alias together at
+  that rate couple through the weights, and the loop can run away. The model
+  showed drifts of -740 Hz and +850 Hz. The workload spaces its spur
+  frequencies to avoid it, and the receiver's frequency plan must do the
+  same.
+- A frame off the grid, and the first frame after the timer was idle, is
+  output uncancelled.
+- An output due within three edges before an asynchronous ``rst_n``
+  assertion may or may not appear.
+- The reference model leaves out the TAP and the memory BIST, so the
+  testbench checks them against this specification and the interface
+  specification directly.
+- The RTL has no scan chains, which scan insertion adds to the netlist, so
+  only the netlist can be shifted.
+- The trial synthesis of 45,800 cells is well above the estimate of
+  32,000 instances, though under the limit of 64,000.

@@ -1,0 +1,151 @@
+ALWAR-SCC design review
+=======================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second reading of the plan added the cases R1 to R3. Each row gives the
+failing case, its severity, what changed and the test or run that covers
+it. Bench runs are named by their ``+test`` argument; layout runs by their
+record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With two lanes, frame n+1 still forms ``e * conj(r_k)`` for its last
+       channel at 55 + k while frame n+2's reference of tone k reaches the
+       lanes at 47 + k. A buffer that copies next into current at the frame
+       boundary hands the update the wrong frame's reference, and weights of
+       fast tones diverge.
+     - serious
+     - Two reference banks switched by period, and each lane carries every
+       slot's reference with its weight and product down to the update.
+     - ``loop`` (tones near a quarter and near half of the frame rate,
+       converging and bit exact against the model)
+   * - O2
+     - One register on the cross-lane sum made frame n's error steer frame
+       n+3, because the phase step was pinned to a fixed cycle.
+     - moderate
+     - The loop's PI step loads at 36 + k and the increment changes from
+       37 + k; the phase for frame n+2 is sampled at 38 + k. The schedule
+       gives every register its cycle.
+     - ``loop`` (the generator checks that a loop one frame late changes
+       the outputs, and the bench compares them bit for bit)
+   * - O3
+     - The identity rotation = ``Im(dw * conj(w))`` holds only before
+       leakage and rounding (leakage of ``w = 1023 - 1j`` adds -1023).
+     - minor
+     - The rotation is defined as ``Im(e * conj(y))`` with ``y`` at full
+       precision; the specification says that leakage and rounding are left
+       out.
+     - every bench run compares against the model, which uses this form
+   * - O4
+     - The instance breakdown added up to 28,200, not 32,000.
+     - minor
+     - Breakdown completed; ``LANES`` set from the first synthesis.
+     - first synthesis record in ``runs/``
+   * - L1
+     - Frames at 0, 24, 47 and 72: the early frame is dropped and an NCO that
+       counts frames cancels the frame at 72 with a reference one sample old,
+       90 degrees off for a tone at 137.5/96 MHz.
+     - serious
+     - The NCO phase follows time (a free-running timer and per-cycle phase
+       accumulators); an off-grid frame realigns the timer and is output
+       without weight update or loop step.
+     - ``grid`` (early, missing and off-grid frames against the model)
+   * - L2
+     - BIST entry during traffic breaks the macro's rule of no access in the
+       cycle before and after ``*_BIST_EN`` changes, lanes take March data
+       as weights and late write-backs land after March C-.
+     - serious
+     - BIST start stops acceptance, waits for an idle datapath, holds every
+       enable low around each ``*_BIST_EN`` edge and leaves the same way;
+       ``rst_n`` never clears ``*_BIST_EN`` asynchronously.
+     - ``bist`` (start during traffic, the SRAM model flags any access next
+       to a ``*_BIST_EN`` edge, pass read through the TAP, pass-through
+       outputs after the run) and ``bist_fault``
+   * - L3
+     - Remapping slot 0 from tone 2 to tone 6 at cycle 20 of frame n paired
+       ``w6`` with ``r2`` for 14 channel-frames and wrote wrong updates into
+       tone 6's words.
+     - moderate
+     - Each bank holds its slots' NCO tone indices and the frame copies the
+       map with its references; weight address and loop step take the tone
+       from that copy.
+     - ``tonemap``
+   * - L4
+     - ``ring_rst_n`` between ``ring_update`` and the load left reset values
+       or a mix in the update stage; ``rst_n`` returned the configuration to
+       defaults with no sign to the ring master.
+     - moderate
+     - The update stage belongs to the ring and only ``ring_rst_n`` resets
+       it; an update that meets a reset is lost or completes whole.
+     - ``resets``, ``reset_cross``
+   * - L5
+     - A synchronized ``trst_n`` released with TMS high ignores two TCK
+       edges, so the host's TMS sequence lands in the wrong state.
+     - minor
+     - ``trst_n`` resets the TAP directly.
+     - ``tap``
+   * - B1
+     - Twelve macros with 95 um channels and 15 um gaps take 2288.6 um
+       against a core of about 2302 um, with no margin.
+     - serious
+     - 80 um wrapper channels and 10 um back gaps under a placement
+       blockage: 2174 um.
+     - first placed floorplan (column fit and channel density in its
+       record in ``runs/``)
+   * - B2
+     - The breakdown and the lane rule disagreed (as O4).
+     - moderate
+     - As O4.
+     - as O4
+   * - B3
+     - The via limits were read as current density instead of per cut.
+     - not a fault
+     - None; the kit's process specification (section on maximum current
+       densities) gives them per via.
+     - current-density check after routing (not built yet)
+   * - B4
+     - SRAM input hold taken at a sharp clock edge; at 0.35 ns slew it needs
+       about 210 delay cells per macro.
+     - minor
+     - Macros clocked at least 0.35 ns before their wrapper registers.
+     - hold at every corner after the clock tree (not built yet)
+   * - R1
+     - Weights for a 10 MHz spur have converged in several gain states. A
+       frame 31 cycles after the last realigns the timer; an NCO that steps
+       a fixed 24-cycle increment per period leaves every later reference
+       183 degrees behind, and the other gain states' weights then double
+       the spur instead of cancelling it.
+     - serious
+     - Phase accumulators advance every ``clk`` cycle, so a realignment
+       cannot shift the phase against time.
+     - ``grid`` (the generator checks that the other gain states still
+       cancel after the realignment)
+   * - R2
+     - With ``g + b = 5`` the reference entry, and the tone index in it,
+       reaches the lanes at 52 while slot 0 of frame n+2 addresses the SRAM
+       at 49, so a remapped slot reads the old tone's weight and writes it
+       over the new tone's.
+     - serious
+     - The tone map is latched into the write bank at the period start, 24
+       cycles before the next frame, and the frame carries each index with
+       its weight to the write-back.
+     - ``tonemap`` (remap of slot 0 from tone 0 to tone 5)
+   * - R3
+     - ``rst_n`` clearing the update strobe asynchronously lets some update
+       bits load and others hold; ``ring_rst_n`` cleared the update stage
+       asynchronously while the lanes ran.
+     - serious
+     - ``rst_n`` does not reach the update path; ``ring_rst_n`` is
+       synchronized in assertion and release in both domains, so every bit
+       clears at one edge.
+     - ``resets`` (update during ``rst_n``) and ``reset_cross`` (resets in
+       each cycle of the crossing)
