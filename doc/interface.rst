@@ -377,8 +377,8 @@ the falling edge in Update-IR or Update-DR.
    * - ``IDCODE`` selected
      - falling edge in Test-Logic-Reset, and at once while ``trst_n`` is
        low
-   * - BIST start
-     - falling edge in Update-DR with ``MBIST`` selected and bit 0 set
+   * - BIST run request loads
+     - falling edge in Update-DR with ``MBIST`` selected
 
 ``tdo`` and ``tdo_en`` are valid at most 25 ns after the falling edge, in
 time for the next rising edge. ``trst_n`` low puts the TAP in
@@ -404,7 +404,7 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
      - ``0x1A5C0001``
    * - ``MBIST``
      - 1000
-     - 14 bits
+     - 15 bits
      - see `BIST register`_
    * - ``BYPASS``
      - 1111
@@ -429,22 +429,27 @@ BIST register
      - Name
      - Capture value and use
    * - 0
-     - done
-     - 1 when a run has finished since the last start or ``rst_n``. At
-       Update-DR, a 1 in this bit starts a run. After a full 14-bit shift
-       this is the first bit shifted in.
+     - run
+     - captures 0. At Update-DR the shifted bit loads the run request, and
+       a run starts where the request rises from 0 to 1.
    * - 1
+     - done
+     - 1 when a run has finished since the last start or ``rst_n``
+   * - 2
      - fail_any
      - OR of ``fail[11:0]``
-   * - 13:2
+   * - 14:3
      - fail[11:0]
-     - ``fail[c]`` in bit ``c + 2`` is 1 when a read of the macro of
+     - ``fail[c]`` in bit ``c + 3`` is 1 when a read of the macro of
        channel ``c`` returned a wrong word during the run
 
-The register captures ``{fail[11:0], fail_any, done}`` while the ``done``
-flag, synchronized into ``tck`` by two stages, is high, and 14 zeros while it
+The register captures ``{fail[11:0], fail_any, done, 0}`` while the ``done``
+flag, synchronized into ``tck`` by two stages, is high, and 15 zeros while it
 is low. The result is thus all zeros during a run, after ``rst_n`` and before
-the first run. Bits 13:1 that are shifted in are ignored.
+the first run. Bits 14:1 that are shifted in are ignored. A host starts a run
+by shifting a 1 into bit 0, reads the result while shifting zeros in, which
+also lowers the request, and starts again by shifting a 1 once more.
+``trst_n`` clears the request, which never starts a run.
 
 A start raises a BIST request in ``clk`` at the third rising ``clk`` edge
 after the falling ``tck`` edge of Update-DR, or the fourth if the first edge
@@ -594,17 +599,17 @@ Memory and BIST
        reads 0 and ``fail`` keeps its old value without showing it. The
        run does not resume, and the weight clear follows the release.
    * - MBIST capture while ``done`` is low
-     - 14 zeros
+     - 15 zeros
    * - MBIST capture after a run
-     - ``{fail[11:0], fail_any, 1}``, the same at every read until the next
-       start or ``rst_n``
-   * - Update-DR with ``MBIST`` and fewer than 14 bits shifted since
-       Capture-DR
-     - bit 0 as it stands decides, which is a captured bit. A capture of
-       ``done = 1`` followed by Update-DR without shifting starts a run.
+     - ``{fail[11:0], fail_any, 1, 0}``, the same at every read until the
+       next start or ``rst_n``
+   * - Update-DR with ``MBIST`` and no bits shifted since Capture-DR
+     - the request loads the captured 0, so no run starts
+   * - Update-DR with bit 0 set while the request is already high
+     - no run starts; the request must fall first
    * - ``trst_n`` during a run
-     - the TAP resets and the run goes on. The start flag has no reset, so
-       no start is seen. The synchronized ``done`` is valid again two
-       ``tck`` edges after the release.
+     - the TAP resets, the request falls and the run goes on. The
+       synchronized ``done`` is valid again two ``tck`` edges after the
+       release.
    * - ``trst_n`` before the falling edge of Update-DR
      - no start

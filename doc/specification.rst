@@ -589,9 +589,9 @@ the clock latencies left out and drop its hold check.
    * - ``rst_n`` to the BIST controller
      - port to ``clk``
      - two-stage synchronizer, synchronous assertion and release
-   * - BIST start
+   * - BIST run request
      - ``tck`` to ``clk``
-     - toggle flag, two-stage synchronizer, edge detect
+     - level, two-stage synchronizer, rising-edge detect
    * - BIST ``done``
      - ``clk`` to ``tck``
      - two-stage synchronizer
@@ -656,9 +656,9 @@ any start state:
 
 ``rst_n`` is released through a two-stage synchronizer, so the datapath
 leaves reset at edge ``e0 + 1``. It does not reset the update stage or its
-strobe path, so an update that lands during ``rst_n`` completes whole. The
-BIST start toggle has no reset at all, so a ``trst_n`` can never look like a
-start request on the ``clk`` side.
+strobe path, so an update that lands during ``rst_n`` completes whole. A run
+starts only where the BIST run request rises, so a ``trst_n``, which lowers
+the request, can never look like a start on the ``clk`` side.
 
 Modes
 -----

@@ -96,7 +96,7 @@ module alwar_scc
     .clk             (clk),
     .rst_n_raw       (rst_n),
     .test_mode       (test_mode),
-    .start_toggle    (bist_start),
+    .start_request   (bist_start),
     .bist_request    (bist_request),
     .datapath_idle   (datapath_idle),
     .bist_active     (bist_active),

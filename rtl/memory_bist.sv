@@ -7,7 +7,7 @@ module memory_bist (
   input  logic        clk,
   input  logic        rst_n_raw,
   input  logic        test_mode,
-  input  logic        start_toggle,
+  input  logic        start_request,
   output logic        bist_request,
   input  logic        datapath_idle,
   output logic        bist_active,
@@ -68,7 +68,7 @@ module memory_bist (
   synchronizer #(.WIDTH(1), .STAGES(2)) u_start_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (start_toggle),
+    .d     (start_request),
     .q     (start_level)
   );
 
@@ -76,7 +76,9 @@ module memory_bist (
     start_seen <= start_level;
   end
 
-  assign start = start_level ^ start_seen;
+  // A run starts where the request rises. The synchronizer has no reset, so
+  // a request still high after rst_n does not start another run.
+  assign start = start_level && !start_seen;
 
   // Sequence
   always_comb begin

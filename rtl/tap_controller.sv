@@ -46,7 +46,7 @@ module tap_controller (
   logic        select_idcode;
   logic        select_mbist;
   logic        done_sync;
-  logic [13:0] mbist_capture;
+  logic [14:0] mbist_capture;
 
   // State register
   always_comb begin
@@ -110,7 +110,7 @@ module tap_controller (
     .q     (done_sync)
   );
 
-  assign mbist_capture = done_sync ? {bist_fail, |bist_fail, 1'b1} : 14'd0;
+  assign mbist_capture = done_sync ? {bist_fail, |bist_fail, 2'b10} : 15'd0;
 
   // Data registers
   // IDCODE, MBIST and BYPASS share one shift register; TDI enters at the top
@@ -120,7 +120,7 @@ module tap_controller (
       if (select_idcode) begin
         dr_shift <= IDCODE_VALUE;
       end else if (select_mbist) begin
-        dr_shift <= {18'd0, mbist_capture};
+        dr_shift <= {17'd0, mbist_capture};
       end else begin
         dr_shift <= 32'd0;
       end
@@ -128,19 +128,23 @@ module tap_controller (
       if (select_idcode) begin
         dr_shift <= {tdi, dr_shift[31:1]};
       end else if (select_mbist) begin
-        dr_shift <= {18'd0, tdi, dr_shift[13:1]};
+        dr_shift <= {17'd0, tdi, dr_shift[14:1]};
       end else begin
         dr_shift <= {31'd0, tdi};
       end
     end
   end
 
-  // BIST start
-  // The toggle has no reset: clearing it with trst_n would look like a start
-  // request to the clk side.
-  always_ff @(negedge tck) begin
-    if (state == UPDATE_DR && select_mbist && dr_shift[0]) begin
-      bist_start <= !bist_start;
+  // BIST run request
+  // Bit 0 of the MBIST register is a run request and BIST starts where it
+  // rises, so a host starts again by writing 0 and then 1. Bit 0 captures 0,
+  // so an update after a bare capture never starts a run, and trst_n only
+  // lowers the request.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_start <= 1'b0;
+    end else if (state == UPDATE_DR && select_mbist) begin
+      bist_start <= dr_shift[0];
     end
   end
 
