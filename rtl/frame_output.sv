@@ -39,9 +39,11 @@ module frame_output
   // Output register, loaded at edge 31
   assign output_load = err_valid && err_channel == 3'(C - 1);
 
+  // The gate stays open while rst_n is low, so that the register also clears
+  // in a simulation whose reset starts low and never falls.
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (output_load),
+    .enable    (output_load || !rst_n),
     .test_mode (test_mode),
     .gclk      (output_clk)
   );
