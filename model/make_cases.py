@@ -727,6 +727,11 @@ class LateLoopModel(AlwarScc):
 # e0 + 259 and e0 + 260 again; ring_rst_n in mid-traffic, whose defaults
 # apply from the next period start; and a second image whose load window
 # lies inside an rst_n pulse, which the frames after that reset follow.
+# Last, 24 more rst_n pulses in mid-traffic under that image, each followed
+# by three frames in one gain state, the first of them at another phase of
+# the period. Only the second of the three may update, so a timer that ran on
+# through the reset and the weight clear would show as a changed second
+# frame whichever phase it kept.
 RESETS_FIRST = (dict(step=3, kp=22, ki=25), (4, 1, 6, 2, 0, 3), {4: 9.5e6, 1: 22.9e6})
 RESETS_SECOND = (dict(step=2, kp=23, ki=26), (6, 4, 1, 7, 2, 5), {6: 9.5e6, 4: 22.9e6})
 
@@ -789,14 +794,25 @@ def resets_case(lanes):
     case.load(marks["second"] + 10, marks["second"] + 30, configs[1])
     plan.one(release + 259, gains(2))
     marks["after"] = release + 260
-    plan.stream(marks["after"], 60, gains)
+    edge = plan.stream(marks["after"], 60, gains)
+
+    # rst_n with the last frame in flight, then first frames at every phase
+    phases = []
+    for phase in range(FRAME_CYCLES):
+        assert_edge = edge - FRAME_CYCLES + 12
+        release = assert_edge + 8
+        case.reset(assert_edge, release)
+        phases.append(release + 260 + phase)
+        edge = plan.stream(phases[-1], 3, lambda n, state=gains(phase): state)
+    marks["phases"] = phases[0] - 268
 
     case.offer(spurs.render(plan.frames))
     case.end = plan.frames[-1][0] + LATENCY + 24
     case.notes = [f"spurs 9.5 and 22.9 MHz; first image tones {RESETS_FIRST[1][:slots]}, "
                   f"second image tones {RESETS_SECOND[1][:slots]}",
                   f"rst_n at {marks['assert']} and {marks['second']}, "
-                  f"ring_rst_n in the period from {marks['ring']}"]
+                  f"ring_rst_n in the period from {marks['ring']}",
+                  f"rst_n 24 times from {marks['phases']}, first frames at e0 + 260 to e0 + 283"]
 
     def check(model, report):
         dropped = dict(model.dropped)
@@ -835,7 +851,7 @@ def resets_case(lanes):
         after = frame_at(model, marks["after"])
         require(after.kind == "first" and pass_through(case, after),
                 "first frame after the second rst_n not a pass-through start")
-        following = [f for f in model.frames if f.edge > marks["after"]]
+        following = [f for f in model.frames if marks["after"] < f.edge < marks["phases"]]
         require(all(f.config == configs[1] for f in following),
                 "frames after the second rst_n do not follow the image loaded during it")
         window = (following[-32].edge + LATENCY, following[-1].edge + LATENCY)
@@ -844,7 +860,57 @@ def resets_case(lanes):
                f"{len(following)} later frames use it, suppression at the end {db.min():.1f} dB")
         require(db.min() >= 20.0, "second image does not cancel")
 
+        for first in phases:
+            trio = [frame_at(model, first + FRAME_CYCLES * n) for n in range(3)]
+            require([f.kind for f in trio] == ["first", "grid", "grid"]
+                    and [f.updates for f in trio] == [False, True, True],
+                    f"frames from {first} after rst_n: not a start followed by two updates")
+            require(trio[1].config == configs[1] and trio[1].gains == trio[0].gains,
+                    f"second frame at {trio[1].edge} after rst_n: other image or gain state")
+            require(pass_through(case, trio[0]) and pass_through(case, trio[1])
+                    and not pass_through(case, trio[2]),
+                    f"frames from {first} after rst_n: the third is the first to cancel")
+        seconds = {first + FRAME_CYCLES for first in phases}
+        for offset in range(FRAME_CYCLES):
+            faulty = case.simulate(lambda lanes: RunningTimerModel(lanes, offset))
+            differ = [e - LATENCY for e in differing_outputs(model, faulty)
+                      if e - LATENCY in seconds]
+            require(differ, f"a timer that runs through rst_n with its period starts at "
+                    f"e0 + {offset} changes no second frame after rst_n")
+        report(f"resets: rst_n 24 times from {marks['phases']}, first frames at e0 + 260 to "
+               f"e0 + 283; a timer kept through rst_n with its period starts at any offset "
+               f"from e0 changes the second frame of at least one of them")
+
     return case, check
+
+
+class RunningTimerModel(AlwarScc):
+    """A faulty variant whose frame timer, once started, runs on through rst_n.
+
+    After the release its period starts fall on e0 + offset and every 24
+    edges from there, so it writes the update stage into the banks during the
+    weight clear and the first frame on that grid updates.
+    """
+
+    def __init__(self, lanes=2, offset=0):
+        self.offset = offset
+        self.kept = False
+        super().__init__(lanes)
+
+    def _clear(self):
+        self.kept = self.kept or getattr(self, "timer_running", False)
+        super()._clear()
+
+    def step(self, rst_n=True, frame=None, ring=None):
+        if rst_n and self.in_reset and self.kept:
+            self.kept = False
+            self.timer_running = True
+            self.period_start = self.edge + 1 + self.offset - FRAME_CYCLES
+        return super().step(rst_n, frame, ring)
+
+    def _capture(self, edge, frame, kind):
+        self.nco_running = True
+        super()._capture(edge, frame, kind)
 
 
 SCENARIOS = (("workload", workload), ("grid", grid_case), ("tonemap", tonemap_case),

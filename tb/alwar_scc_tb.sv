@@ -604,10 +604,10 @@ module alwar_scc_tb;
       fail($sformatf("%s: instruction register captured %b, expected %b", what, captured, IR_CAPTURE));
   endtask
 
-  // From Run-Test/Idle through Capture-DR, a shift of length bits (with an optional pause after pause_at
-  // bits) and Update-DR back to Run-Test/Idle
+  // From Run-Test/Idle or Update-DR through Capture-DR, a shift of length bits (with an optional pause after
+  // pause_at bits) and Update-DR back to Run-Test/Idle, or held in Update-DR for a scan that follows at once
   task automatic tap_dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
-                             input int pause_at = 0);
+                             input int pause_at = 0, input bit stay = 1'b0);
     logic sampled;
     data_out = '0;
     tap_cycle(1'b1, 1'b0, sampled);
@@ -626,7 +626,8 @@ module alwar_scc_tb;
     end
     tap_cycle(1'b1, 1'b0, sampled);
     tap_update_ns = tck_rise_ns;
-    tap_cycle(1'b0, 1'b0, sampled);
+    if (!stay)
+      tap_cycle(1'b0, 1'b0, sampled);
   endtask
 
   task automatic tap_check_idcode(input string what);
@@ -682,12 +683,12 @@ module alwar_scc_tb;
       fail($sformatf("%s: MBIST register captured %b, fail_any is not the OR of fail", what, value));
   endfunction
 
-  task automatic mbist_scan(input logic run, input string what, output logic [14:0] value);
+  task automatic mbist_scan(input logic run, input string what, output logic [14:0] value, input bit stay = 1'b0);
     logic [63:0] data_in;
     logic [63:0] data_out;
     data_in = next_random();
     data_in[0] = run;
-    tap_dr_scan(MBIST_BITS, data_in, data_out);
+    tap_dr_scan(MBIST_BITS, data_in, data_out, 0, stay);
     value = data_out[14:0];
     check_mbist_capture(value, what);
   endtask
@@ -1473,7 +1474,9 @@ module alwar_scc_tb;
     logic [14:0] wanted;
     real start_ns;
     real done_ns;
+    real fall_ns;
     int channel;
+    int pad;
 
     if (!$value$plusargs("sram_fault=%d", channel) || channel < 0 || channel >= CHANNELS) begin
       fail("bist_fault needs +sram_fault=N with N from 0 to 11");
@@ -1492,6 +1495,35 @@ module alwar_scc_tb;
     mbist_scan(1'b0, "result after the run", value);
     if (value !== wanted)
       fail($sformatf("BIST result did not stay: register reads %b, expected %b", value, wanted));
+
+    // A new start, captured straight from its Update-DR. We wait with idle cycles until the falling edge in
+    // Update-DR lies early enough in a clk period that done falls after the tck edge that samples it. The
+    // capture two tck periods later then still sees done high and must show the old fail bits. An MBIST
+    // scan reaches Update-DR MBIST_BITS + 4 rising edges after it begins.
+    pad = 0;
+    fall_ns = tck_rise_ns + (real'(pad + MBIST_BITS + 4) + 0.5) * tck_period_ns;
+    while (pad < 8 && clk_edge_ns(clk_edge_after(fall_ns) + 3) <= fall_ns + tck_period_ns / 2.0) begin
+      pad++;
+      fall_ns = tck_rise_ns + (real'(pad + MBIST_BITS + 4) + 0.5) * tck_period_ns;
+    end
+    if (pad == 8)
+      fail("bench found no tck cycle for the start whose done falls after the next rising tck edge");
+    for (int n = 0; n < pad; n++)
+      tap_idle();
+    mbist_scan(1'b1, "start for the capture straight after it", value, 1'b1);
+    if (value !== wanted)
+      fail($sformatf("BIST result before the new start reads %b, expected %b", value, wanted));
+    start_ns = tap_update_ns;
+    if (start_ns + tck_period_ns / 2.0 - fall_ns > 0.001 || fall_ns - start_ns - tck_period_ns / 2.0 > 0.001)
+      fail($sformatf("bench expected the falling edge in Update-DR at %0.3f ns, it came at %0.3f ns", fall_ns,
+                     start_ns + tck_period_ns / 2.0));
+    mbist_scan(1'b0, "capture straight after a new start", value);
+    if (value !== wanted)
+      fail($sformatf("capture two tck periods after a new start read %b, expected the old result %b", value,
+                     wanted));
+    bist_wait(start_ns, 1'b0, result, done_ns);
+    if (result !== wanted)
+      fail($sformatf("second BIST with a stuck bit in channel %0d read %b, expected %b", channel, result, wanted));
   endtask
 
   // Resets at their minimum length, alone and together, then the update crossing swept by each reset
