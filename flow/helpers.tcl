@@ -71,6 +71,7 @@ proc open_stage {name} {
 proc save_stage {name} {
   write_db [layout_file $name odb]
   write_def [layout_file $name def]
+  write_verilog [layout_file $name v]
 }
 
 proc report_file {name} {

@@ -4,6 +4,14 @@ source [file join [file dirname [info script]] helpers.tcl]
 open_stage 3_3_place_global
 set block [ord::get_db_block]
 
+# Repair
+# The placer's own buffering leaves the long wires between the SRAM wrappers
+# and the lanes with slews near 2 ns, so we repair the design rules first
+# and then the late paths, still under ideal clocks.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
 detailed_placement
 check_placement -verbose
 
