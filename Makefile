@@ -1,0 +1,71 @@
+# ALWAR-SCC: bench, synthesis, layout and sign-off
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+LANES ?= 2
+SIGNOFF_CONFIG := signoff/alwar_scc.toml
+SIGNOFF_CORES ?= 8
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Content stamps
+# A stamp is rewritten only when the content of its files changes, so a
+# stage reruns after an edit and not after a checkout that only moved dates.
+STAMPS := $(BUILD)/stamps
+content_stamp = $(STAMPS)/$(1).md5
+define content_rule
+$(STAMPS)/$(1).md5: FORCE
+	@mkdir -p $(STAMPS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+
+include tools/tools.mk
+include tools/synth.mk
+include tools/layout.mk
+
+.PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff-early clean
+
+all: layout
+
+# Vectors from the reference model
+cases:
+	python3 model/make_cases.py
+
+cases-check:
+	python3 model/make_cases.py --check
+
+# Documents
+docs-check:
+	@for document in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
+	  [ -f $$document ] || continue; \
+	  python3 -c "import sys, docutils.core; docutils.core.publish_doctree(open(sys.argv[1]).read(), source_path=sys.argv[1], settings_overrides={'report_level': 2, 'halt_level': 2})" $$document \
+	    || { echo "docs-check: $$document"; exit 1; }; \
+	done
+
+# Bench and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
+
+# Constraints and taps of the placed design
+signoff-early: $(LAYOUT)/3_4_place_detail.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
+
+# Landing check: the function checks beside the layout chain
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function: cases-check docs-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_CORES)
+
+ci-layout:
+	$(MAKE) layout
+	$(MAKE) layout-check layout-check-damaged
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT)/3_4_place_detail.v EQ_SCAN=1 EQ_DIR=$(BUILD)/layout/eqcheck
+	$(MAKE) signoff-early
+
+clean:
+	rm -rf $(BUILD)/*
