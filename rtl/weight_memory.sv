@@ -40,6 +40,24 @@ module weight_memory (
   logic [31:0] write_port_unused;
   logic        mismatch;
 
+  // Weight clear
+  // One sequencer register drives every wrapper down the SRAM column, which
+  // takes most of a cycle by itself, so each wrapper registers it first.
+  logic       clear_pending;
+  logic [7:0] clear_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= clear_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_address <= clear_addr;
+  end
+
   // Functional pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,7 +65,7 @@ module weight_memory (
       write_enable <= 1'b0;
     end else begin
       read_enable  <= rd_en;
-      write_enable <= wr_en || clear_en;
+      write_enable <= wr_en || clear_pending;
     end
   end
 
@@ -58,8 +76,8 @@ module weight_memory (
   end
 
   always_ff @(posedge clk) begin
-    if (clear_en) begin
-      write_address <= clear_addr;
+    if (clear_pending) begin
+      write_address <= clear_address;
       write_data    <= 32'd0;
     end else if (wr_en) begin
       write_address <= wr_addr;
