@@ -26,6 +26,7 @@ endef
 include tools/tools.mk
 include tools/synth.mk
 include tools/layout.mk
+include checks/checks.mk
 
 .PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff-early clean
 

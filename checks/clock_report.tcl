@@ -1,0 +1,237 @@
+# Clock figures of a layout: utilization, skew, insertion delay and the SRAMs' early clock
+source [file join [file dirname [file normalize [info script]]] .. flow helpers.tcl]
+
+set sram_lead 0.35
+set lead_corner slow
+
+proc environment {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set def_file [environment CLOCK_DEF ""]
+set sdc_file [environment CLOCK_SDC constraints/func.sdc]
+set work [environment CLOCK_WORK [file dirname [file normalize $def_file]]]
+if {$def_file eq "" || ![file readable $def_file]} {
+  puts "FAIL clock_report: no readable DEF in CLOCK_DEF"
+  exit 1
+}
+
+# Design and constraints
+load_views
+read_def $def_file
+read_constraints $sdc_file
+set_cmd_units -time ns
+set block [ord::get_db_block]
+
+# Parasitics
+# A routed layout is extracted with the kit's rules; a placed one gets the
+# placement estimate, which sees the unbuilt clock as one long net.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  file mkdir $work
+  set spef [file join $work clock_report.spef]
+  write_spef $spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    puts "FAIL clock_report: extraction wrote no parasitics"
+    exit 1
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted"
+} else {
+  source [file join $::env(FLOW_HOME) $wire_rc_script]
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, no routing"
+}
+set_propagated_clock [all_clocks]
+
+# Utilization
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+puts "Clock report of $def_file, $sdc_file, parasitics $parasitics"
+puts [format "utilization %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# Arrivals
+# report_arrival is the one per-corner view of a single pin's arrival; its
+# rise line reads "(clk ^) r MIN:MAX f ...".
+proc late_rise_arrival {pin corner} {
+  utl::redirectStringBegin
+  report_arrival -scene $corner -digits 4 $pin
+  set text [utl::redirectStringEnd]
+  set latest ""
+  foreach {match value} [regexp -all -inline {\^\) r [-\d.]+:([-\d.]+)} $text] {
+    if {$latest eq "" || $value > $latest} {
+      set latest $value
+    }
+  }
+  return $latest
+}
+
+# Latency block of a clock's first edge pair, whose min column stands left
+# of its max column
+proc clock_latency {clock corner} {
+  utl::redirectStringBegin
+  report_clock_latency -clocks $clock -scenes $corner -digits 3
+  set text [utl::redirectStringEnd]
+  set figures {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\s*)[-\d.]+\s+network latency (\S+)} $line -> indent pin]} {
+      dict set figures [expr {[string length $indent] < 8 ? "earliest_pin" : "latest_pin"}] $pin
+    } elseif {[regexp {^\s*([-\d.]+)\s+([-\d.]+) latency$} $line -> low high]} {
+      dict set figures low $low
+      dict set figures high $high
+    } elseif {[regexp {^\s+([-\d.]+) skew$} $line -> skew]} {
+      dict set figures skew $skew
+      break
+    }
+  }
+  return $figures
+}
+
+# report_clock_skew with -clocks fails in this OpenSTA, so we take all
+# clocks at once and split the text by clock.
+proc clock_skews {corner check} {
+  utl::redirectStringBegin
+  report_clock_skew -$check -scenes $corner -digits 3
+  set text [utl::redirectStringEnd]
+  set skews {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+      continue
+    }
+    if {[regexp "^\\s*(\[-\\d.\]+) $check skew" $line -> value]} {
+      dict set skews $clock $value
+    }
+  }
+  return $skews
+}
+
+# SRAMs and their wrapper registers
+proc clock_pins {cell} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [[sta::sta_to_db_inst $cell] getName] $cell
+}
+set memories {}
+foreach cell [get_cells -hierarchical -filter "ref_name == $sram_master" *] {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  set prefix [string range $name 0 [string last . $name]]
+  set wrapper_pins {}
+  dict for {register register_cell} $registers {
+    if {$register ne $name && [string first $prefix $register] == 0} {
+      lappend wrapper_pins {*}[clock_pins $register_cell]
+    }
+  }
+  set macro_pins [clock_pins $cell]
+  if {[llength $macro_pins] == 0 || [llength $wrapper_pins] == 0} {
+    puts "FAIL clock_report: $name has [llength $macro_pins] clock pins and [llength $wrapper_pins] wrapper register clock pins"
+    exit 1
+  }
+  lappend memories [list $name $macro_pins $wrapper_pins]
+}
+if {[llength $memories] == 0} {
+  puts "FAIL clock_report: no $sram_master in the layout"
+  exit 1
+}
+set memories [lsort -dictionary -index 0 $memories]
+
+# Figures by corner
+set short {}
+foreach corner {slow fast} {
+  puts "\ncorner $corner, rising edges, ns"
+  set setup [clock_skews $corner setup]
+  set hold [clock_skews $corner hold]
+  puts [format "  %-10s %9s %9s %9s %11s %11s  %s" clock earliest latest spread "setup skew" "hold skew" "latest sink"]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set figures [clock_latency $clock $corner]
+    if {![dict exists $figures low]} {
+      puts "FAIL clock_report: no latency of $name at $corner"
+      exit 1
+    }
+    set skews {}
+    foreach check [list $setup $hold] {
+      if {[dict exists $check $name]} {
+        lappend skews [format %.3f [dict get $check $name]]
+      } else {
+        lappend skews "-"
+      }
+    }
+    puts [format "  %-10s %9.3f %9.3f %9.3f %11s %11s  %s" $name [dict get $figures low] [dict get $figures high] \
+      [dict get $figures skew] {*}$skews [dict get $figures latest_pin]]
+  }
+
+  puts [format "  SRAM clock against its wrapper registers, late arrivals, bar %.2f ns at %s" $sram_lead $lead_corner]
+  puts [format "  %-44s %9s %9s %9s" macro macro registers lead]
+  foreach memory $memories {
+    lassign $memory name clock_pins wrapper_pins
+    set macro_latest ""
+    foreach pin $clock_pins {
+      set arrival [late_rise_arrival $pin $corner]
+      if {$arrival eq ""} {
+        puts "FAIL clock_report: no rising arrival at [get_full_name $pin] at $corner"
+        exit 1
+      }
+      if {$macro_latest eq "" || $arrival > $macro_latest} {
+        set macro_latest $arrival
+      }
+    }
+    set registers_earliest ""
+    foreach pin $wrapper_pins {
+      set arrival [late_rise_arrival $pin $corner]
+      if {$arrival ne "" && ($registers_earliest eq "" || $arrival < $registers_earliest)} {
+        set registers_earliest $arrival
+      }
+    }
+    set lead [expr {$registers_earliest - $macro_latest}]
+    set verdict ""
+    if {$corner eq $lead_corner && $lead < $sram_lead} {
+      set verdict " short"
+      lappend short $name
+    }
+    puts [format "  %-44s %9.3f %9.3f %9.3f%s" [string map {\\ {}} $name] $macro_latest $registers_earliest $lead $verdict]
+  }
+}
+
+if {[llength $short] > 0} {
+  puts [format "\nFAIL clock_report: %d of %d SRAMs are clocked less than %.2f ns before their wrapper registers at %s" \
+    [llength $short] [llength $memories] $sram_lead $lead_corner]
+  exit 1
+}
+puts [format "\nPASS clock_report: every SRAM is clocked at least %.2f ns before its wrapper registers at %s" \
+  $sram_lead $lead_corner]
