@@ -182,6 +182,15 @@ proc macro_column {} {
   return [list [expr {$top - $column}] $top]
 }
 
+# West edge of the SRAM keep-outs
+proc column_west {} {
+  set west [[[ord::get_db_block] getCoreArea] xMax]
+  dict for {index sram} [sram_channels] {
+    set west [expr {min($west, [[$sram getBBox] xMin] - [dbu $::macro_halo])}]
+  }
+  return $west
+}
+
 # Registers by clock
 proc registers_by_clock {} {
   set clocks {}
@@ -209,6 +218,26 @@ proc is_scan_master {name} {
 proc is_repeater {inst} {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+
+# First signal input of a cell
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Cell that drives a net, or nothing
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # Net driver through repeaters

@@ -46,9 +46,9 @@ dict for {index inst} $channels {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# The wrappers' registers go into the channel of their pair, next to the
-# SRAM pins that they drive and sample. The fence is exclusive, since the
-# placer ignores an inclusive one; the wrappers' gates stay outside.
+# The wrappers go into the channel of their pair, next to the SRAM pins
+# that they drive and sample. The fence is exclusive, since the placer
+# ignores an inclusive one.
 for {set pair 0} {$pair < 6} {incr pair} {
   set upper [[dict get $channels [expr {2 * $pair}]] getBBox]
   set lower [[dict get $channels [expr {2 * $pair + 1}]] getBBox]
@@ -59,14 +59,80 @@ for {set pair 0} {$pair < 6} {incr pair} {
   set group($pair) [odb::dbGroup_create $region "channel_${pair}_wrappers"]
 }
 set members 0
+set pair_of {}
+set pending {}
+dict for {index inst} $channels {
+  dict set pair_of [$inst getName] [expr {$index / 2}]
+  lappend pending $inst
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]
       && [regexp {^g_channel\\?\[(\d+)\\?\]\.u_weight_memory\.} [$inst getName] -> index]} {
     $group([expr {$index / 2}]) addInst $inst
+    dict set pair_of [$inst getName] [expr {$index / 2}]
+    lappend pending $inst
     incr members
   }
 }
-puts "$members wrapper registers fenced into the SRAM channels"
+
+# Synthesis flattens the wrappers, so their gates keep no wrapper name. A
+# gate joins a fence once all its loads stand in that fence, which takes in
+# the load enables, the clear muxes and the fanout buffers that serve only
+# that pair. Left outside, they would stand at the channel's west end, and
+# the registers' wires would run the length of the channel to them and
+# back.
+proc load_pair {gate pair_of} {
+  set inputs 0
+  foreach iterm [$gate getITerms] {
+    incr inputs [$iterm isInputSignal]
+  }
+  if {$inputs == 0} {
+    return ""
+  }
+  set pair ""
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]] > 0} {
+      return ""
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set name [[$load getInst] getName]
+      if {![dict exists $pair_of $name] || ($pair ne "" && [dict get $pair_of $name] != $pair)} {
+        return ""
+      }
+      set pair [dict get $pair_of $name]
+    }
+  }
+  return $pair
+}
+
+set registers [registers_by_clock]
+set gates 0
+for {set next 0} {$next < [llength $pending]} {incr next} {
+  foreach input [[lindex $pending $next] getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$input getNet]]
+    if {$driver eq "" || [dict exists $pair_of [$driver getName]] || [[$driver getMaster] isBlock]
+        || [dict exists $registers [$driver getName]]} {
+      continue
+    }
+    set pair [load_pair $driver $pair_of]
+    if {$pair ne ""} {
+      $group($pair) addInst $driver
+      dict set pair_of [$driver getName] $pair
+      lappend pending $driver
+      incr gates
+    }
+  }
+}
+puts "$members wrapper registers and $gates wrapper gates fenced into the SRAM channels"
 
 # Legal SRAM positions
 set boxes {}

@@ -12,6 +12,66 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# Cells in the SRAM channels
+# The placer's and the repairs' cells stand along the wires that they drive,
+# some inside a channel or over an SRAM's pin edge. The legalizer would push
+# every cell that a channel's fence does not own out of the channel, far
+# from its wire, so such a cell joins the fence that it stands in, or the one
+# that lies nearest across the SRAM's keep-out.
+set fences {}
+foreach group [$block getGroups] {
+  if {[$group getRegion] ne "NULL"} {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set keep_outs {}
+set halo [dbu $macro_halo]
+dict for {index sram} [sram_channels] {
+  set box [$sram getBBox]
+  lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set west [column_west]
+set joined 0
+foreach inst [$block getInsts] {
+  lassign [inst_center $inst] x y
+  if {$x <= $west || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set location ""
+  foreach keep_out $keep_outs {
+    lassign $keep_out x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set exits [list \
+        [list [expr {$y - $y1}] [expr {$x - $width / 2}] [expr {$y1 - $height}]] \
+        [list [expr {$y2 - $y}] [expr {$x - $width / 2}] $y2] \
+        [list [expr {$x - $x1}] [expr {$x1 - $width}] [expr {$y - $height / 2}]] \
+        [list [expr {$x2 - $x}] $x2 [expr {$y - $height / 2}]]]
+      set location [lrange [lindex [lsort -integer -index 0 $exits] 0] 1 2]
+      lassign $location left bottom
+      set x [expr {$left + $width / 2}]
+      set y [expr {$bottom + $height / 2}]
+      break
+    }
+  }
+  foreach fence $fences {
+    lassign $fence group x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      if {$location ne ""} {
+        $inst setLocation {*}$location
+      }
+      $group addInst $inst
+      incr joined
+      break
+    }
+  }
+}
+puts "$joined placed and repair cells joined the fences of the SRAM channels"
+
 detailed_placement
 check_placement -verbose
 

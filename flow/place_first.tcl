@@ -1,7 +1,7 @@
 # First global placement, for the scan chains
 source [file join [file dirname [info script]] helpers.tcl]
 
-open_stage 2_6_power
+open_stage 2_7_pin_registers
 
 # Timing is left out here, since the scan chains and the enable tree change
 # the netlist next

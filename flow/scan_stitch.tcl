@@ -17,6 +17,46 @@ foreach inst [$block getInsts] {
   dict lappend flops [dict get $clocks $name] [list $inst $x $y]
 }
 
+# Chain order
+# Flops outside the SRAM channels follow the serpentine strips. The fenced
+# wrapper flops come after them, channel by channel from the north, each
+# channel eastward along its upper half and back along its lower one, so
+# that no chain crosses an SRAM.
+proc chain_order {items} {
+  set free {}
+  set fenced {}
+  foreach item $items {
+    set group [[lindex $item 0] getGroup]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+      lappend free $item
+    } else {
+      dict lappend fenced $group $item
+    }
+  }
+  set order [strip_order $free]
+  set channels {}
+  dict for {group members} $fenced {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    lappend channels [list [$box yMax] [expr {([$box yMin] + [$box yMax]) / 2}] $members]
+  }
+  foreach channel [lsort -integer -decreasing -index 0 $channels] {
+    lassign $channel top middle members
+    set keyed {}
+    foreach item $members {
+      lassign $item inst x y
+      if {$y >= $middle} {
+        lappend keyed [list 0 $x $inst]
+      } else {
+        lappend keyed [list 1 [expr {-$x}] $inst]
+      }
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $entry 2]
+    }
+  }
+  return $order
+}
+
 # Chains of one clock share its flops in serpentine order, in runs of equal
 # length. A run that would end on a synchronizer's first stage ends on its
 # last other flop instead.
@@ -26,7 +66,7 @@ foreach clock [lsort -unique $scan_chain_clocks] {
   if {![dict exists $flops $clock]} {
     error "no scan flops on $clock"
   }
-  set order [strip_order [dict get $flops $clock]]
+  set order [chain_order [dict get $flops $clock]]
   set total [llength $order]
   set parts [llength $indexes]
   set part 0
@@ -57,15 +97,6 @@ proc output_net {inst pin} {
     $iterm connect $net
   }
   return $net
-}
-
-proc signal_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 proc is_buffer_inst {inst} {
@@ -113,7 +144,7 @@ dict for {chain entry} $chains {
     set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
     $port connect $port_net
     lappend freed $out_net
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_leaf_buffer] "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_output_buffer] "scan_out_buffer_$chain"]
     [signal_input $buffer] connect $net
     foreach iterm [$buffer getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -146,60 +177,122 @@ foreach net [lsort -unique $freed] {
 }
 
 # Scan enable tree
-set sinks {}
+# Leaf buffers drive clusters of nearby flops and each level above drives
+# clusters of the one below, until one buffer is left, which the port
+# drives through a buffer halfway. A cluster comes from halving its sinks
+# across the longer side of their spread, and its buffer stands at its
+# centre. Each SRAM channel grows a tree of its own within its fence, so
+# that the legalizer keeps the buffers by their flops, and the root of that
+# tree stands at the channel's west end, where the tree outside, which
+# stays west of the SRAM column, reaches it. The tree's cells and nets are
+# marked dont_touch, so that the repairs leave it as it is built.
+proc location_clusters {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set parts [expr {($count + $size - 1) / $size}]
+  set first [expr {round(double($count) * ($parts / 2) / $parts)}]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
+  return [concat [location_clusters [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [location_clusters [lrange $sorted $first end] $size]]
+}
+
+set column_west [column_west]
+set nodes {}
 dict for {chain entry} $chains {
   foreach inst [lindex $entry 1] {
     lassign [inst_center $inst] x y
-    lappend sinks [list [$inst findITerm SCE] $x $y]
+    lappend nodes [list [$inst findITerm SCE] $x $y [$inst getGroup]]
   }
 }
+set tree {}
 set level 0
-set buffers 0
-while {[llength $sinks] > $scan_fanout} {
-  set master [$db findMaster [expr {$level == 0 ? $scan_leaf_buffer : $scan_trunk_buffer}]]
-  set ordered [strip_order $sinks]
-  set positions {}
-  foreach sink $sinks {
-    dict set positions [lindex $sink 0] [lrange $sink 1 2]
+set level_counts {}
+while {[llength $nodes] > 1} {
+  set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
+  set size [lindex $scan_enable_fanouts [expr {min($level, [llength $scan_enable_fanouts] - 1)}]]
+  set partitions {}
+  foreach node $nodes {
+    dict lappend partitions [lindex $node 3] $node
   }
   set next {}
-  for {set start 0} {$start < [llength $ordered]} {incr start $scan_fanout} {
-    set group [lrange $ordered $start [expr {$start + $scan_fanout - 1}]]
-    set name "${scan_buffer_prefix}${level}_[expr {$start / $scan_fanout}]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "scan_enable_${level}_[expr {$start / $scan_fanout}]"]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      $iterm connect $net
-      lassign [dict get $positions $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
+  set index 0
+  dict for {fence members} $partitions {
+    if {[llength $members] == 1 && [dict size $partitions] > 1} {
+      lappend next [lreplace [lindex $members 0] 3 3 NULL]
+      continue
     }
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} {
+    set clusters [location_clusters $members $size]
+    foreach cluster $clusters {
+      set buffer [odb::dbInst_create $block $master "${scan_buffer_prefix}${level}_$index"]
+      set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+      set sum_x 0
+      set sum_y 0
+      foreach node $cluster {
+        lassign $node iterm x y
         $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
       }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      set x [expr {$sum_x / [llength $cluster]}]
+      set y [expr {$sum_y / [llength $cluster]}]
+      if {$fence eq "NULL"} {
+        set x [expr {min($x, $column_west - [$master getWidth])}]
+      } else {
+        $fence addInst $buffer
+        if {[llength $clusters] == 1} {
+          set x [expr {[[lindex [[$fence getRegion] getBoundaries] 0] xMin] + [$master getWidth]}]
+        }
+      }
+      place_near $buffer $x $y
+      lappend tree $buffer $net
+      lappend next [list [signal_input $buffer] $x $y $fence]
+      incr index
     }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    place_near $buffer $x $y
-    lappend next [list [signal_input $buffer] $x $y]
-    incr buffers
   }
-  set sinks $next
+  lappend level_counts $index
+  set nodes $next
   incr level
 }
+
 set port [$block findBTerm scan_en]
 set net [$port getNet]
 if {$net eq "NULL"} {
   set net [odb::dbNet_create $block scan_en]
   $port connect $net
 }
-foreach sink $sinks {
-  [lindex $sink 0] connect $net
+set buffer [odb::dbInst_create $block [$db findMaster [lindex $scan_enable_buffers end]] "${scan_buffer_prefix}port"]
+[signal_input $buffer] connect $net
+set root_net [odb::dbNet_create $block scan_enable_root]
+foreach iterm [$buffer getITerms] {
+  if {[$iterm isOutputSignal]} {
+    $iterm connect $root_net
+  }
 }
-puts "scan_en drives $buffers buffers in $level levels"
+[lindex $nodes 0 0] connect $root_net
+set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+lassign [lindex $nodes 0] root root_x root_y
+set x [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 + $root_x) / 2}]
+set y [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 + $root_y) / 2}]
+place_near $buffer [expr {min($x, $column_west - [[$buffer getMaster] getWidth])}] $y
+lappend tree $buffer $root_net
+foreach object [concat $tree [list $net]] {
+  $object setDoNotTouch 1
+}
+lappend level_counts 1
+set buffer_count [tcl::mathop::+ {*}$level_counts]
+set tree_line "scan enable tree: $buffer_count buffers in [llength $level_counts] levels ([join $level_counts {, }] from the leaves up)"
+puts $tree_line
 
 connect_supplies
 
@@ -212,6 +305,7 @@ dict for {chain entry} $chains {
   puts $line
   puts $chain_report $line
 }
+puts $chain_report $tree_line
 close $chain_report
 
 save_stage 3_2_scan_stitch

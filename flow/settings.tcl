@@ -76,9 +76,13 @@ set scan_twins {
 }
 set scan_chain_clocks {clk clk clk clk clk clk clk clk ring_clk}
 set scan_strip_width 40.0
-set scan_fanout 8
-set scan_leaf_buffer sg13g2_buf_2
-set scan_trunk_buffer sg13g2_buf_4
+set scan_output_buffer sg13g2_buf_2
+
+# Fanout and cell of each enable tree level from the leaves, the last
+# repeated. The kit's Liberty limits every output to a fanout of 8, and the
+# upper levels drive four, which keeps their long wires quick.
+set scan_enable_fanouts {8 8 4}
+set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_buffer_prefix scan_enable_buffer_
 
 # Placement density

@@ -45,7 +45,10 @@ $(LAYOUT)/2_5_taps.odb: flow/taps.tcl $(LAYOUT)/2_4_scan_swap.odb $(LAYOUT_COMMO
 $(LAYOUT)/2_6_power.odb: flow/power.tcl $(LAYOUT)/2_5_taps.odb $(LAYOUT_COMMON)
 	$(call layout_step,2_6_power,power)
 
-$(LAYOUT)/3_1_place_first.odb: flow/place_first.tcl $(LAYOUT)/2_6_power.odb $(LAYOUT_COMMON)
+$(LAYOUT)/2_7_pin_registers.odb: flow/pin_registers.tcl $(LAYOUT)/2_6_power.odb $(LAYOUT_COMMON)
+	$(call layout_step,2_7_pin_registers,pin_registers)
+
+$(LAYOUT)/3_1_place_first.odb: flow/place_first.tcl $(LAYOUT)/2_7_pin_registers.odb $(LAYOUT_COMMON)
 	$(call layout_step,3_1_place_first,place_first)
 
 $(LAYOUT)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT)/3_1_place_first.odb $(LAYOUT_COMMON)
