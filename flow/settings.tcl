@@ -4,8 +4,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 
 # Kit views
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The flow's technology and cell LEFs are the ones that sign-off reads the
+# layout with; the kit's own technology LEF names its top via rules apart.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
+set cell_lef $platform_lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
 set corner_libs(slow) [list \
