@@ -28,7 +28,7 @@ include tools/synth.mk
 include tools/layout.mk
 include checks/checks.mk
 
-.PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff-early clean
+.PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff-early readme-picture clean
 
 all: layout
 
@@ -43,7 +43,7 @@ cases-check:
 docs-check:
 	@for document in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
 	  [ -f $$document ] || continue; \
-	  python3 -c "import sys, docutils.core; docutils.core.publish_doctree(open(sys.argv[1]).read(), source_path=sys.argv[1], settings_overrides={'report_level': 2, 'halt_level': 2})" $$document \
+	  python3 -c "import sys, docutils.core; docutils.core.publish_doctree(open(sys.argv[1]).read(), source_path=sys.argv[1], settings_overrides={'report_level': 2, 'halt_level': 2, 'traceback': False})" $$document \
 	    || { echo "docs-check: $$document"; exit 1; }; \
 	done
 
@@ -67,6 +67,12 @@ ci-layout:
 	$(MAKE) layout-check layout-check-damaged
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT)/3_4_place_detail.v EQ_SCAN=1 EQ_DIR=$(BUILD)/layout/eqcheck
 	$(MAKE) signoff-early
+
+# The README's small picture, committed; it names the run it shows
+readme-picture: $(LAYOUT)/3_4_place_detail.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/layout.png PICTURE_RESOLUTION=4.0 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT)/logs/readme_picture.log 2>&1
+	@test -s doc/images/layout.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -11,4 +11,8 @@ set options {}
 foreach layer {Metal1 Metal4 Metal5} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 1.0 {*}$options $::env(PICTURE_PNG)
+set resolution 1.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is a run that decided something; its record has the report lines,
+the cause and the fix. Slacks are at the slow corner for setup and at the
+fast corner for hold, under ideal clocks until the clock tree is built.
+Area is cells plus SRAMs.
+
+======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
+Run     Commit   Stage reached   WNS setup   TNS setup  WNS hold    Overflow  DRC    Area
+======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
+r01     8bfefd5  synthesis       -0.70 ns    n/a        n/a         n/a       n/a    1,899,817 um2
+r02     ad973ff  placement       -0.97 ns    -24.2 ns   -0.28 ns    n/a       n/a    not recorded 
+r03     cf27762  placement       -1.47 ns    -28.8 ns   -0.28 ns    n/a       n/a    not recorded
+r04     04ec25c  placement       +0.46 ns    0          -0.26 ns    n/a       n/a    2,084,215 um2
+======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
+
+r01 gives the synthesis timer's slack before any repair. Overflow and DRC
+counts start with routing.
