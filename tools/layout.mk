@@ -20,47 +20,64 @@ define layout_step
 	  -log $(LAYOUT)/logs/$(1).log flow/$(2).tcl
 endef
 
+# Content stamps of the scripts, made by the including Makefile's content_rule
+$(eval $(call content_rule,flow_common,$(LAYOUT_COMMON)))
+$(eval $(call content_rule,constraints,$(wildcard constraints/*.sdc)))
+$(eval $(call content_rule,flow_floorplan,flow/floorplan.tcl))
+$(eval $(call content_rule,flow_macros,flow/macros.tcl))
+$(eval $(call content_rule,flow_pin_registers,flow/pin_registers.tcl))
+$(eval $(call content_rule,flow_pins,flow/pins.tcl flow/pin_order.txt))
+$(eval $(call content_rule,flow_place_detail,flow/place_detail.tcl))
+$(eval $(call content_rule,flow_place_first,flow/place_first.tcl))
+$(eval $(call content_rule,flow_place_global,flow/place_global.tcl))
+$(eval $(call content_rule,flow_power,flow/power.tcl))
+$(eval $(call content_rule,flow_scan_stitch,flow/scan_stitch.tcl))
+$(eval $(call content_rule,flow_scan_swap,flow/scan_swap.tcl))
+$(eval $(call content_rule,flow_setup,flow/setup.tcl))
+$(eval $(call content_rule,flow_taps,flow/taps.tcl))
+$(eval $(call content_rule,flow_timing_placed,flow/timing_placed.tcl))
+
 .PHONY: layout layout-check layout-check-damaged layout-picture layout-clean
 
 layout: $(LAYOUT)/reports/3_5_timing.rpt
 
-$(LAYOUT)/1_setup.odb: flow/setup.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) $(LAYOUT_COMMON)
+$(LAYOUT)/1_setup.odb: $(call content_stamp,flow_setup) $(LAYOUT_NETLIST) $(call content_stamp,constraints) $(call content_stamp,flow_common)
 	$(call layout_step,1_setup,setup)
 
-$(LAYOUT)/2_1_floorplan.odb: flow/floorplan.tcl $(LAYOUT)/1_setup.odb $(LAYOUT_COMMON)
+$(LAYOUT)/2_1_floorplan.odb: $(call content_stamp,flow_floorplan) $(LAYOUT)/1_setup.odb $(call content_stamp,flow_common)
 	$(call layout_step,2_1_floorplan,floorplan)
 
-$(LAYOUT)/2_2_pins.odb: flow/pins.tcl flow/pin_order.txt $(LAYOUT)/2_1_floorplan.odb $(LAYOUT_COMMON)
+$(LAYOUT)/2_2_pins.odb: $(call content_stamp,flow_pins) $(LAYOUT)/2_1_floorplan.odb $(call content_stamp,flow_common)
 	$(call layout_step,2_2_pins,pins)
 
-$(LAYOUT)/2_3_macros.odb: flow/macros.tcl $(LAYOUT)/2_2_pins.odb $(LAYOUT_COMMON)
+$(LAYOUT)/2_3_macros.odb: $(call content_stamp,flow_macros) $(LAYOUT)/2_2_pins.odb $(call content_stamp,flow_common)
 	$(call layout_step,2_3_macros,macros)
 
-$(LAYOUT)/2_4_scan_swap.odb: flow/scan_swap.tcl $(LAYOUT)/2_3_macros.odb $(LAYOUT_COMMON)
+$(LAYOUT)/2_4_scan_swap.odb: $(call content_stamp,flow_scan_swap) $(LAYOUT)/2_3_macros.odb $(call content_stamp,flow_common)
 	$(call layout_step,2_4_scan_swap,scan_swap)
 
-$(LAYOUT)/2_5_taps.odb: flow/taps.tcl $(LAYOUT)/2_4_scan_swap.odb $(LAYOUT_COMMON)
+$(LAYOUT)/2_5_taps.odb: $(call content_stamp,flow_taps) $(LAYOUT)/2_4_scan_swap.odb $(call content_stamp,flow_common)
 	$(call layout_step,2_5_taps,taps)
 
-$(LAYOUT)/2_6_power.odb: flow/power.tcl $(LAYOUT)/2_5_taps.odb $(LAYOUT_COMMON)
+$(LAYOUT)/2_6_power.odb: $(call content_stamp,flow_power) $(LAYOUT)/2_5_taps.odb $(call content_stamp,flow_common)
 	$(call layout_step,2_6_power,power)
 
-$(LAYOUT)/2_7_pin_registers.odb: flow/pin_registers.tcl $(LAYOUT)/2_6_power.odb $(LAYOUT_COMMON)
+$(LAYOUT)/2_7_pin_registers.odb: $(call content_stamp,flow_pin_registers) $(LAYOUT)/2_6_power.odb $(call content_stamp,flow_common)
 	$(call layout_step,2_7_pin_registers,pin_registers)
 
-$(LAYOUT)/3_1_place_first.odb: flow/place_first.tcl $(LAYOUT)/2_7_pin_registers.odb $(LAYOUT_COMMON)
+$(LAYOUT)/3_1_place_first.odb: $(call content_stamp,flow_place_first) $(LAYOUT)/2_7_pin_registers.odb $(call content_stamp,flow_common)
 	$(call layout_step,3_1_place_first,place_first)
 
-$(LAYOUT)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT)/3_1_place_first.odb $(LAYOUT_COMMON)
+$(LAYOUT)/3_2_scan_stitch.odb: $(call content_stamp,flow_scan_stitch) $(LAYOUT)/3_1_place_first.odb $(call content_stamp,flow_common)
 	$(call layout_step,3_2_scan_stitch,scan_stitch)
 
-$(LAYOUT)/3_3_place_global.odb: flow/place_global.tcl $(LAYOUT)/3_2_scan_stitch.odb $(LAYOUT_COMMON)
+$(LAYOUT)/3_3_place_global.odb: $(call content_stamp,flow_place_global) $(LAYOUT)/3_2_scan_stitch.odb $(call content_stamp,flow_common)
 	$(call layout_step,3_3_place_global,place_global)
 
-$(LAYOUT)/3_4_place_detail.odb: flow/place_detail.tcl $(LAYOUT)/3_3_place_global.odb $(LAYOUT_COMMON)
+$(LAYOUT)/3_4_place_detail.odb: $(call content_stamp,flow_place_detail) $(LAYOUT)/3_3_place_global.odb $(call content_stamp,flow_common)
 	$(call layout_step,3_4_place_detail,place_detail)
 
-$(LAYOUT)/reports/3_5_timing.rpt: flow/timing_placed.tcl $(LAYOUT)/3_4_place_detail.odb $(LAYOUT_COMMON)
+$(LAYOUT)/reports/3_5_timing.rpt: $(call content_stamp,flow_timing_placed) $(LAYOUT)/3_4_place_detail.odb $(call content_stamp,flow_common)
 	$(call layout_step,3_5_timing,timing_placed)
 
 # DEFs beside the databases
