@@ -27,6 +27,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/layout.mk
 include checks/checks.mk
+include tools/gatesim.mk
 
 .PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff-early readme-picture clean
 
