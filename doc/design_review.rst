@@ -99,8 +99,8 @@ record in ``runs/``.
      - serious
      - 80 um wrapper channels and 10 um back gaps under a placement
        blockage: 2174 um.
-     - first placed floorplan (column fit and channel density in its
-       record in ``runs/``)
+     - first placed floorplan, run r02 (column fit and channel density in
+       its record in ``runs/``)
    * - B2
      - The breakdown and the lane rule disagreed (as O4).
      - moderate

@@ -441,9 +441,13 @@ Weight clear
 
 After ``rst_n`` is released the sequencer writes zeros to all 256 words of
 every macro through the functional write port, one word per cycle. Its write
-requests come in cycles ``e0 + 2`` to ``e0 + 257``, and the clear has
+requests come in cycles ``e0 + 2`` to ``e0 + 257``. Each wrapper registers
+the request once more before its write registers, because one sequencer
+register could not reach all twelve wrappers down the SRAM column in a
+cycle, so the last word is written at edge ``e0 + 260``. The clear has
 priority over a lane's write in the wrapper. Frames are accepted from edge
-``e0 + 260``, after the last cleared word is in the array.
+``e0 + 260``, and the first read of an accepted frame reaches the array
+three edges later.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -821,6 +825,11 @@ worst channel, slots 0 to 3  20 dB               45.8, 45.8, 42.9, 42.7 dB
 
 Known limitations
 -----------------
+
+- ``rst_n`` alone does not make the BIST controller's start detection known
+  in a four-state simulation, because the TAP's run request is cleared only
+  by ``trst_n``. In silicon the request holds still and no run starts, and
+  after ``trst_n`` every state is known.
 
 - With the gain state alternating, each state's weights update at the frame
   rate divided by the number of states in use. Spurs that alias together at
