@@ -30,3 +30,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.request", "u_memory_bist.done", "u_tap_controller.bist_start"]
+reason = "the ring's update request flag (ring_clk to clk), BIST done (clk to tck) and the BIST run request (tck to clk) each enter a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through the datapath's two-stage reset synchronizer; the BIST controller synchronizes both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "synchronized in assertion and release on the clk side, so the update stage and its strobe path clear at one edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.shift_stage"]
+to = ["u_config_ring.cfg"]
+reason = "the shift stage is held still by the ring protocol while the update stage copies it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_memory_bist.fail"]
+to = ["u_tap_controller.dr_shift"]
+reason = "fail is held while done is high, and the capture takes it only while the synchronized done is high"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP directly from TRST; it is released with TMS high, where the controller stays in Test-Logic-Reset for the first edges"
+
+# Power at the typical corner from the workload run, fed at the six
+# TopMetal2 pins of each rail (north, south, east), none on the west edge
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+sources.VDD = [
+  ["TopMetal2", 495.12, 2487.02], ["TopMetal2", 995.12, 2487.02],
+  ["TopMetal2", 495.12, 4.0], ["TopMetal2", 995.12, 4.0],
+  ["TopMetal2", 1582.2, 895.36], ["TopMetal2", 1582.2, 1695.36],
+]
+sources.VSS = [
+  ["TopMetal2", 575.12, 2487.02], ["TopMetal2", 1075.12, 2487.02],
+  ["TopMetal2", 575.12, 4.0], ["TopMetal2", 1075.12, 4.0],
+  ["TopMetal2", 1574.2, 875.36], ["TopMetal2", 1574.2, 1675.36],
+]
