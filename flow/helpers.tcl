@@ -58,10 +58,19 @@ proc check_constraint_gaps {} {
   }
 }
 
-proc open_stage {name} {
+# Behind the clock tree the port budgets count from the registers' mean
+# clock arrival, so the constraints are read with ::clock_tree_built set,
+# once the wires are estimated that at_mean_arrival times by.
+proc open_stage {name {clock_tree 0}} {
   load_views
   read_db [layout_file $name odb]
-  read_constraints $::env(LAYOUT_SDC)
+  if {$clock_tree} {
+    source [file join $::env(FLOW_HOME) $::wire_rc_script]
+    estimate_parasitics -placement
+    read_tree_constraints
+  } else {
+    read_constraints $::env(LAYOUT_SDC)
+  }
   source [file join $::env(FLOW_HOME) $::wire_rc_script]
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $::route_layer_low-$::route_layer_high
@@ -327,4 +336,457 @@ proc strip_order {items} {
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock network
+# A sink is a register's or an SRAM's clock pin. Trunk nets drive at least
+# one cell of the tree (a buffer, an inverter or a clock gate), leaf nets
+# only sinks; both are traced from a clock port through the tree cells.
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::clock_gate_master}]
+}
+
+proc clock_tree_cell_output {inst} {
+  if {[[$inst getMaster] isBlock] || (![is_clock_gate $inst] && ![is_repeater $inst])} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc clock_network {net} {
+  set network [dict create trunks {} leaves {} cells {} sinks {}]
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set kind leaves
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set next [clock_tree_cell_output [$iterm getInst]]
+      if {$next eq ""} {
+        dict lappend network sinks $iterm
+      } else {
+        set kind trunks
+        dict lappend network cells [$iterm getInst]
+        lappend pending $next
+      }
+    }
+    dict lappend network $kind $net
+  }
+  return $network
+}
+
+proc clock_port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no clock port $port"
+  }
+  return [$bterm getNet]
+}
+
+proc clock_trunks {} {
+  set trunks {}
+  foreach port $::clock_ports {
+    foreach net [dict get [clock_network [clock_port_net $port]] trunks] {
+      lappend trunks [$net getName]
+    }
+  }
+  return $trunks
+}
+
+# Clock pins of one channel's wrapper registers, for the timer
+proc wrapper_clock_pins {channel} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]
+        || ![regexp {^g_channel\\?\[(\d+)\\?\]\.u_weight_memory\.} [$inst getName] -> index]
+        || $index != $channel} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      lappend pins [sta::db_to_sta_pin $clock]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "channel $channel has no wrapper registers"
+  }
+  return $pins
+}
+
+# SRAM clock lead: the earliest of the wrapper registers' clock arrivals
+# less the latest of the macro's clock pins
+proc sram_pin {sram name} {
+  return [get_pins [list "[$sram getName]/$name"]]
+}
+
+proc sram_clock_lead {channel sram corner} {
+  set wrapper [wrapper_clock_pins $channel]
+  set earliest [tcl::mathfunc::min {*}[lmap pin $wrapper {clock_arrival $pin $corner}]]
+  set latest [tcl::mathfunc::max {*}[lmap name $::sram_clock_pins {clock_arrival [sram_pin $sram $name] $corner}]]
+  return [expr {$earliest - $latest}]
+}
+
+proc sram_lead_lines {} {
+  set lines {}
+  foreach channel [lsort -integer [dict keys [sram_channels]]] {
+    set sram [dict get [sram_channels] $channel]
+    set slow [sram_clock_lead $channel $sram slow]
+    set fast [sram_clock_lead $channel $sram fast]
+    lappend lines [format "SRAM %d leads its wrapper registers by %.3f ns slow, %.3f ns fast" $channel $slow $fast]
+    if {$slow < $::sram_clock_lead} {
+      error "SRAM $channel leads its wrapper registers by only [format %.3f $slow] ns at the slow corner"
+    }
+  }
+  return $lines
+}
+
+# Figures of each tree: sinks, cells, and the registers' insertion delay
+# and skew at both corners; then each clock gate's registers
+proc arrival_range {iterms corner} {
+  set times [lmap iterm $iterms {clock_arrival [sta::db_to_sta_pin $iterm] $corner}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+proc clock_figures {} {
+  set lines {}
+  foreach port $::clock_ports {
+    set network [clock_network [clock_port_net $port]]
+    set registers {}
+    set macros 0
+    foreach iterm [dict get $network sinks] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr macros
+      } else {
+        lappend registers $iterm
+      }
+    }
+    set buffers 0
+    set gates {}
+    foreach inst [dict get $network cells] {
+      if {[is_clock_gate $inst]} {
+        lappend gates $inst
+      } else {
+        incr buffers
+      }
+    }
+    set line [format "%s: %d register and %d SRAM clock pins, %d buffers and inverters, %d trunk and %d leaf nets" \
+      $port [llength $registers] $macros $buffers [llength [dict get $network trunks]] [llength [dict get $network leaves]]]
+    foreach corner {slow fast} {
+      lassign [arrival_range $registers $corner] first mean last
+      append line [format "; %s insertion %.3f to %.3f ns, mean %.3f, skew %.3f" $corner $first $last $mean [expr {$last - $first}]]
+    }
+    lappend lines $line
+    foreach gate $gates {
+      set gated [dict get [clock_network [[$gate findITerm GCLK] getNet]] sinks]
+      set clock_pin [sta::db_to_sta_pin [$gate findITerm CLK]]
+      lassign [arrival_range $gated slow] first mean last
+      lappend lines [format "  gate %s: clock at %.3f ns, %d registers at %.3f to %.3f ns, slow" \
+        [$gate getName] [clock_arrival $clock_pin slow] [llength $gated] $first $last]
+    }
+  }
+  return $lines
+}
+
+# Trunk rule: twice the width and the spacing on the trunk layers, on which
+# every trunk is kept. The leaf nets keep the default rule.
+proc rule_clock_trunks {} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule $::clock_trunk_rule] eq "NULL"} {
+    set layers $::clock_trunk_low:$::clock_trunk_high
+    create_ndr -name $::clock_trunk_rule -width [list $layers *2] -spacing [list $layers *2]
+  }
+  set trunks [clock_trunks]
+  foreach name $trunks {
+    assign_ndr -ndr $::clock_trunk_rule -net $name
+  }
+  set_net_routing -layers $::clock_trunk_low-$::clock_trunk_high [get_nets $trunks]
+  return [llength $trunks]
+}
+
+# SRAM channel fences
+# Behind an exclusive fence the tree builder puts no buffer by the wrapper
+# registers, and it rebuilds the ties of the SRAM pins outside the channel,
+# hundreds of microns from their pins. So the fences are lifted while the
+# tree is built and repaired, and laid again afterwards with the wrapper's
+# cells and every other cell that then stands in them; a repair cell that
+# a repair took out of its channel stays where it went.
+proc channel_fences {} {
+  set fences {}
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[$group getRegion] ne "NULL"} {
+      foreach box [[$group getRegion] getBoundaries] {
+        lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $fences
+}
+
+proc lift_fences {} {
+  set lifted {}
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    lappend lifted [list [$group getName] [$region getName] $boxes [lmap inst [$group getInsts] {$inst getName}]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  return $lifted
+}
+
+proc lay_fences {lifted} {
+  set block [ord::get_db_block]
+  foreach fence $lifted {
+    lassign $fence group_name region_name boxes members
+    set region [odb::dbRegion_create $block $region_name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $group_name]
+    foreach name $members {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      lassign [inst_center $inst] x y
+      set inside 0
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set inside [expr {$inside || ($x > $x1 && $x < $x2 && $y > $y1 && $y < $y2)}]
+      }
+      if {$inside || [regexp {^g_channel\\?\[\d+\\?\]\.u_weight_memory\.} $name]} {
+        $group addInst $inst
+      }
+    }
+  }
+  set fences [channel_fences]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [inst_center $inst] x y
+    foreach fence $fences {
+      lassign $fence group x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+
+# A repair puts a new cell on the nearest free sites, which for a cell
+# between two SRAMs can lie across a macro, hundreds of microns from its
+# net. Each new cell outside the fences whose nets centre in a fence, or in
+# the keep-out beside it, moves there and joins the fence, and the
+# legalizer finds it a place.
+proc gather_new_cells {earlier} {
+  set fences [channel_fences]
+  set gathered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $earlier [$inst getName]] || [$inst getGroup] ne "NULL"
+        || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          set box [$other getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    set reach [dbu [expr {2 * $::macro_halo}]]
+    foreach fence $fences {
+      lassign $fence group x1 y1 x2 y2
+      set x [expr {min(max($sum_x / $count, $x1 + [$master getWidth]), $x2 - [$master getWidth])}]
+      set y [expr {min(max($sum_y / $count, $y1 + [$master getHeight]), $y2 - [$master getHeight])}]
+      if {abs($x - $sum_x / $count) + abs($y - $sum_y / $count) <= $reach} {
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $group addInst $inst
+        incr gathered
+        break
+      }
+    }
+  }
+  return $gathered
+}
+
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Arrival of a clock's rising edge at a pin at one corner, midway between
+# early and late; behind an inverter the pin sees it fall.
+proc clock_arrival {pin corner} {
+  utl::redirectStringBegin
+  report_arrival -scene $corner -digits 4 $pin
+  set text [utl::redirectStringEnd]
+  if {![regexp {\(\w+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+    error "no clock arrival at [get_full_name $pin]: $text"
+  }
+  foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "no clock arrival at [get_full_name $pin]: $text"
+}
+
+# Slack of one side at one corner: the worst, the sum of the misses and
+# their count
+proc corner_slack {corner side} {
+  set checks [expr {$side eq "max" ? "-max_delay -recovery" : "-min_delay -removal"}]
+  utl::redirectStringBegin
+  report_checks -path_delay $side -scenes $corner -format slack_only
+  report_check_types -scenes $corner {*}$checks -violators -format end
+  set text [utl::redirectStringEnd]
+  set worst ""
+  foreach {line group slack} [regexp -all -inline -line {^(\w[\w ]*?)\s+(-?[\d.]+)$} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $side slack at the $corner corner: $text"
+  }
+  set total 0.0
+  set count 0
+  foreach {line slack} [regexp -all -inline -line {(-?[\d.]+) \(VIOLATED\)$} $text] {
+    set total [expr {$total + $slack}]
+    incr count
+  }
+  return [list $worst $total $count]
+}
+
+# Timing lines of a stage: setup at the slow corner, hold at both
+proc report_stage_timing {stage} {
+  set lines {}
+  foreach {corner side label} {slow max setup fast min hold slow min hold} {
+    lassign [corner_slack $corner $side] worst total count
+    lappend lines [format "%s %s: worst %.3f ns, total %.3f ns over %d ends" $label $corner $worst $total $count]
+  }
+  set paths [report_file ${stage}_timing.rpt]
+  report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $paths
+  report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $paths
+  report_checks -scenes slow -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $paths
+  report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators >> $paths
+  return $lines
+}
+
+proc write_summary {stage lines} {
+  set stream [open [report_file ${stage}.rpt] w]
+  foreach line $lines {
+    puts $line
+    puts $stream $line
+  }
+  close $stream
+}
+
+# Instances by master
+proc master_counts {} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  return $counts
+}
+
+proc master_count {counts master} {
+  return [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+}
+
+proc delay_cells {counts} {
+  set total 0
+  dict for {master count} $counts {
+    if {[string match *dlygate* $master]} {
+      incr total $count
+    }
+  }
+  return $total
+}
+
+# Buffers and delay cells added between two counts, by master
+proc added_repeaters {before after} {
+  set added {}
+  dict for {master count} $after {
+    set earlier [master_count $before $master]
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$count != $earlier && $cell ne "" && [get_property $cell is_buffer]} {
+      dict set added $master [expr {$count - $earlier}]
+    }
+  }
+  return $added
+}
+
+# Routed design: router markers, antennas, opens and wire
+proc routed_figures {stage} {
+  utl::redirectStringBegin
+  drt::check_drc -output_file [file normalize [report_file ${stage}_drc.rpt]]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {![regexp {check_drc: (\d+) violations} $log -> count]} {
+    error "the router's checker gave no count: $log"
+  }
+  set antennas [check_antennas -report_file [report_file ${stage}_antennas.rpt]]
+  set opens [check_wiring]
+  utl::redirectStringBegin
+  report_wire_length -summary
+  set wire [utl::redirectStringEnd]
+  set stream [open [report_file ${stage}_wire.rpt] w]
+  puts -nonewline $stream $wire
+  close $stream
+  set diodes [master_count [master_counts] $::antenna_diode]
+  return [list "router markers: $count" "antenna violations: $antennas, $diodes diodes in the design" "wiring faults: $opens"]
+}
+
+# Extracted wires, and the port budgets measured on them again, as
+# sign-off reads the constraints after extraction
+proc extract_routed {} {
+  set_extraction_rules_file [file join $::env(FLOW_HOME) $::extraction_rules]
+  extract_parasitics -for_timing
+  read_tree_constraints
+}
+
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
 }

@@ -90,3 +90,43 @@ set scan_buffer_prefix scan_enable_buffer_
 
 # Placement density
 set place_density 0.60
+
+# Clock trees
+# The Liberty's fanout limit of 8 holds for the clock pins too, so leaf
+# clusters are eight sinks at most.
+set fanout_limit 8
+set clock_ports {clk ring_clk tck}
+set clock_gate_master sg13g2_slgcp_1
+set clock_cluster_size $fanout_limit
+set clock_max_skew 0.15
+set clock_trunk_rule clock_trunk
+set clock_trunk_low Metal3
+set clock_trunk_high Metal5
+
+# Trunk check: the way into a pin may leave the trunk rule within this
+# reach, and default-width stubs up to this length stand at vias.
+set clock_trunk_access_reach 5.0
+set clock_trunk_stub 1.0
+
+# SRAM clock taps
+# Each macro hangs on a buffer of its own, and each pair on a tap of the
+# tree far enough up that its macros are clocked this much before their
+# wrapper registers at the slow corner; the specification asks for 0.35 ns
+# at least.
+set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.35
+set sram_clock_lead_aim 0.7
+
+# Repair behind the tree
+set hold_margin 0.1
+set port_buffer sg13g2_buf_4
+
+# Routing
+# A share of every routing layer is kept back from the global router for
+# the detailed router's vias and pin access.
+set global_route_adjustment 0.3
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
+set extraction_rules platforms/ihp-sg13g2/rcx_patterns.rules
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,84 @@
+# Setup and hold repair behind the clock tree
+source [file join [file dirname [info script]] helpers.tcl]
+
+open_stage 4_1_cts 1
+set block [ord::get_db_block]
+
+# Port buffers
+# Sign-off wants a buffer between each switching port and the logic, and
+# the placement leaves many ports on registers and gates. Each such port
+# gets one, and the repairs keep them.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && (![is_repeater $inst]
+        || ([$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]))} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [list [$net getName]]] \
+      -buffer_name port_buffer_ -net_name port_net_
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [list [$bterm getName]]] \
+      -buffer_name port_buffer_ -net_name port_net_
+  }
+  incr buffered
+}
+set_opt_config -keep_port_buffers 1
+estimate_parasitics -placement
+
+# Repairs
+# Setup is repaired at the slow corner and hold at both, each corner with
+# its own views. Hold keeps a margin, which the SRAMs' inputs need on this
+# kit to stay met at sign-off. The tree's cells are held as they are, since
+# the repairs would size its leaf buffers by the data paths.
+set tree {}
+foreach port $clock_ports {
+  foreach inst [dict get [clock_network [clock_port_net $port]] cells] {
+    lappend tree [sta::db_to_sta_inst $inst]
+  }
+}
+set_dont_touch $tree
+set lifted [lift_fences]
+set earlier [instance_names]
+set placed [master_counts]
+repair_design
+repair_timing -setup -skip_last_gasp -skip_cell_moves
+set repaired [master_counts]
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+set held [master_counts]
+unset_dont_touch $tree
+
+# Legal places
+set joined [lay_fences $lifted]
+set gathered [gather_new_cells $earlier]
+puts "$joined repair cells joined the fences of the SRAM channels, $gathered more were brought into them"
+detailed_placement
+check_placement -verbose
+set trunks [rule_clock_trunks]
+
+# Figures
+estimate_parasitics -placement
+set lines [list "port buffers: $buffered" "repair cells in the channel fences: $joined standing there, $gathered brought in"]
+foreach {label before after} [list "setup and design repair" $placed $repaired "hold repair" $repaired $held] {
+  set added [added_repeaters $before $after]
+  lappend lines [format "%s: %+d buffers and delay cells (%s); delay cells %d before, %d after" \
+    $label [tcl::mathop::+ 0 {*}[dict values $added]] $added [delay_cells $before] [delay_cells $after]]
+}
+lappend lines {*}[clock_figures]
+lappend lines "$trunks trunk nets with the rule $clock_trunk_rule"
+lappend lines {*}[sram_lead_lines]
+lappend lines {*}[report_stage_timing 4_2_cts_repair]
+write_summary 4_2_cts_repair $lines
+
+save_stage 4_2_cts_repair

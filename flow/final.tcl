@@ -1,0 +1,29 @@
+# Final layout and its figures
+source [file join [file dirname [info script]] helpers.tcl]
+
+open_stage 5_3_fill 1
+
+# Final views
+# The database and the DEF are written before extraction, which drops the
+# router's patches. Sign-off reads the DEF.
+write_db [layout_file final odb]
+write_def [layout_file final def]
+write_verilog [layout_file final v]
+
+# Figures
+set lines [routed_figures 6_final]
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getName] ni $fill_cells} {
+    incr cells
+    set area [expr {$area + [master_area $master]}]
+  }
+}
+lappend lines [format "cells without fill: %d, %.0f um2" $cells $area]
+extract_routed
+lappend lines {*}[clock_figures]
+lappend lines {*}[sram_lead_lines]
+lappend lines {*}[report_stage_timing 6_final]
+write_summary 6_final $lines

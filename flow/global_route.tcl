@@ -1,0 +1,54 @@
+# Global routing and antenna repair
+source [file join [file dirname [info script]] helpers.tcl]
+
+open_stage 4_2_cts_repair 1
+
+# Layers and capacity
+# The clock trunks keep to their own layers, and every layer gives up a
+# share of its tracks for the detailed router's vias and pin access.
+set_routing_layers -signal $route_layer_low-$route_layer_high -clock $clock_trunk_low-$clock_trunk_high
+set trunks [rule_clock_trunks]
+set_global_routing_layer_adjustment $route_layer_low-$route_layer_high $global_route_adjustment
+
+# Global routes
+# Overflow past the real tracks stops the router here. Edges over the
+# reduced capacity that still have free tracks pass, and are counted.
+utl::redirectStringBegin
+set failed [catch {global_route -congestion_report_file [report_file 5_1_congestion.rpt] -verbose} message]
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+if {$failed} {
+  error "global routing failed: $message"
+}
+set overflow [regexp -all -inline -line {Overflow: \d+ tracks on \d+ gcell edges, \d+ edges short of tracks} $log]
+if {[llength $overflow] == 0} {
+  error "global routing reported no overflow figures"
+}
+set lines [list "global route: $trunks clock trunks on $clock_trunk_low to $clock_trunk_high" \
+  "global route, last round: [lindex $overflow end]"]
+
+# Antennas
+# The diodes stand at the gates that they guard, so the fences are lifted
+# while they are placed, as for the tree.
+set lifted [lift_fences]
+set before [check_antennas -report_file [report_file 5_1_antennas_before.rpt]]
+set cells [master_counts]
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+set diodes [expr {[master_count [master_counts] $antenna_diode] - [master_count $cells $antenna_diode]}]
+set joined [lay_fences $lifted]
+connect_supplies
+check_placement -verbose
+set after [check_antennas -report_file [report_file 5_1_antennas.rpt]]
+lappend lines "antennas: $before nets before repair, $diodes diodes, $after nets after; $joined cells joined the channel fences"
+if {$after > 0} {
+  puts "the detailed router cures the antennas that the diodes left"
+}
+
+# Figures on the global routes
+estimate_parasitics -global_routing
+lappend lines {*}[clock_figures]
+lappend lines {*}[sram_lead_lines]
+lappend lines {*}[report_stage_timing 5_1_global_route]
+write_summary 5_1_global_route $lines
+
+save_stage 5_1_global_route
