@@ -1,4 +1,5 @@
-# Layout steps up to a placed and timed design
+# Layout steps up to a placed and timed design, then to the routed one and
+# its GDS
 
 BUILD ?= build
 LAYOUT := $(BUILD)/layout
@@ -36,8 +37,16 @@ $(eval $(call content_rule,flow_scan_swap,flow/scan_swap.tcl))
 $(eval $(call content_rule,flow_setup,flow/setup.tcl))
 $(eval $(call content_rule,flow_taps,flow/taps.tcl))
 $(eval $(call content_rule,flow_timing_placed,flow/timing_placed.tcl))
+$(eval $(call content_rule,flow_cts,flow/cts.tcl))
+$(eval $(call content_rule,flow_cts_repair,flow/cts_repair.tcl))
+$(eval $(call content_rule,flow_global_route,flow/global_route.tcl))
+$(eval $(call content_rule,flow_detail_route,flow/detail_route.tcl))
+$(eval $(call content_rule,flow_fill,flow/fill.tcl))
+$(eval $(call content_rule,flow_final,flow/final.tcl))
+$(eval $(call content_rule,flow_gds_merge,flow/gds_merge.py))
 
 .PHONY: layout layout-check layout-check-damaged layout-picture layout-clean
+.PHONY: route gds route-check-trunks route-check-trunks-damaged
 
 layout: $(LAYOUT)/reports/3_5_timing.rpt
 
@@ -79,6 +88,65 @@ $(LAYOUT)/3_4_place_detail.odb: $(call content_stamp,flow_place_detail) $(LAYOUT
 
 $(LAYOUT)/reports/3_5_timing.rpt: $(call content_stamp,flow_timing_placed) $(LAYOUT)/3_4_place_detail.odb $(call content_stamp,flow_common)
 	$(call layout_step,3_5_timing,timing_placed)
+
+# Clock trees, repair and routing
+route: $(LAYOUT)/final.def
+
+$(LAYOUT)/4_1_cts.odb: $(call content_stamp,flow_cts) $(LAYOUT)/3_4_place_detail.odb $(call content_stamp,flow_common)
+	$(call layout_step,4_1_cts,cts)
+
+$(LAYOUT)/4_2_cts_repair.odb: $(call content_stamp,flow_cts_repair) $(LAYOUT)/4_1_cts.odb $(call content_stamp,flow_common)
+	$(call layout_step,4_2_cts_repair,cts_repair)
+
+$(LAYOUT)/5_1_global_route.odb: $(call content_stamp,flow_global_route) $(LAYOUT)/4_2_cts_repair.odb $(call content_stamp,flow_common)
+	$(call layout_step,5_1_global_route,global_route)
+
+$(LAYOUT)/5_2_detail_route.odb: $(call content_stamp,flow_detail_route) $(LAYOUT)/5_1_global_route.odb $(call content_stamp,flow_common)
+	$(call layout_step,5_2_detail_route,detail_route)
+
+$(LAYOUT)/5_3_fill.odb: $(call content_stamp,flow_fill) $(LAYOUT)/5_2_detail_route.odb $(call content_stamp,flow_common)
+	$(call layout_step,5_3_fill,fill)
+
+$(LAYOUT)/final.odb: $(call content_stamp,flow_final) $(LAYOUT)/5_3_fill.odb $(call content_stamp,flow_common)
+	$(call layout_step,6_final,final)
+
+# GDS: the final DEF with the kit's cell and SRAM layouts. The SRAM's own
+# GDS holds empty corner and edge cells of its bit array.
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+IHP_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTER := RM_IHPSG13_2P_256x32_c2_bm_bist
+PYTHON_EXE ?= python3
+GDS_MERGE = $(PYTHON_EXE) flow/gds_merge.py --top alwar_scc --map $(IHP_PLATFORM)/sg13g2.map \
+  --lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef --lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  --lef $(IHP_REF)/sg13g2_sram/lef/$(SRAM_MASTER).lef \
+  --gds $(IHP_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(IHP_REF)/sg13g2_sram/gds/$(SRAM_MASTER).gds \
+  --allow-empty 'RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+
+gds: $(LAYOUT)/final.gds
+
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def $(call content_stamp,flow_gds_merge)
+	$(GDS_MERGE) --def $< --out $@ > $(LAYOUT)/logs/gds_merge.log 2>&1 || { tail -20 $(LAYOUT)/logs/gds_merge.log; exit 1; }
+	@tail -1 $(LAYOUT)/logs/gds_merge.log
+
+# Clock trunks of the routed design
+LAYOUT_TRUNKS = CHECK_DEF=$(1) $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_clock_trunks.tcl
+
+route-check-trunks: $(LAYOUT)/final.def
+	$(call LAYOUT_TRUNKS,$<) > $(LAYOUT)/logs/check_clock_trunks.log 2>&1 || { tail -40 $(LAYOUT)/logs/check_clock_trunks.log; exit 1; }
+	@grep -E '^(PASS|FAIL|trunk wire|check_clock_trunks)' $(LAYOUT)/logs/check_clock_trunks.log
+
+# Trunk check on damaged copies: the root trunk's Metal5 moved to Metal2,
+# and the trunk rule taken off the net below it
+route-check-trunks-damaged: $(LAYOUT)/final.def
+	sed -e '/^    - clknet_0_clk /,/;$$/s/NEW Metal5 (/NEW Metal2 (/' $< > $(LAYOUT)/damaged_trunk_layer.def
+	sed -e '/^    - clknet_1_0_0_clk /,/;$$/s/ + NONDEFAULTRULE clock_trunk//' $< > $(LAYOUT)/damaged_trunk_rule.def
+	@for damaged in layer rule; do \
+	  if cmp -s $< $(LAYOUT)/damaged_trunk_$$damaged.def; then echo "the $$damaged damage changed nothing"; exit 1; fi; \
+	  if $(call LAYOUT_TRUNKS,$(LAYOUT)/damaged_trunk_$$damaged.def) > $(LAYOUT)/logs/check_trunks_damaged_$$damaged.log 2>&1; then \
+	    echo "the trunk check passed a layout with a damaged trunk $$damaged"; exit 1; \
+	  fi; \
+	  echo "damaged trunk $$damaged:"; grep -A2 '^FAIL' $(LAYOUT)/logs/check_trunks_damaged_$$damaged.log; \
+	done
 
 # DEFs beside the databases
 $(LAYOUT)/%.def: $(LAYOUT)/%.odb
