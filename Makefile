@@ -29,7 +29,7 @@ include tools/layout.mk
 include checks/checks.mk
 include tools/gatesim.mk
 
-.PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff-early readme-picture clean
+.PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff signoff-own signoff-early readme-picture clean
 
 all: layout
 
@@ -55,6 +55,21 @@ bench:
 # Constraints and taps of the placed design
 signoff-early: $(LAYOUT)/3_4_place_detail.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
+
+# Whole sign-off from a clean checkout: layout to GDS, the sign-off command
+# in every mode and corner, then the project's own checks of the final
+# layout. A miss listed in signoff/pending leaves the verdict open.
+SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc
+FINAL := $(LAYOUT)/final
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+	$(MAKE) signoff-own
+
+signoff-own:
+	$(MAKE) gate-scan gate-scan-broken-caught gate-reset-x gate-bist GATE_NETLIST=$(FINAL).v
+	$(MAKE) checks checks-fail CHECKS_DEF=$(FINAL).def CHECKS_IR=$(SIGNOFF_OUT)/ir
+	$(MAKE) route-check-trunks route-check-trunks-damaged layout-check
 
 # Landing check: the function checks beside the layout chain
 ci:
