@@ -76,7 +76,7 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 ci-function: cases-check docs-check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_CORES)
 
 ci-layout:
 	$(MAKE) layout
@@ -85,7 +85,7 @@ ci-layout:
 	$(MAKE) signoff-early
 
 # The README's small picture, committed; it names the run it shows
-readme-picture: $(LAYOUT)/3_4_place_detail.def flow/picture.tcl
+readme-picture: $(LAYOUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/layout.png PICTURE_RESOLUTION=4.0 \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT)/logs/readme_picture.log 2>&1
 	@test -s doc/images/layout.png

@@ -111,13 +111,16 @@ record in ``runs/``.
      - not a fault
      - None; the kit's process specification (section on maximum current
        densities) gives them per via.
-     - current-density check after routing (not built yet)
+     - the own current-density check in ``make signoff`` (per cut on
+       cut layers)
    * - B4
      - SRAM input hold taken at a sharp clock edge; at 0.35 ns slew it needs
        about 210 delay cells per macro.
      - minor
      - Macros clocked at least 0.35 ns before their wrapper registers.
-     - hold at every corner after the clock tree (not built yet)
+     - routed run r05: the SRAMs lead their wrapper registers by 0.76 to
+       0.96 ns at the slow corner, hold is met at every corner, and hold
+       repair added 601 cells, 224 of them delay cells
    * - R1
      - Weights for a 10 MHz spur have converged in several gain states. A
        frame 31 cycles after the last realigns the timer; an NCO that steps

@@ -44,9 +44,9 @@ first trial synthesis at the slow corner gave about 45,800 cells (6,800 of
 them registers) with two lanes and 59,200 with three. A lane is about 12,300
 cells, and a third lane with the wider tone slots that come with it adds about
 13,400. Two lanes are nearer the estimate of 32,000 instances, and
-both sizes stay under the specification's limit of 64,000 cells. The count
-that the flow's own synthesis records is given in its run record in
-``runs/``.
+both sizes stay under the specification's limit of 64,000 cells. The flow's
+own synthesis, which keeps every register, counted 48,642 cells with two
+lanes and 62,247 with three (run r01 in ``runs/``).
 
 =============  =====================================  ===========  ===========
 Symbol         Meaning                                LANES = 2    LANES = 3
@@ -692,9 +692,10 @@ size follows from the starting utilization of 53%, counted as standard cells
 plus macros over the core. The twelve macros take
 ``12 * 702.83 * 136.97 = 1.155 mm2``. With an estimate of 0.6 mm2
 of cells, the core is ``(0.6 + 1.155) / 0.53 = 3.31 mm2``, about 1439 um wide
-and 2302 um high. These are estimates, and the core of the synthesized
-netlist is given in the placed run's record in ``runs/``. The die adds about
-45 um on every side for the supply ring and the pins.
+and 2302 um high. These are estimates. The frozen RTL synthesizes to
+0.752 mm2 of cells, which gives a core of 1499.52 by 2400.30 um
+(3.599 mm2) at 52.98%. The die adds about 45 um on every side for the supply
+ring and the pins, 1589.76 by 2491.02 um, or 3,960,124 um2 (run r04).
 
 The macros stand in one column along the east edge, centred in height, with
 channel 0 at the north end. Pairs face each other, the upper macro in R0 and
@@ -823,6 +824,15 @@ tones per channel            4 at least          4
 worst channel, slots 0 to 3  20 dB               45.8, 45.8, 42.9, 42.7 dB
 ===========================  ==================  ===========================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 15baa8c, after the first routed layout and the
+whole sign-off run (run r05 in ``runs/``). A later change of the RTL needs a
+reason from a report, a review or a failing test, named in its commit. The
+outline at 53% starting utilization with the frozen RTL is the die of
+1589.76 by 2491.02 um given under *Floorplan*.
+
 Known limitations
 -----------------
 
@@ -846,5 +856,5 @@ Known limitations
   specification directly.
 - The RTL has no scan chains, which scan insertion adds to the netlist, so
   only the netlist can be shifted.
-- The trial synthesis of 45,800 cells is well above the estimate of
-  32,000 instances, though under the limit of 64,000.
+- The synthesis of 48,642 cells is well above the estimate of 32,000
+  instances, though under the limit of 64,000.
