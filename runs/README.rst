@@ -14,10 +14,12 @@ r02     ad973ff  placement       -0.97 ns    -24.2 ns   -0.28 ns    n/a       n/
 r03     cf27762  placement       -1.47 ns    -28.8 ns   -0.28 ns    n/a       n/a    not recorded
 r04     04ec25c  placement       +0.46 ns    0          -0.26 ns    n/a       n/a    2,084,215 um2
 r05     41e6cf0  sign-off        +0.637 ns   0          +0.062 ns   0 *       0      2,117,062 um2
+r06     520bb17  sign-off pass   +0.637 ns   0          +0.062 ns   0 *       0      2,117,062 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
 counts start with routing. (*) Global routing of r05 left 328 tracks over
 the capacity that the router keeps back, at the west ends of the SRAM
 channels, and no edge short of real tracks; r05's slacks and DRC count are
-the sign-off run's, with extracted parasitics and the kit's deck.
+the sign-off run's, with extracted parasitics and the kit's deck; r06
+signed off the layout of r05.
