@@ -70,6 +70,7 @@ signoff-own:
 	$(MAKE) gate-scan gate-scan-broken-caught gate-reset-x gate-bist GATE_NETLIST=$(FINAL).v
 	$(MAKE) checks checks-fail CHECKS_DEF=$(FINAL).def CHECKS_IR=$(SIGNOFF_OUT)/ir
 	$(MAKE) route-check-trunks route-check-trunks-damaged layout-check
+	$(MAKE) handoff
 
 # Landing check: the function checks beside the layout chain
 ci:
