@@ -11,8 +11,9 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl $(LAYOUT_HOOKS)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # One laypnr step
 define layout_step
@@ -164,7 +165,9 @@ layout-check: $(LAYOUT)/3_4_place_detail.def $(LAYOUT)/2_1_floorplan.def
 layout-check-damaged: $(LAYOUT)/3_4_place_detail.def $(LAYOUT)/2_1_floorplan.def
 	sed -e '/^    - g_channel\\\[4\\\]\.u_weight_memory\.u_sram /s/ ) N / ) FS /' $< > $(LAYOUT)/damaged_macro.def
 	sed -e '/^    - in_valid + NET in_valid/,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 1000000 )/' $< > $(LAYOUT)/damaged_pin.def
-	@for damaged in macro pin; do \
+	sed -e '/^    - clk + NET clk/,/FIXED/s/FIXED ( [0-9]* \([0-9]*\) )/FIXED ( 100000 \1 )/' $< > $(LAYOUT)/damaged_clock_pin.def
+	sed -e '/^    - g_lane\\\[0\\\]\.u_lms_lane\.[^ ]* sg13g2_sdfrbp/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 200000 )/' $< > $(LAYOUT)/damaged_unit.def
+	@for damaged in macro pin clock_pin unit; do \
 	  if cmp -s $< $(LAYOUT)/damaged_$$damaged.def; then echo "the $$damaged damage changed nothing"; exit 1; fi; \
 	  if $(call LAYOUT_CHECK,$(LAYOUT)/damaged_$$damaged.def) > $(LAYOUT)/logs/check_damaged_$$damaged.log 2>&1; then \
 	    echo "the check passed a layout with a damaged $$damaged"; exit 1; \
@@ -182,30 +185,3 @@ $(LAYOUT)/%.png: $(LAYOUT)/%.def flow/picture.tcl
 
 layout-clean:
 	rm -rf $(LAYOUT)
-
-# Hand-off views of the signed-off layout: GDS, netlist, SPEF and SDC as
-# signed off, and a LEF abstract and one Liberty view per corner, each
-# corner in a session of its own. The SPEF is the sign-off run's extraction.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_PARASITICS ?= $(BUILD)/signoff/alwar_scc/parasitics
-HANDOFF_SPEF_slow := slow_1p08V_125C
-HANDOFF_SPEF_fast := fast_1p32V_m40C
-
-$(eval $(call content_rule,flow_handoff,flow/handoff.tcl))
-
-.PHONY: handoff
-
-handoff: $(LAYOUT)/final.gds $(call content_stamp,flow_handoff)
-	@test -s $(HANDOFF_PARASITICS)/$(HANDOFF_SPEF_slow).spef || { echo "no sign-off parasitics in $(HANDOFF_PARASITICS): run make signoff first"; exit 1; }
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
-	for corner in slow fast; do \
-	  spef=$(HANDOFF_PARASITICS)/$$( [ $$corner = slow ] && echo $(HANDOFF_SPEF_slow) || echo $(HANDOFF_SPEF_fast) ).spef; \
-	  LAYOUT_DIR=$(LAYOUT) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=constraints/func.sdc HANDOFF_SPEF=$$spef \
-	    $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF)/logs/$$corner.log flow/handoff.tcl > /dev/null \
-	    || { tail -20 $(HANDOFF)/logs/$$corner.log; exit 1; }; \
-	  cp $$spef $(HANDOFF)/alwar_scc_$$corner.spef; \
-	done
-	cp $(LAYOUT)/final.gds $(HANDOFF)/alwar_scc.gds
-	cp $(LAYOUT)/final.v $(HANDOFF)/alwar_scc.v
-	mkdir -p $(HANDOFF)/constraints && cp constraints/*.sdc $(HANDOFF)/constraints/
-	@ls $(HANDOFF)
