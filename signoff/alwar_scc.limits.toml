@@ -87,3 +87,10 @@ max = 36
 [[goal]]
 figure = "bench_tones_per_channel"
 min = 4
+
+# Outline at RTL freeze: the 1.6:1 rectangle that 53% starting utilization
+# gives the frozen netlist, about 3.96 mm2, held within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 3920000
+max = 4000000
