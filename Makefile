@@ -28,6 +28,7 @@ include tools/synth.mk
 include tools/layout.mk
 include checks/checks.mk
 include tools/gatesim.mk
+include tools/handoff.mk
 
 .PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff signoff-own signoff-early readme-picture clean
 
@@ -82,7 +83,7 @@ ci-function: cases-check docs-check
 ci-layout:
 	$(MAKE) layout
 	$(MAKE) layout-check layout-check-damaged
-	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT)/3_4_place_detail.v EQ_SCAN=1 EQ_DIR=$(BUILD)/layout/eqcheck
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT)/3_4_place_detail.v EQ_SCAN=1 EQ_DIR=$(BUILD)/layout/equivalence
 	$(MAKE) signoff-early
 
 # The README's small picture, committed; it names the run it shows

@@ -94,9 +94,11 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance} {
 if {[def_die_area $::env(CHECK_FLOORPLAN_DEF)] ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
   lappend problems "the die differs from the floorplan's"
 }
-set aspect [expr {double([$core dy]) / [$core dx]}]
-if {abs($aspect - $aspect_ratio) > 0.01} {
-  lappend problems [format "core height over width %.3f, planned %.2f" $aspect $aspect_ratio]
+set aspect [expr {double([$die dy]) / [$die dx]}]
+puts [format "     die %.2f x %.2f um, %.0f um2, height over width %.4f" [um [$die dx]] [um [$die dy]] \
+  [expr {[um [$die dx]] * [um [$die dy]]}] $aspect]
+if {abs($aspect - $aspect_ratio) > 0.001} {
+  lappend problems [format "die height over width %.4f, planned %.2f" $aspect $aspect_ratio]
 }
 verdict "utilization at the floorplan" $problems
 
@@ -279,6 +281,92 @@ dict for {edge entries} $along {
   }
 }
 verdict "pins in order" $problems
+
+# Clock pin at its sinks
+set problems {}
+set bterm [$block findBTerm clk]
+set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+lassign [clock_sink_center clk] sink_x sink_y sinks
+set offset [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sink_x)}]
+puts [format "     clk pin %.1f um from the centre of its %d sinks along the north edge" [um $offset] $sinks]
+if {$offset > [dbu $clock_pin_reach]} {
+  lappend problems [format "clk stands %.1f um from its sinks' centre, more than %.1f" [um $offset] $clock_pin_reach]
+}
+verdict "clock pin" $problems
+
+# Frame registers at the west pins
+set problems {}
+set registers [registers_by_clock]
+set count 0
+set worst 0
+foreach {edge name} $order {
+  if {$edge ne "west"} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $registers [$inst getName]]
+        || !(([$bterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "D")
+             || ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]))} {
+      continue
+    }
+    incr count
+    lassign [inst_center $inst] x y
+    set worst [expr {max($worst, abs($y - $pin_y))}]
+    if {[[$inst getBBox] xMax] > [$core xMin] + [dbu $west_band_width] || abs($y - $pin_y) > [dbu $frame_register_reach]} {
+      lappend problems [format "%s of %s stands at (%.1f %.1f), away from its pin" [$inst getName] $name [um $x] [um $y]]
+    }
+  }
+}
+puts [format "     %d frame registers in the west band, the farthest %.1f um from its pin's height" $count [um $worst]]
+if {$count < 700} {
+  lappend problems "only $count registers at the west pins"
+}
+verdict "frame registers" $problems
+
+# Units at their planned heights, by their registers
+set problems {}
+set units {}
+foreach inst [$block getInsts] {
+  foreach {label pattern} $unit_patterns {
+    if {[regexp $pattern [$inst getName]]} {
+      dict set units [$inst getName] $label
+      break
+    }
+  }
+}
+set targets [unit_targets $units]
+set sums {}
+dict for {name label} $units {
+  lassign [inst_center [$block findInst $name]] x y
+  dict lappend sums $label $y
+}
+lassign [macro_column] column_bottom column_top
+set lanes [llength [lsearch -all -inline -glob [dict keys $targets] lane_*]]
+set per_lane [expr {12 / $lanes}]
+dict for {label heights} $sums {
+  set centre [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  puts [format "     %-18s %6d registers, centre at y %7.1f um" $label [llength $heights] [um $centre]]
+  if {[regexp {^lane_(\d+)$} $label -> lane]} {
+    lassign [channel_span [expr {$lane * $per_lane}] [expr {($lane + 1) * $per_lane - 1}]] low high
+  } elseif {$label in $mid_units} {
+    set reach [expr {($column_top - $column_bottom) / 6}]
+    set low [expr {[dict get $targets $label] - $reach}]
+    set high [expr {[dict get $targets $label] + $reach}]
+  } elseif {$label in {ring tap_bist}} {
+    set low [expr {[$core yMax] - [$core dy] / 4}]
+    set high [$core yMax]
+  } else {
+    continue
+  }
+  if {$centre < $low || $centre > $high} {
+    lappend problems [format "%s centres at y %.1f um, planned %.1f to %.1f" $label [um $centre] [um $low] [um $high]]
+  }
+}
+verdict "unit placement" $problems
 
 # Chains are followed through buffers and inverters, which the placer's
 # repairs may have put into them.

@@ -20,21 +20,72 @@ dict for {channel sram} $channels {
   }
 }
 
+# Tree cells from the Liberty
+# Plain buffers of drive 4 and up build the tree, and the strongest one is
+# its root; inverters would flip the sense of the gated branches, and the
+# weaker buffers' slew would not reach across a channel.
+set tree_buffers {}
+foreach cell [get_lib_cells -quiet */*] {
+  set name [get_name $cell]
+  if {![get_property $cell is_buffer] || [string match *dly* $name] || [dict exists $tree_buffers $name]} {
+    continue
+  }
+  set output [lindex [get_lib_pins -of_objects $cell -filter "direction == output"] 0]
+  set resistance [get_property $output drive_resistance]
+  if {$resistance <= $clock_buffer_resistance} {
+    dict set tree_buffers $name $resistance
+  }
+}
+if {[dict size $tree_buffers] < 2} {
+  error "the Liberty offers [dict size $tree_buffers] clock buffers"
+}
+set root_buffer [lindex [lsort -stride 2 -index 1 -real $tree_buffers] 0]
+
+# Trunk wires as the builder sees them
+# The trunks will carry twice the width on Metal3 to Metal5, so the builder
+# gets their resistance, half that of a default wire on those layers, and
+# the same capacitance per micron: the wider wire's area capacitance is
+# about what the doubled spacing takes off its coupling.
+set layer_rc {}
+set stream [open [file join $::env(FLOW_HOME) $wire_rc_script]]
+foreach {line layer resistance capacitance} [regexp -all -inline -line \
+    {^set_layer_rc -layer (\w+) -resistance (\S+) -capacitance (\S+)} [read $stream]] {
+  dict set layer_rc $layer [list $resistance $capacitance]
+}
+close $stream
+set trunk_layers {}
+foreach layer [lrange $signal_layers [lsearch $signal_layers $clock_trunk_low] [lsearch $signal_layers $clock_trunk_high]] {
+  if {![dict exists $layer_rc $layer]} {
+    error "no wire resistance for $layer"
+  }
+  lappend trunk_layers $layer
+}
+set trunk_resistance [expr {[tcl::mathop::+ {*}[lmap layer $trunk_layers {lindex [dict get $layer_rc $layer] 0}]] / [llength $trunk_layers] / 2}]
+set trunk_capacitance [expr {[tcl::mathop::+ {*}[lmap layer $trunk_layers {lindex [dict get $layer_rc $layer] 1}]] / [llength $trunk_layers]}]
+set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
+
 # Trees
 set lifted [lift_fences]
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none \
+  -buf_list [dict keys $tree_buffers] -root_buf $root_buffer {*}$tree_builder_options
 report_cts -out_file [report_file 4_1_cts_tree.rpt]
+
+# Propagated clocks from here on, or every arrival reads zero
+estimate_parasitics -placement
+read_tree_constraints
+set lines [list [format "tree buffers %s, root %s; trunk wire %.3g kohm/um, %.3g pF/um" \
+  [dict keys $tree_buffers] $root_buffer $trunk_resistance $trunk_capacitance]]
+lappend lines {*}[lmap line [clock_figures] {string cat "before the SRAM taps: " $line}]
 
 # SRAM clock taps
 # Each macro's clock comes from a driver at its clock pins, and the two
-# drivers of a pair from one tap on the tree above the wrapper register
-# nearest the pair's clock pins. The tap climbs that register's branch one
-# level at a time, passing nets that already drive the fanout limit, until
-# both macros lead their wrapper registers by the aim at the slow corner.
-# It stands beside the pin of the tapped net nearest the pair, so that the
-# net gains a short stub only, and the long way to the pair is a trunk of
-# its own.
+# drivers of a pair from one tap. Every pair's tap hangs at one planned
+# level of the tree, counted from the root along the branch of the wrapper
+# register nearest the pair: the deepest level at which every SRAM leads
+# its wrapper registers by the aim at the slow corner. The tap stands
+# beside the pin of the tapped net nearest the pair, so that the net gains
+# a short stub only, and the long way to the pair is a trunk of its own.
 proc tree_ancestors {net} {
   set nets {}
   while {1} {
@@ -92,6 +143,8 @@ proc sram_driver_place {sram} {
 }
 
 set taps {}
+set branches {}
+set tap_inputs {}
 for {set pair 0} {$pair < [dict size $channels] / 2} {incr pair} {
   set pair_channels [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]
   set places [lmap channel $pair_channels {sram_driver_place [dict get $channels $channel]}]
@@ -111,45 +164,66 @@ for {set pair 0} {$pair < [dict size $channels] / 2} {incr pair} {
       }
     }
   }
-  set levels [tree_ancestors [$nearest getNet]]
-  set level [lsearch -exact [lmap net $levels {expr {[net_loads $net] < $fanout_limit}}] 1]
-  if {$level < 0} {
-    error "SRAM pair $pair: no tree net above its wrapper registers has room for a tap"
-  }
+  set branch [lreverse [tree_ancestors [$nearest getNet]]]
+  dict set branches $pair $branch
 
-  set first [lindex $levels $level]
   set drivers {}
   foreach channel $pair_channels place $places {
     set sram [dict get $channels $channel]
     foreach name $sram_clock_pins {
-      [$sram findITerm $name] connect $first
+      [$sram findITerm $name] connect [lindex $branch 0]
     }
     lappend drivers [clock_buffer [lmap name $sram_clock_pins {sram_pin $sram $name}] {*}$place \
       sram_clock_driver_$channel sram_clock_$channel]
   }
   set tap [clock_buffer [lmap driver $drivers {sta::db_to_sta_pin [signal_input $driver]}] \
-    {*}[nearest_pin $first $pair_x $pair_y] sram_clock_tap_$pair sram_clock_trunk_$pair]
-  set input [signal_input $tap]
-  while {1} {
-    estimate_parasitics -placement
-    set leads [lmap channel $pair_channels {sram_clock_lead $channel [dict get $channels $channel] slow}]
-    set lead [tcl::mathfunc::min {*}$leads]
-    puts [format "SRAMs %d and %d: tap on %s, leads by %.3f ns" {*}$pair_channels [[$input getNet] getName] $lead]
-    incr level
-    while {$level < [llength $levels] && [net_loads [lindex $levels $level]] >= $fanout_limit} {
-      incr level
+    {*}[nearest_pin [lindex $branch 0] $pair_x $pair_y] sram_clock_tap_$pair sram_clock_trunk_$pair]
+  dict set tap_inputs $pair [list $tap [signal_input $tap] $pair_x $pair_y]
+}
+
+proc hang_taps {level} {
+  global branches tap_inputs fanout_limit
+  dict for {pair entry} $tap_inputs {
+    lassign $entry tap input pair_x pair_y
+    set net [lindex [dict get $branches $pair] $level]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      if {[net_loads $net] >= $fanout_limit} {
+        return 0
+      }
+      $input connect $net
     }
-    if {$lead >= $sram_clock_lead_aim || $level == [llength $levels]} {
-      break
-    }
-    set net [lindex $levels $level]
     lassign [nearest_pin $net $pair_x $pair_y] x y
-    $input disconnect
-    $input connect $net
     $tap setLocation [expr {$x - [[$tap getMaster] getWidth] / 2}] [expr {$y - [[$tap getMaster] getHeight] / 2}]
   }
-  dict set taps $pair [[$input getNet] getName]
+  return 1
 }
+
+set depth [tcl::mathfunc::min {*}[lmap branch [dict values $branches] {llength $branch}]]
+set planned ""
+for {set level [expr {$depth - 1}]} {$level >= 0} {incr level -1} {
+  if {![hang_taps $level]} {
+    continue
+  }
+  estimate_parasitics -placement
+  set leads {}
+  dict for {channel sram} $channels {
+    lappend leads [sram_clock_lead $channel $sram slow]
+  }
+  puts [format "SRAM taps at tree level %d: leads %.3f to %.3f ns" $level \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  if {[tcl::mathfunc::min {*}$leads] >= $sram_clock_lead_aim} {
+    set planned $level
+    break
+  }
+}
+if {$planned eq ""} {
+  error "no level of the tree gives every SRAM a lead of $sram_clock_lead_aim ns"
+}
+dict for {pair entry} $tap_inputs {
+  dict set taps $pair [[[lindex $entry 1] getNet] getName]
+}
+lappend lines "SRAM taps at tree level $planned from the root"
 
 # Legal places
 set joined [lay_fences $lifted]
@@ -165,7 +239,16 @@ estimate_parasitics -placement
 read_tree_constraints
 
 # Tree figures
-set lines [clock_figures]
+# The taps load the tapped nets, so the registers' skew is measured again
+# and must stay within the builder's limit.
+set after_taps [clock_figures]
+lappend lines {*}$after_taps
+if {![regexp {slow insertion \S+ to \S+ ns, mean \S+, skew (\S+);} [lindex $after_taps 0] -> skew]} {
+  error "no skew in [lindex $after_taps 0]"
+}
+if {$skew > $clock_max_skew} {
+  error "the clk registers' skew is $skew ns with the SRAM taps, over $clock_max_skew ns"
+}
 lappend lines "$trunks trunk nets with the rule $clock_trunk_rule on $clock_trunk_low to $clock_trunk_high"
 dict for {pair net} $taps {
   lappend lines "SRAMs [expr {2 * $pair}] and [expr {2 * $pair + 1}]: tap on $net"

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # Sign-off wants a buffer between each switching port and the logic, and
 # the placement leaves many ports on registers and gates. Each such port
 # gets one, and the repairs keep them.
-set buffered 0
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
@@ -26,15 +26,15 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [list [$net getName]]] \
-      -buffer_name port_buffer_ -net_name port_net_
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [get_nets [list [$net getName]]] \
+      -buffer_name port_buffer_ -net_name port_net_]
   } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [list [$bterm getName]]] \
-      -buffer_name port_buffer_ -net_name port_net_
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [list [$bterm getName]]] \
+      -buffer_name port_buffer_ -net_name port_net_]
   }
-  incr buffered
 }
-set_opt_config -keep_port_buffers 1
+set buffered [llength $port_buffers]
+set_dont_touch $port_buffers
 estimate_parasitics -placement
 
 # Repairs
@@ -53,9 +53,9 @@ set lifted [lift_fences]
 set earlier [instance_names]
 set placed [master_counts]
 repair_design
-repair_timing -setup -skip_last_gasp -skip_cell_moves
+repair_timing -setup -skip_last_gasp {*}$repair_timing_options
 set repaired [master_counts]
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 set held [master_counts]
 unset_dont_touch $tree
 

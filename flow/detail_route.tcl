@@ -19,7 +19,7 @@ save_stage 5_2_detail_route
 # Figures on extracted wires
 # The database is written first, since extraction drops the router's
 # patches.
-extract_routed
+extract_routed 5_2_detail_route
 lappend lines {*}[clock_figures]
 lappend lines {*}[sram_lead_lines]
 lappend lines {*}[report_stage_timing 5_2_detail_route]

@@ -22,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 lappend lines [format "cells without fill: %d, %.0f um2" $cells $area]
-extract_routed
+extract_routed 6_final
 lappend lines {*}[clock_figures]
 lappend lines {*}[sram_lead_lines]
 lappend lines {*}[report_stage_timing 6_final]

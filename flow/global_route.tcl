@@ -11,21 +11,44 @@ set trunks [rule_clock_trunks]
 set_global_routing_layer_adjustment $route_layer_low-$route_layer_high $global_route_adjustment
 
 # Global routes
-# Overflow past the real tracks stops the router here. Edges over the
-# reduced capacity that still have free tracks pass, and are counted.
+# Any gcell edge over the capacity left after the planned reserve stops
+# the stage. The router lists each such edge in its congestion report.
+set congestion_file [report_file 5_1_congestion.rpt]
+file delete $congestion_file
 utl::redirectStringBegin
-set failed [catch {global_route -congestion_report_file [report_file 5_1_congestion.rpt] -verbose} message]
+set failed [catch {global_route -congestion_report_file $congestion_file -allow_congestion -verbose} message]
 set log [utl::redirectStringEnd]
 puts -nonewline $log
 if {$failed} {
   error "global routing failed: $message"
 }
-set overflow [regexp -all -inline -line {Overflow: \d+ tracks on \d+ gcell edges, \d+ edges short of tracks} $log]
-if {[llength $overflow] == 0} {
-  error "global routing reported no overflow figures"
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / +\d+ / +(\d+)\s*$} $log -> total]} {
+  error "global routing gave no congestion table"
+}
+set edges 0
+set overflow 0
+if {[file exists $congestion_file]} {
+  set stream [open $congestion_file]
+  set text [read $stream]
+  close $stream
+  set edges [regexp -all {violation type:} $text]
+  foreach {line tracks} [regexp -all -inline -line {congestion:(\d+)} $text] {
+    incr overflow $tracks
+  }
+  if {[regexp -all {comment:} $text] != $edges} {
+    error "$congestion_file: unread entries"
+  }
+}
+if {$overflow != $total} {
+  error "the congestion report sums to $overflow tracks, the router's table to $total"
 }
 set lines [list "global route: $trunks clock trunks on $clock_trunk_low to $clock_trunk_high" \
-  "global route, last round: [lindex $overflow end]"]
+  "global route: $overflow tracks over the planned capacity on $edges gcell edges"]
+if {$overflow > 0} {
+  write_summary 5_1_global_route $lines
+  save_stage 5_1_global_route_congested
+  error "global routing left $overflow tracks over the planned capacity on $edges gcell edges"
+}
 
 # Antennas
 # The diodes stand at the gates that they guard, so the fences are lifted

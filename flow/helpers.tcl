@@ -2,6 +2,11 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
+# Procedures and options of the place-and-route tool's own
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Views and steps
 proc read_physical_views {} {
   set_thread_count $::threads
@@ -164,6 +169,141 @@ proc read_pin_order {file} {
   }
   close $stream
   return $order
+}
+
+# North pins at an even pitch in the pin order, placed so that clk stands
+# as near as it can to clock_x
+proc place_north_pins {names clock_x} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pitch [dbu $::north_pin_pitch]
+  set clock_index [lsearch -exact $names clk]
+  if {$clock_index < 0} {
+    error "clk is not among the north pins"
+  }
+  set span [expr {([llength $names] - 1) * $pitch}]
+  set start [expr {$clock_x - $clock_index * $pitch}]
+  set start [expr {min(max($start, [$core xMin]), [$core xMax] - $span)}]
+  set track [dbu $::track_pitch_x]
+  set start [expr {round(double($start) / $track) * $track}]
+  set top [um [[$block getDieArea] yMax]]
+  set index 0
+  foreach name $names {
+    set x [um [expr {$start + $index * $pitch}]]
+    place_pin -pin_name $name -layer $::pin_layer(north) -location [list $x [expr {$top - $::pin_length / 2}]] \
+      -pin_size [list $::pin_width $::pin_length] -force_to_die_boundary
+    incr index
+  }
+  return [um [expr {$start + $clock_index * $pitch}]]
+}
+
+# Centre of a clock's sinks: register clock pins and SRAM clock pins
+proc clock_sink_center {port} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [dict get [clock_network [clock_port_net $port]] sinks] {
+    lassign [inst_center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    error "$port has no sinks"
+  }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $count]
+}
+
+# Units of the placement
+# Registers keep their unit's name through synthesis and gates do not, so a
+# gate takes the unit that most of its neighbours on small nets have.
+proc cell_units {} {
+  set block [ord::get_db_block]
+  set unit {}
+  set open {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set name [$inst getName]
+    set found ""
+    foreach {label pattern} $::unit_patterns {
+      if {[regexp $pattern $name]} {
+        set found $label
+        break
+      }
+    }
+    if {$found ne ""} {
+      dict set unit $name $found
+    } else {
+      dict set open $name 1
+    }
+  }
+  set neighbours {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set members [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+    if {[llength $members] < 2 || [llength $members] > $::unit_net_limit} {
+      continue
+    }
+    foreach member $members {
+      if {[dict exists $open $member]} {
+        dict lappend neighbours $member {*}$members
+      }
+    }
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set found {}
+    dict for {name members} $neighbours {
+      set votes {}
+      foreach member $members {
+        if {$member ne $name && [dict exists $unit $member]} {
+          dict incr votes [dict get $unit $member]
+        }
+      }
+      if {[dict size $votes] > 0} {
+        dict set found $name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      }
+    }
+    set unit [dict merge $unit $found]
+  }
+  return $unit
+}
+
+# Row span of a group of SRAM channels, lowest to highest
+proc channel_span {first last} {
+  set channels [sram_channels]
+  set low ""
+  set high ""
+  for {set index $first} {$index <= $last} {incr index} {
+    set box [[dict get $channels $index] getBBox]
+    set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+  }
+  return [list $low $high]
+}
+
+# Planned height of each guided unit's centre: a lane level with its
+# channels, the NCO and CORDIC, reference buffer and frequency loop at the
+# middle of the column
+proc unit_targets {units} {
+  set lanes [llength [lsearch -all -inline -glob [lsort -unique [dict values $units]] lane_*]]
+  if {$lanes == 0 || 12 % $lanes != 0} {
+    error "$lanes lanes found"
+  }
+  set per_lane [expr {12 / $lanes}]
+  set targets {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    lassign [channel_span [expr {$lane * $per_lane}] [expr {($lane + 1) * $per_lane - 1}]] low high
+    dict set targets lane_$lane [expr {($low + $high) / 2}]
+  }
+  lassign [macro_column] bottom top
+  foreach label $::mid_units {
+    dict set targets $label [expr {($bottom + $top) / 2}]
+  }
+  return $targets
 }
 
 # SRAMs by channel
@@ -512,7 +652,7 @@ proc rule_clock_trunks {} {
   foreach name $trunks {
     assign_ndr -ndr $::clock_trunk_rule -net $name
   }
-  set_net_routing -layers $::clock_trunk_low-$::clock_trunk_high [get_nets $trunks]
+  trunk_routing_layers [get_nets $trunks]
   return [llength $trunks]
 }
 
@@ -766,7 +906,7 @@ proc routed_figures {stage} {
     error "the router's checker gave no count: $log"
   }
   set antennas [check_antennas -report_file [report_file ${stage}_antennas.rpt]]
-  set opens [check_wiring]
+  set opens [wiring_faults]
   utl::redirectStringBegin
   report_wire_length -summary
   set wire [utl::redirectStringEnd]
@@ -778,10 +918,17 @@ proc routed_figures {stage} {
 }
 
 # Extracted wires, and the port budgets measured on them again, as
-# sign-off reads the constraints after extraction
-proc extract_routed {} {
-  set_extraction_rules_file [file join $::env(FLOW_HOME) $::extraction_rules]
-  extract_parasitics -for_timing
+# sign-off reads the constraints after extraction. The timer sees the
+# extraction only once it is read back from a SPEF.
+proc extract_routed {stage} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 routed
+    set ::extraction_corner routed
+  }
+  extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) $::extraction_rules]
+  set spef [layout_file ${stage}_extracted spef]
+  write_spef $spef
+  read_spef $spef
   read_tree_constraints
 }
 

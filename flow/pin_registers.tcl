@@ -21,24 +21,27 @@ proc signal_inputs {inst} {
   return $inputs
 }
 
-# Rows of a channel, cut to its fence
-proc channel_rows {region} {
-  set fence [lindex [$region getBoundaries] 0]
+# Rows inside a box, cut to it
+proc box_rows {x1 y1 x2 y2} {
   set rows {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]
-        || [$box xMax] <= [$fence xMin] || [$box xMin] >= [$fence xMax]} {
+    if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
       continue
     }
     set site [[$row getSite] getWidth]
     lassign [$row getOrigin] origin_x origin_y
-    set low [expr {max([$box xMin], $origin_x + int(ceil(double([$fence xMin] - $origin_x) / $site)) * $site)}]
-    set high [expr {min([$box xMax], $origin_x + int(floor(double([$fence xMax] - $origin_x) / $site)) * $site)}]
+    set low [expr {max([$box xMin], $origin_x + int(ceil(double($x1 - $origin_x) / $site)) * $site)}]
+    set high [expr {min([$box xMax], $origin_x + int(floor(double($x2 - $origin_x) / $site)) * $site)}]
     lappend rows [dict create row $row y $origin_y height [$box dy] low $low high $high \
       site $site origin $origin_x taken {}]
   }
   return $rows
+}
+
+proc channel_rows {region} {
+  set fence [lindex [$region getBoundaries] 0]
+  return [box_rows [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]
 }
 
 # Nearest free spot of a row to the wanted centre, as a left edge, or
@@ -93,7 +96,7 @@ proc fix_beside {rows_name inst want_x want_y} {
     }
   }
   if {$best eq ""} {
-    error "no room in the channel for [$inst getName]"
+    error "no free row for [$inst getName]"
   }
   lassign $best cost index x
   set row [lindex $rows $index]
@@ -253,6 +256,49 @@ for {set pair 0} {$pair < 6} {incr pair} {
     puts $report $line
   }
 }
+
+# Frame registers at the west pins
+# Each register that a west pin loads, or that drives a west pin, stands in
+# a band along the west edge level with its pin, so that the 2.9 and 3.3 ns
+# port budgets are spent on the parent's side and not on a wire across the
+# core.
+set core [$block getCoreArea]
+set rows [box_rows [$core xMin] [$core yMin] [expr {[$core xMin] + [dbu $west_band_width]}] [$core yMax]]
+set frame {}
+foreach {edge name} [read_pin_order $pin_order_file] {
+  if {$edge ne "west"} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  set pin_y [expr {([[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] yMin] \
+    + [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] yMax]) / 2}]
+  set found 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $registers [$inst getName]]} {
+      continue
+    }
+    if {([$bterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "D")
+        || ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+      lappend frame [list $pin_y $inst $name]
+      incr found
+    }
+  }
+  if {!$found && $name ne "in_valid"} {
+    error "no register at the west pin $name"
+  }
+}
+set worst 0
+foreach entry [lsort -integer -decreasing -index 0 $frame] {
+  lassign $entry pin_y inst name
+  set want_x [expr {[$core xMin] + [[$inst getMaster] getWidth] / 2}]
+  set cost [fix_beside rows $inst $want_x $pin_y]
+  set worst [expr {max($worst, $cost)}]
+}
+set line [format "frame registers: %d at the west pins, the farthest %.1f um from its place" \
+  [llength $frame] [um $worst]]
+puts $line
+puts $report $line
 close $report
 
 save_stage 2_7_pin_registers

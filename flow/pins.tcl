@@ -18,6 +18,9 @@ foreach {edge name} $order {
   dict set listed $name $edge
   dict lappend edge_pins $edge $name
 }
+if {[lsort [dict keys $edge_pins]] ne {north west}} {
+  error "pins are planned on the west and north edges only"
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -28,40 +31,23 @@ foreach bterm [$block getBTerms] {
 }
 
 # West pins spread along the SRAM column, so that each channel's bits stand
-# level with its SRAM, and north pins along the core
+# level with its SRAM
 lassign [macro_column] column_bottom column_top
-dict for {edge names} $edge_pins {
-  set count [llength $names]
-  set layer $pin_layer($edge)
-  switch $edge {
-    west {
-      set first [um $column_top]
-      set step [expr {-[um [expr {$column_top - $column_bottom}]] / $count}]
-      set pitch $track_pitch_y
-    }
-    north {
-      set first [um [$core xMin]]
-      set step [expr {[um [$core dx]] / $count}]
-      set pitch $track_pitch_x
-    }
-    default {
-      error "no pins are planned on the $edge edge"
-    }
-  }
-  set index 0
-  foreach name $names {
-    set along [expr {round(($first + ($index + 0.5) * $step) / $pitch) * $pitch}]
-    if {$edge eq "west"} {
-      set location [list [expr {$pin_length / 2}] $along]
-      set size [list $pin_length $pin_width]
-    } else {
-      set location [list $along [expr {[um [[$block getDieArea] yMax]] - $pin_length / 2}]]
-      set size [list $pin_width $pin_length]
-    }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    incr index
-  }
-  puts [format "%d pins on the %s edge, %.2f um apart" $count $edge [expr {abs($step)}]]
+set names [dict get $edge_pins west]
+set count [llength $names]
+set first [um $column_top]
+set step [expr {-[um [expr {$column_top - $column_bottom}]] / $count}]
+set index 0
+foreach name $names {
+  set along [expr {round(($first + ($index + 0.5) * $step) / $track_pitch_y) * $track_pitch_y}]
+  place_pin -pin_name $name -layer $pin_layer(west) -location [list [expr {$pin_length / 2}] $along] \
+    -pin_size [list $pin_length $pin_width] -force_to_die_boundary
+  incr index
 }
+puts [format "%d pins on the west edge, %.2f um apart" $count [expr {abs($step)}]]
+
+# North pins in one group, with clk at the middle of the core for now. The
+# first placement moves the group to the clock's sinks.
+place_north_pins [dict get $edge_pins north] [expr {([$core xMin] + [$core xMax]) / 2}]
 
 save_stage 2_2_pins

@@ -15,7 +15,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -spacing $tm1_
   -pitch $tm1_pitch -offset $tm1_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
   -pitch $tm2_pitch -offset $tm2_offset -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM Metal5 stripes. The SRAM grid keeps less room round each SRAM than
@@ -27,6 +27,45 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Channel mouths
+# Every wire between a pair's wrappers and the lanes leaves the channel at
+# its west end, and the via stacks from the straps down to the rails take
+# a share of each row's tracks there. The stacks at the mouths go; those
+# rails draw their current from the straps on either side.
+set channels [sram_channels]
+set mouth_boxes {}
+for {set pair 0} {$pair < 6} {incr pair} {
+  set upper [[dict get $channels [expr {2 * $pair}]] getBBox]
+  set lower [[dict get $channels [expr {2 * $pair + 1}]] getBBox]
+  set x1 [expr {[$upper xMin] - [dbu $macro_halo]}]
+  lappend mouth_boxes [list $x1 [$lower yMax] [expr {$x1 + [dbu $channel_mouth]}] [$upper yMin]]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach mouth $mouth_boxes {
+        lassign $mouth x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "$removed supply vias taken out of the channel mouths"
 
 # Six TopMetal2 pins a rail, two on each of the north, east and south edges.
 # East pins carry a TopMetal2 strap out to the edge. North and south ones
@@ -182,7 +221,9 @@ set grid_report [open [report_file 2_6_power.rpt] w]
 foreach line [list \
   [format "ring        TopMetal1/TopMetal2 width %.2f spacing %.2f core offset %.2f" $ring_width $ring_spacing $ring_offset] \
   [format "rails       Metal1 width %.2f along the rows" $followpin_width] \
-  [format "straps      TopMetal1 vertical width %.2f spacing %.2f pitch %.2f" $tm1_width $tm1_spacing $tm1_pitch] \
+  [format "straps      TopMetal1 vertical width %.2f spacing %.2f pitch %.2f, rail vias %d columns at most" \
+    $tm1_width $tm1_spacing $tm1_pitch $rail_via_columns] \
+  [format "mouths      no rail vias in the first %.0f um of each SRAM channel, %d taken out" $channel_mouth $removed] \
   [format "straps      TopMetal2 horizontal width %.2f spacing %.2f pitch %.2f" $tm2_width $tm2_spacing $tm2_pitch] \
   [format "SRAM grid   Metal5 horizontal width %.2f spacing %.2f pitch %.2f" $macro_m5_width $macro_m5_spacing $macro_m5_pitch]] {
   puts $line

@@ -40,6 +40,14 @@ set pin_layer(west) Metal3
 set pin_layer(north) Metal2
 set pin_length 1.0
 set pin_width 0.2
+set north_pin_pitch 10.0
+
+# Frame registers along the west edge
+set west_band_width 40.0
+set frame_register_reach 20.0
+
+# The clk pin stands within this of its sinks' centre along the north edge
+set clock_pin_reach 30.0
 
 # SRAM column
 set channel_height 80.0
@@ -51,10 +59,12 @@ set ring_width 10.0
 set ring_spacing 6.0
 set ring_offset 4.0
 set followpin_width 0.44
-set tm1_width 10.0
-set tm1_spacing 10.0
-set tm1_pitch 100.0
-set tm1_offset 30.0
+set tm1_width 6.0
+set tm1_spacing 4.0
+set tm1_pitch 50.0
+set tm1_offset 50.0
+set rail_via_columns 4
+set channel_mouth 120.0
 set tm2_width 10.0
 set tm2_spacing 10.0
 set tm2_pitch 100.0
@@ -91,14 +101,37 @@ set scan_buffer_prefix scan_enable_buffer_
 # Placement density
 set place_density 0.60
 
+# Units, by the names that their registers keep
+set unit_patterns {
+  interface {^u_frame_(input|output)\.}
+  lane_0 {^g_lane\\?\[0\\?\]\.}
+  lane_1 {^g_lane\\?\[1\\?\]\.}
+  lane_2 {^g_lane\\?\[2\\?\]\.}
+  nco_cordic {^u_nco_bank\.}
+  reference_buffer {^u_reference_buffer\.}
+  frequency_loop {^u_frequency_loop\.}
+  wrappers {^g_channel\\?\[\d+\\?\]\.u_weight_memory\.}
+  sequencer {^u_frame_sequencer\.}
+  ring {^u_config_ring\.}
+  tap_bist {^u_(tap_controller|memory_bist)\.}
+}
+set unit_net_limit 16
+set mid_units {nco_cordic reference_buffer frequency_loop}
+
 # Clock trees
 # The Liberty's fanout limit of 8 holds for the clock pins too, so leaf
 # clusters are eight sinks at most.
 set fanout_limit 8
 set clock_ports {clk ring_clk tck}
 set clock_gate_master sg13g2_slgcp_1
+# Tree buffers: plain buffers of at most this drive resistance (kohm)
+set clock_buffer_resistance 1.6
 set clock_cluster_size $fanout_limit
 set clock_max_skew 0.15
+
+# Options of the place-and-route tool's own, set by its hook script
+set tree_builder_options {}
+set repair_timing_options {}
 set clock_trunk_rule clock_trunk
 set clock_trunk_low Metal3
 set clock_trunk_high Metal5
@@ -116,7 +149,7 @@ set clock_trunk_stub 1.0
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_lead 0.35
-set sram_clock_lead_aim 0.7
+set sram_clock_lead_aim 0.45
 
 # Repair behind the tree
 set hold_margin 0.1

@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+"""Placement picture coloured by unit, and each unit's bounding box."""
+
+import argparse
+import re
+import struct
+import sys
+import zlib
+from collections import Counter, defaultdict
+
+import numpy
+
+UNITS = [
+    ("interface registers", (r"u_frame_input\.", r"u_frame_output\."), (230, 60, 60)),
+    ("lane 0", (r"g_lane\[0\]\.",), (60, 120, 230)),
+    ("lane 1", (r"g_lane\[1\]\.",), (40, 190, 220)),
+    ("NCO and CORDIC", (r"u_nco_bank\.",), (240, 170, 30)),
+    ("reference buffer", (r"u_reference_buffer\.",), (170, 90, 220)),
+    ("frequency loop", (r"u_frequency_loop\.",), (60, 180, 70)),
+    ("SRAM wrappers", (r"g_channel\[\d+\]\.u_weight_memory\.",), (140, 100, 60)),
+    ("frame sequencer", (r"u_frame_sequencer\.",), (250, 120, 190)),
+    ("ring", (r"u_config_ring\.",), (120, 120, 30)),
+    ("TAP and BIST", (r"u_tap_controller\.", r"u_memory_bist\."), (30, 30, 30)),
+]
+UNASSIGNED = (200, 200, 200)
+SRAM_COLOUR = (235, 225, 200)
+BACKGROUND = (255, 255, 255)
+FILL_PREFIXES = ("FILLER_", "TAP_", "PHY_")
+NET_FANOUT_LIMIT = 16
+PASSES = 4
+
+
+class MapError(Exception):
+    pass
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                    macro = None
+    if not sizes:
+        raise MapError("no cell sizes in the LEF files")
+    return sizes
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path, sizes):
+    with open(path) as stream:
+        text = stream.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not (units and die and components and nets):
+        raise MapError(f"{path}: a section is missing")
+    scale = float(units.group(1))
+    die_box = [int(value) / scale for value in die.groups()]
+    cells = {}
+    for statement in components.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise MapError(f"{path}: cannot read component '{statement.strip()[:60]}'")
+        name, master = words[1], words[2]
+        match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if not match:
+            raise MapError(f"{path}: {name} is not placed")
+        if master not in sizes:
+            raise MapError(f"{path}: no size for {master}")
+        width, height = sizes[master]
+        if match.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = int(match.group(1)) / scale, int(match.group(2)) / scale
+        cells[unescape(name)] = (master, x, y, width, height)
+    links = defaultdict(list)
+    for statement in nets.group(1).split(";"):
+        pins = re.findall(r"\( (\S+) \S+ \)", statement.split("+ ROUTED")[0])
+        members = [unescape(pin) for pin in pins if pin != "PIN"]
+        if 1 < len(members) <= NET_FANOUT_LIMIT:
+            for member in members:
+                links[member].extend(other for other in members if other != member)
+    return die_box, cells, links
+
+
+def assign_units(cells, links):
+    patterns = [(index, re.compile("|".join(expressions))) for index, (_, expressions, _) in enumerate(UNITS)]
+    unit_of = {}
+    for name in cells:
+        for index, pattern in patterns:
+            if pattern.match(name):
+                unit_of[name] = index
+                break
+    named = set(unit_of)
+    for _ in range(PASSES):
+        updates = {}
+        for name, (master, *_rest) in cells.items():
+            if name in named or name.startswith(FILL_PREFIXES) or master.startswith("RM_"):
+                continue
+            votes = Counter(unit_of[other] for other in links.get(name, ()) if other in unit_of)
+            if votes:
+                updates[name] = votes.most_common(1)[0][0]
+        unit_of.update(updates)
+    return unit_of
+
+
+def read_congestion(path):
+    marks = []
+    if path is None:
+        return marks
+    with open(path) as stream:
+        text = stream.read()
+    for tracks, x1, y1, x2, y2 in re.findall(
+            r"congestion:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
+        marks.append((float(x1), float(y1), float(x2) - float(x1), float(y2) - float(y1), int(tracks)))
+    if text.count("violation type:") != len(marks):
+        raise MapError(f"{path}: unread entries")
+    return marks
+
+
+def write_png(path, pixels):
+    height, width, _ = pixels.shape
+    raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as stream:
+        stream.write(b"\x89PNG\r\n\x1a\n")
+        stream.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        stream.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        stream.write(chunk(b"IEND", b""))
+
+
+def draw(die_box, cells, unit_of, resolution, marks):
+    x0, y0, x1, y1 = die_box
+    legend_width = 190
+    width = int((x1 - x0) / resolution) + 1
+    height = int((y1 - y0) / resolution) + 1
+    pixels = numpy.full((height, width + legend_width, 3), 255, dtype=numpy.uint8)
+
+    def box(x, y, w, h, colour):
+        if x + w < x0 or x > x1 or y + h < y0 or y > y1:
+            return
+        left = int((x - x0) / resolution)
+        right = max(left + 1, int((x + w - x0) / resolution))
+        top = height - max(int((y + h - y0) / resolution), int((y - y0) / resolution) + 1)
+        bottom = height - int((y - y0) / resolution)
+        pixels[max(top, 0):max(bottom, 0), max(left, 0):min(right, width)] = colour
+
+    for name, (master, x, y, w, h) in cells.items():
+        if master.startswith("RM_"):
+            box(x, y, w, h, SRAM_COLOUR)
+    for name, (master, x, y, w, h) in cells.items():
+        if master.startswith("RM_") or name.startswith(FILL_PREFIXES):
+            continue
+        colour = UNITS[unit_of[name]][2] if name in unit_of else UNASSIGNED
+        box(x, y, w, h, colour)
+    for x, y, w, h, tracks in marks:
+        box(x, y, w, h, (255, 0, 0) if tracks > 2 else (120, 0, 0))
+    pixels[0, :width] = 0
+    pixels[height - 1, :width] = 0
+    pixels[:, 0] = 0
+    pixels[:, width - 1] = 0
+
+    # Legend: a swatch per unit
+    for index, (_, _, colour) in enumerate(UNITS + [("other", (), UNASSIGNED)]):
+        top = 10 + index * 24
+        pixels[top:top + 16, width + 12:width + 40] = colour
+    return pixels
+
+
+def percentile_box(points, low, high):
+    xs = numpy.array([point[0] for point in points])
+    ys = numpy.array([point[1] for point in points])
+    return (numpy.percentile(xs, low), numpy.percentile(ys, low), numpy.percentile(xs, high), numpy.percentile(ys, high))
+
+
+def table(cells, unit_of):
+    members = defaultdict(list)
+    registers = defaultdict(int)
+    for name, (master, x, y, w, h) in cells.items():
+        if name in unit_of:
+            members[unit_of[name]].append((x + w / 2, y + h / 2))
+            if "dfr" in master:
+                registers[unit_of[name]] += 1
+    lines = [
+        "=====================  ======  ========  =============================  =============================  ===================",
+        "Unit                   Cells   Flops     Bounding box x, um             Bounding box y, um             Centre x, y, um",
+        "=====================  ======  ========  =============================  =============================  ===================",
+    ]
+    for index, (label, _, _) in enumerate(UNITS):
+        points = members.get(index)
+        if not points:
+            raise MapError(f"no cells of the unit {label}")
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        inner = percentile_box(points, 5, 95)
+        lines.append(
+            f"{label:<21}  {len(points):>6}  {registers[index]:>8}  "
+            f"{min(xs):7.0f} to {max(xs):4.0f} ({inner[0]:4.0f}-{inner[2]:4.0f})  "
+            f"{min(ys):7.0f} to {max(ys):4.0f} ({inner[1]:4.0f}-{inner[3]:4.0f})  "
+            f"{numpy.mean(xs):7.0f}, {numpy.mean(ys):5.0f}")
+    lines.append(lines[0])
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--png", required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--congestion", help="the global router's congestion report, drawn in red")
+    parser.add_argument("--window", type=float, nargs=4, help="x1 y1 x2 y2 in um: draw this part of the die")
+    parser.add_argument("--resolution", type=float, default=2.0, help="um per pixel")
+    arguments = parser.parse_args()
+    try:
+        sizes = read_sizes(arguments.lef)
+        die_box, cells, links = read_def(arguments.def_file, sizes)
+        if arguments.window:
+            die_box = arguments.window
+        unit_of = assign_units(cells, links)
+        write_png(arguments.png, draw(die_box, cells, unit_of, arguments.resolution, read_congestion(arguments.congestion)))
+        lines = table(cells, unit_of)
+    except (MapError, OSError) as error:
+        print(f"FAIL unit_map: {error}")
+        return 1
+    legend = ", ".join(f"{label} rgb{colour}" for label, _, colour in UNITS)
+    with open(arguments.table, "w") as stream:
+        stream.write("\n".join(lines) + "\n\n")
+        stream.write(f"Boxes hold every cell of the unit, with the 5th to 95th percentile in brackets. "
+                     f"Colours top to bottom in the legend: {legend}, other grey.\n")
+    print("\n".join(lines))
+    unassigned = sum(1 for name, cell in cells.items()
+                     if name not in unit_of and not name.startswith(FILL_PREFIXES) and not cell[0].startswith("RM_"))
+    print(f"{len(unit_of)} cells coloured by unit, {unassigned} left grey")
+    print("PASS unit_map")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
