@@ -1,4 +1,5 @@
-# Own physical checks: current density, TopMetal2 spacing, clock report
+# Own physical checks: current density, TopMetal2 spacing, clock report,
+# supply feed points and the power report
 
 BUILD ?= build
 LAYOUT ?= $(BUILD)/layout
@@ -6,11 +7,12 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-CHECKS_OUT := $(BUILD)/checks
+CHECKS_OUT ?= $(BUILD)/checks
 CHECKS_DEF ?= $(LAYOUT)/final.def
 CHECKS_PLACED_DEF ?= $(LAYOUT)/3_4_place_detail.def
 CHECKS_IR ?= $(BUILD)/signoff/alwar_scc/ir
 CHECKS_SDC ?= constraints/func.sdc
+CHECKS_TOML ?= signoff/alwar_scc.toml
 CHECKS_THREADS := 4
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -22,13 +24,15 @@ CURRENT_DENSITY = python3 checks/current_density.py $(CHECKS_LEFS) --def $(CHECK
 TM2_SPACING = TM2_DEF=$(1) $(OPENROAD) -threads $(CHECKS_THREADS) -no_splash -exit checks/tm2_spacing.tcl
 CLOCK_REPORT = CLOCK_DEF=$(1) CLOCK_SDC=$(CHECKS_SDC) CLOCK_WORK=$(2) \
   $(OPENROAD) -threads $(CHECKS_THREADS) -no_splash -exit checks/clock_report.tcl
+SUPPLY_SOURCES = python3 checks/supply_sources.py $(CHECKS_LEFS) --def $(1) --check $(CHECKS_TOML)
+POWER_REPORT = python3 checks/power_report.py $(CHECKS_LEFS) --def $(CHECKS_DEF) --toml $(3) --out $(2) $(1)
 
 .PHONY: checks checks-fail current-density current-density-fails tm2-spacing tm2-spacing-fails \
-  clock-report clock-report-fails
+  clock-report clock-report-fails supply-sources supply-sources-fails power-report power-report-fails
 
-checks: current-density tm2-spacing clock-report
+checks: current-density tm2-spacing clock-report supply-sources power-report
 
-checks-fail: current-density-fails tm2-spacing-fails clock-report-fails
+checks-fail: current-density-fails tm2-spacing-fails clock-report-fails supply-sources-fails power-report-fails
 
 # Current density of the sign-off run's grid currents
 current-density: $(CHECKS_DEF)
@@ -36,21 +40,31 @@ current-density: $(CHECKS_DEF)
 	@$(call CURRENT_DENSITY,$(CHECKS_IR)) > $(CHECKS_OUT)/current_density.log 2>&1; status=$$?; \
 	  cat $(CHECKS_OUT)/current_density.log; exit $$status
 
-# Bad copies of the VDD currents: one TopVia2 row at 1 A, one row cut short,
-# and the header alone
+# Bad copies of the VDD run: one TopVia2 row at 1 A, one row cut short, the
+# header alone, and a log that states no supply voltage. Each case names the
+# file it damages and a phrase that its failure must print.
+CURRENT_DAMAGE := via:VDD.current.csv:over.the.bar line:VDD.current.csv:cannot.read \
+  empty:VDD.current.csv:no.rows volts:VDD.log:supply.voltage
+
 current-density-fails: $(CHECKS_DEF)
-	@rm -rf $(CHECKS_OUT)/bad_currents && mkdir -p $(CHECKS_OUT)/bad_currents/via $(CHECKS_OUT)/bad_currents/line \
-	  $(CHECKS_OUT)/bad_currents/empty
+	@rm -rf $(CHECKS_OUT)/bad_currents && mkdir -p $(addprefix $(CHECKS_OUT)/bad_currents/,via line empty volts)
 	awk -F, 'BEGIN { OFS = "," } !done && $$1 == "TopMetal1" && $$4 == "TopMetal2" { $$7 = "1.000e+00"; done = 1 } { print }' \
 	  $(CHECKS_IR)/VDD.current.csv > $(CHECKS_OUT)/bad_currents/via/VDD.current.csv
 	sed -e '1000s/,[^,]*$$//' $(CHECKS_IR)/VDD.current.csv > $(CHECKS_OUT)/bad_currents/line/VDD.current.csv
 	head -1 $(CHECKS_IR)/VDD.current.csv > $(CHECKS_OUT)/bad_currents/empty/VDD.current.csv
-	@for bad in via line empty; do \
-	  if cmp -s $(CHECKS_IR)/VDD.current.csv $(CHECKS_OUT)/bad_currents/$$bad/VDD.current.csv; then \
+	ln -s $(abspath $(CHECKS_IR))/VDD.current.csv $(CHECKS_OUT)/bad_currents/volts/VDD.current.csv
+	grep -v '^Supply voltage' $(CHECKS_IR)/VDD.log > $(CHECKS_OUT)/bad_currents/volts/VDD.log || true
+	@for bad in via line empty; do cp $(CHECKS_IR)/VDD.log $(CHECKS_OUT)/bad_currents/$$bad/; done
+	@for case in $(CURRENT_DAMAGE); do \
+	  bad=$${case%%:*}; file=$${case#*:}; file=$${file%%:*}; phrase=$${case##*:}; \
+	  if cmp -s $(CHECKS_IR)/$$file $(CHECKS_OUT)/bad_currents/$$bad/$$file; then \
 	    echo "the $$bad damage changed nothing"; exit 1; \
 	  fi; \
 	  if $(call CURRENT_DENSITY,$(CHECKS_OUT)/bad_currents/$$bad) > $(CHECKS_OUT)/bad_currents/$$bad.log 2>&1; then \
 	    echo "the current density check passed the $$bad damage"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL.*$$phrase" $(CHECKS_OUT)/bad_currents/$$bad.log; then \
+	    echo "the $$bad damage failed for another reason:"; grep '^FAIL' $(CHECKS_OUT)/bad_currents/$$bad.log; exit 1; \
 	  fi; \
 	  echo "$$bad: $$(grep '^FAIL' $(CHECKS_OUT)/bad_currents/$$bad.log)"; \
 	done
@@ -88,3 +102,51 @@ clock-report-fails: $(CHECKS_PLACED_DEF)
 	  echo "the clock report passed a layout without a clock tree"; exit 1; \
 	fi
 	@grep '^FAIL' $(CHECKS_OUT)/clock_report_placed.log
+
+# Feed points of the sign-off configuration against the DEF's supply pins
+supply-sources: $(CHECKS_DEF)
+	@mkdir -p $(CHECKS_OUT)
+	@$(call SUPPLY_SOURCES,$<) > $(CHECKS_OUT)/supply_sources.log 2>&1; status=$$?; \
+	  cat $(CHECKS_OUT)/supply_sources.log; exit $$status
+
+# The first VDD pin moved 10 um east in a copy of the DEF
+supply-sources-fails: $(CHECKS_DEF)
+	@mkdir -p $(CHECKS_OUT)
+	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } pins && $$1 == "-" { vdd = $$2 == "VDD" } \
+	  pins && vdd && !moved && $$1 == "+" && $$2 == "FIXED" { $$4 += 10000; moved = 1 } { print }' \
+	  $< > $(CHECKS_OUT)/supply_moved.def
+	@if cmp -s $< $(CHECKS_OUT)/supply_moved.def; then echo "the move changed nothing"; exit 1; fi
+	@if $(call SUPPLY_SOURCES,$(CHECKS_OUT)/supply_moved.def) > $(CHECKS_OUT)/supply_moved.log 2>&1; then \
+	  echo "the supply source check passed a moved VDD pin"; exit 1; \
+	fi
+	@grep -m 1 'stale point' $(CHECKS_OUT)/supply_moved.log
+	@grep '^FAIL' $(CHECKS_OUT)/supply_moved.log
+	@rm -f $(CHECKS_OUT)/supply_moved.def
+
+# Static drop, drop maps, feed currents and track share of the sign-off run
+power-report: $(CHECKS_DEF)
+	@rm -rf $(CHECKS_OUT)/power_report && mkdir -p $(CHECKS_OUT)/power_report
+	@$(call POWER_REPORT,$(CHECKS_IR),$(CHECKS_OUT)/power_report,$(CHECKS_TOML)) > $(CHECKS_OUT)/power_report.log 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/power_report.log; exit $$status
+
+# Two bad inputs: the VDD voltages with the header alone, and the first VDD
+# feed point moved 30 um along its edge, off every node of the grid
+power-report-fails: $(CHECKS_DEF)
+	@rm -rf $(CHECKS_OUT)/bad_power && mkdir -p $(CHECKS_OUT)/bad_power/empty
+	@for file in $(CHECKS_IR)/*.csv $(CHECKS_IR)/*.log; do ln -s "$$(readlink -f $$file)" $(CHECKS_OUT)/bad_power/empty/; done
+	rm $(CHECKS_OUT)/bad_power/empty/VDD.voltage.csv
+	head -1 $(CHECKS_IR)/VDD.voltage.csv > $(CHECKS_OUT)/bad_power/empty/VDD.voltage.csv
+	awk '/^sources\.VDD/ { vdd = 1 } vdd && !moved && match($$0, /"TopMetal2", [0-9.]+/) \
+	  { x = substr($$0, RSTART + 13, RLENGTH - 13); $$0 = substr($$0, 1, RSTART + 12) (x + 30) substr($$0, RSTART + RLENGTH); \
+	  moved = 1 } { print }' $(CHECKS_TOML) > $(CHECKS_OUT)/bad_power/moved.toml
+	@if cmp -s $(CHECKS_TOML) $(CHECKS_OUT)/bad_power/moved.toml; then echo "the move changed nothing"; exit 1; fi
+	@if $(call POWER_REPORT,$(CHECKS_OUT)/bad_power/empty,$(CHECKS_OUT)/bad_power/empty_report,$(CHECKS_TOML)) \
+	    > $(CHECKS_OUT)/bad_power/empty.log 2>&1; then \
+	  echo "the power report passed a voltage file without rows"; exit 1; \
+	fi
+	@grep '^FAIL.*no rows' $(CHECKS_OUT)/bad_power/empty.log
+	@if $(call POWER_REPORT,$(CHECKS_IR),$(CHECKS_OUT)/bad_power/moved_report,$(CHECKS_OUT)/bad_power/moved.toml) \
+	    > $(CHECKS_OUT)/bad_power/moved.log 2>&1; then \
+	  echo "the power report passed a feed point off the grid"; exit 1; \
+	fi
+	@grep '^FAIL.*no TopMetal2 node within' $(CHECKS_OUT)/bad_power/moved.log

@@ -18,6 +18,7 @@ WORST_SHOWN = 3
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+SHAPE_KINDS = {"FOLLOWPIN": "rail", "STRIPE": "strap", "RING": "ring"}
 
 
 class CheckError(Exception):
@@ -87,6 +88,9 @@ class Technology:
         self.order = []
         self.types = {}
         self.dc_limits = {}
+        self.directions = {}
+        self.spacings = {}
+        self.sites = {}
         self.vias = {}
         self.macros = {}
 
@@ -105,7 +109,9 @@ class Technology:
                     position = skip_to_end(tokens, position, name)
                 elif word == "MACRO":
                     position = self.read_macro(tokens, position + 1)
-                elif word in ("VIARULE", "SITE", "NONDEFAULTRULE"):
+                elif word == "SITE":
+                    position = self.read_site(tokens, position + 1)
+                elif word in ("VIARULE", "NONDEFAULTRULE"):
                     position = skip_to_end(tokens, position + 2, tokens[position + 1])
                 elif word in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
                     position = skip_to_end(tokens, position + 1, tokens[position])
@@ -129,16 +135,37 @@ class Technology:
                 if tokens[position + 1].upper() != "AVERAGE" or tokens[position + 3] != ";":
                     raise CheckError(f"{name}: only a single DCCURRENTDENSITY AVERAGE value is read")
                 self.dc_limits[name] = float(tokens[position + 2])
+            elif word == "DIRECTION":
+                self.directions[name] = tokens[position + 1].upper()
+            elif word == "SPACING":
+                spacing = float(tokens[position + 1])
+                self.spacings[name] = min(spacing, self.spacings.get(name, spacing))
+            elif word == "SPACINGTABLE":
+                table = spacing_table(tokens, position + 1)
+                if table:
+                    self.spacings[name] = min(min(table), self.spacings.get(name, min(table)))
+            position = skip_to(tokens, position, ";")
+        return position + 2
+
+    def read_site(self, tokens, position):
+        name = tokens[position]
+        position += 1
+        while not is_end(tokens, position, name):
+            if tokens[position].upper() == "SIZE":
+                self.sites[name] = (float(tokens[position + 1]), float(tokens[position + 3]))
             position = skip_to(tokens, position, ";")
         return position + 2
 
     def read_macro(self, tokens, position):
         name = tokens[position]
         position += 1
-        macro = {"size": None, "power": [], "ground": []}
+        macro = {"size": None, "class": None, "power": [], "ground": []}
         while not is_end(tokens, position, name):
             word = tokens[position].upper()
-            if word == "SIZE":
+            if word == "CLASS":
+                macro["class"] = tokens[position + 1].upper()
+                position = skip_to(tokens, position, ";")
+            elif word == "SIZE":
                 macro["size"] = (float(tokens[position + 1]), float(tokens[position + 3]))
                 position = skip_to(tokens, position, ";")
             elif word == "PIN":
@@ -170,6 +197,13 @@ class Technology:
             macro[use.lower()].extend(shapes)
         return position + 2
 
+    def joined_by(self, cut):
+        """The routing layers below and above a cut layer."""
+        index = self.order.index(cut)
+        if index == 0 or index + 1 == len(self.order):
+            raise CheckError(f"the cut layer {cut} has no routing layer on both sides")
+        return self.order[index - 1], self.order[index + 1]
+
     def cut_between(self, lower, upper):
         if lower not in self.order or upper not in self.order:
             return None
@@ -177,6 +211,27 @@ class Technology:
         if above - below != 2 or self.types[self.order[below + 1]] != "CUT":
             return None
         return self.order[below + 1]
+
+
+def spacing_table(tokens, position):
+    """The spacings of a SPACINGTABLE PARALLELRUNLENGTH, read up to its ';'.
+
+    Other tables give no values, so a layer with one has no spacing, which
+    only the checks that need it fail on.
+    """
+    end = tokens.index(";", position)
+    words = [word.upper() for word in tokens[position:end]]
+    if words[0] != "PARALLELRUNLENGTH" or "WIDTH" not in words:
+        return []
+    columns = words.index("WIDTH") - 1
+    spacings = []
+    at = columns + 1
+    while at + 2 + columns <= len(words) and words[at] == "WIDTH":
+        spacings.extend(float(value) for value in words[at + 2:at + 2 + columns])
+        at += 2 + columns
+    if at != len(words):
+        return []
+    return spacings
 
 
 def read_lef_shapes(tokens, position):
@@ -267,16 +322,59 @@ class Layout:
         if not units:
             raise CheckError(f"{path}: no UNITS DISTANCE MICRONS")
         self.units = int(units[0][3])
+        self.read_header(path, lines)
         self.vias = dict(self.lef_vias())
         self.vias.update(self.read_vias(def_section(lines, "VIAS")))
         self.uses = {}
         self.wires = defaultdict(list)
+        self.pins = defaultdict(list)
         self.placed_vias = defaultdict(list)
         self.read_special_nets(def_section(lines, "SPECIALNETS"))
         if not self.uses:
             raise CheckError(f"{path}: no special nets")
         self.read_pins(def_section(lines, "PINS"))
         self.components = def_section(lines, "COMPONENTS")
+
+    def read_header(self, path, lines):
+        """The die, the rows and the tracks, which stand before the components."""
+        self.die = None
+        self.rows = []
+        self.tracks = defaultdict(list)
+        for line in lines:
+            if line.startswith("COMPONENTS"):
+                break
+            tokens = line.split()
+            try:
+                if line.startswith("DIEAREA"):
+                    values = [int(token) for token in tokens if token.lstrip("-").isdigit()]
+                    if len(values) != 4:
+                        raise ValueError
+                    self.die = tuple(values)
+                elif line.startswith("ROW "):
+                    columns, rows = (int(tokens[7]), int(tokens[9])) if "DO" in tokens else (1, 1)
+                    step = (int(tokens[11]), int(tokens[12])) if "STEP" in tokens else (0, 0)
+                    self.rows.append((tokens[2], int(tokens[3]), int(tokens[4]), columns, rows, step))
+                elif line.startswith("TRACKS "):
+                    axis, start, count, step = tokens[1], int(tokens[2]), int(tokens[4]), int(tokens[6])
+                    for layer in tokens[tokens.index("LAYER") + 1:-1]:
+                        self.tracks[layer].append((axis, start, count, step))
+            except (ValueError, IndexError):
+                raise CheckError(f"{path}: cannot read '{line.strip()}'")
+        if self.die is None:
+            raise CheckError(f"{path}: no DIEAREA")
+
+    def core(self):
+        """The box of all rows, in database units."""
+        boxes = []
+        for site, x, y, columns, rows, step in self.rows:
+            if site not in self.technology.sites:
+                raise CheckError(f"the LEFs lack the site {site} of the rows")
+            width, height = (round(value * self.units) for value in self.technology.sites[site])
+            boxes.append((x, y, x + (columns - 1) * step[0] + width, y + (rows - 1) * step[1] + height))
+        if not boxes:
+            raise CheckError("the DEF has no rows")
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
 
     def lef_vias(self):
         for name, via in self.technology.vias.items():
@@ -350,7 +448,7 @@ class Layout:
                     first, _, position = point(tokens, position + 3, (0, 0))
                     second, _, position = point(tokens, position, first)
                     self.wires[net].append((layer, min(first[0], second[0]), min(first[1], second[1]),
-                                            max(first[0], second[0]), max(first[1], second[1])))
+                                            max(first[0], second[0]), max(first[1], second[1]), "rect"))
                 elif word in ("VOLTAGE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "SOURCE",
                               "FIXEDBUMP", "PROPERTY"):
                     position += 2
@@ -366,8 +464,11 @@ class Layout:
             layer = tokens[position]
             width = int(tokens[position + 1])
             position += 2
+            kind = "wire"
             while position < len(tokens) and tokens[position] == "+" \
                     and tokens[position + 1] in ("SHAPE", "STYLE", "MASK"):
+                if tokens[position + 1] == "SHAPE":
+                    kind = SHAPE_KINDS.get(tokens[position + 2], tokens[position + 2].lower())
                 position += 3
             previous = None
             previous_extension = 0
@@ -376,7 +477,7 @@ class Layout:
                     here, extension, position = point(tokens, position, previous or (0, 0))
                     if previous is not None:
                         self.wires[net].append(wire_rect(layer, width, previous, here,
-                                                         previous_extension, extension))
+                                                         previous_extension, extension) + (kind,))
                     previous, previous_extension = here, extension
                 elif tokens[position] == "MASK":
                     position += 2
@@ -409,7 +510,7 @@ class Layout:
         for layer, x1, y1, x2, y2 in via["shapes"]:
             if self.technology.types.get(layer) == "ROUTING":
                 self.wires[net].append((layer, x1 + origin[0], y1 + origin[1],
-                                        x2 + origin[0], y2 + origin[1]))
+                                        x2 + origin[0], y2 + origin[1], "pad"))
         x1, y1, x2, y2 = via["cut_box"]
         extent = bounding_box(via["shapes"])
         self.placed_vias[net].append((via["cut"], x1 + origin[0], y1 + origin[1],
@@ -446,7 +547,9 @@ class Layout:
                     if orientation not in ORIENTATIONS:
                         raise CheckError(f"pin of {net}: orientation '{orientation}'")
                     for layer, *box in pending:
-                        self.wires[net].append((layer, *turn_pin_rect(box, origin, orientation)))
+                        shape = (layer, *turn_pin_rect(box, origin, orientation))
+                        self.wires[net].append(shape + ("pin",))
+                        self.pins[net].append(shape)
                     pending = []
                     position += 1
                 elif word in ("POLYGON", "VIA"):
@@ -542,11 +645,11 @@ class Tally:
         self.over = 0
         self.worst = []
 
-    def add(self, value, where):
+    def add(self, value, place, what, detail):
         self.count += 1
         if value > self.bar:
             self.over += 1
-        entry = (value, where)
+        entry = (value, place, what, detail)
         if len(self.worst) < WORST_SHOWN:
             heapq.heappush(self.worst, entry)
         elif entry > self.worst[0]:
@@ -557,31 +660,57 @@ def um(value, units):
     return f"{value / units:.3f}"
 
 
+def place_text(place, units):
+    return f"({place[0] / units:.2f}, {place[1] / units:.2f})"
+
+
+def describe_wire(layer, box, kind, units):
+    """What a supply shape is, by its kind and the axis it runs along."""
+    x1, y1, x2, y2 = box
+    if kind == "rail":
+        return f"{layer} rail of the row at y={(y1 + y2) / 2 / units:.2f}"
+    if kind in ("strap", "ring"):
+        if x2 - x1 < y2 - y1:
+            return f"{layer} {kind} at x={(x1 + x2) / 2 / units:.2f}"
+        return f"{layer} {kind} at y={(y1 + y2) / 2 / units:.2f}"
+    if kind == "pad":
+        return f"{layer} via pad"
+    if kind == "pin":
+        return f"{layer} supply pin"
+    return f"{layer} {kind}"
+
+
 def segment_width(wires, pins, layer, start, end):
-    """Whether a segment runs in the grid's wires or in a pin, and the wires' width across it.
+    """Whether a segment runs in the grid's wires or in a pin, and the wire that it runs in.
 
     The solver joins the nodes of one shape, but it also merges nearby nodes,
     so a segment may end in a neighbouring shape. Such a segment takes the
-    narrower of the wires at its two ends.
+    narrower of the wires at its two ends. Of wires of one width, a strap or
+    rail is named before a via pad.
     """
     along_x = abs(end[0] - start[0]) > abs(end[1] - start[1])
 
     def across(box):
         return box[3] - box[1] if along_x else box[2] - box[0]
 
-    at_start = [box for box, _ in wires.containing(layer, *start)]
-    at_end = [box for box, _ in wires.containing(layer, *end)]
-    shared = [box for box in at_start if box in at_end]
+    def rank(entry):
+        return across(entry[0]), entry[1] != "pad"
+
+    at_start = wires.containing(layer, *start)
+    at_end = wires.containing(layer, *end)
+    shared = [entry for entry in at_start if entry in at_end]
     if shared:
-        return "wire", max(across(box) for box in shared)
+        box, kind = max(shared, key=rank)
+        return "wire", across(box), box, kind
     pin_start = pins.containing(layer, *start)
     pin_end = pins.containing(layer, *end)
     if (pin_start or pin_end) and (pin_start or at_start) and (pin_end or at_end):
         widths = [across(box) for box, instance in pin_start if (box, instance) in pin_end]
-        return "pin", max(widths, default=None)
+        return "pin", max(widths, default=None), None, None
     if at_start and at_end:
-        return "wire", min(max(across(box) for box in at_start), max(across(box) for box in at_end))
-    return None, None
+        box, kind = min(max(at_start, key=rank), max(at_end, key=rank), key=rank)
+        return "wire", across(box), box, kind
+    return None, None, None, None
 
 
 def nearest_via(vias, extents, cut, start, end):
@@ -608,8 +737,8 @@ def judge(path, layout, technology):
     units = layout.units
 
     wires = Index(TILE_UM * units)
-    for layer, *box in layout.wires[net]:
-        wires.add(layer, tuple(box), None)
+    for layer, x1, y1, x2, y2, kind in layout.wires[net]:
+        wires.add(layer, (x1, y1, x2, y2), kind)
     pins = Index(TILE_UM * units)
     for instance, layer, box in layout.cell_pins(net):
         pins.add(layer, box, instance)
@@ -621,6 +750,13 @@ def judge(path, layout, technology):
         vias.add(via[0], (x1 - reach, y1 - reach, x2 + reach, y2 + reach), number)
 
     tallies = {}
+    named = {}
+
+    def name_worst(category, layer, value, place, what):
+        share = value / tallies[layer].bar
+        if category not in named or (share, place) > (named[category][0], named[category][3]):
+            named[category] = (share, layer, value, place, what)
+
     via_current = defaultdict(float)
     via_reach = 0.0
     pin_segments = 0
@@ -650,7 +786,7 @@ def judge(path, layout, technology):
             if layer0 == layer1:
                 if layer0 not in technology.dc_limits:
                     raise CheckError(f"{path}:{line_number}: the LEF gives {layer0} no DC limit")
-                kind, width = segment_width(wires, pins, layer0, (x0, y0), (x1, y1))
+                kind, width, box, shape = segment_width(wires, pins, layer0, (x0, y0), (x1, y1))
                 if kind is None:
                     raise CheckError(f"{path}:{line_number}: the segment lies on no shape of {net}")
                 if kind == "pin":
@@ -661,9 +797,15 @@ def judge(path, layout, technology):
                 density = PEAK_SCALE * current * 1e3 / (width / units)
                 if layer0 not in tallies:
                     tallies[layer0] = Tally("mA/um", LIMIT_SHARE * technology.dc_limits[layer0])
-                where = (f"({um(x0, units)} {um(y0, units)}) to ({um(x1, units)} {um(y1, units)}),"
-                         f" {width / units:g} um wide")
-                tallies[layer0].add(density, where)
+                place = ((x0 + x1) / 2, (y0 + y1) / 2)
+                what = describe_wire(layer0, box, shape, units)
+                detail = (f"({um(x0, units)} {um(y0, units)}) to ({um(x1, units)} {um(y1, units)}),"
+                          f" {width / units:g} um wide")
+                tallies[layer0].add(density, place, what, detail)
+                if shape == "rail":
+                    name_worst("rail", layer0, density, place, what)
+                elif shape in ("strap", "ring"):
+                    name_worst("strap", layer0, density, place, what)
                 continue
 
             cut = technology.cut_between(layer0, layer1)
@@ -685,10 +827,47 @@ def judge(path, layout, technology):
         cut, x1, y1, x2, y2, name, cuts, _ = layout.placed_vias[net][number]
         if cut not in tallies:
             tallies[cut] = Tally("mA/cut", LIMIT_SHARE * technology.dc_limits[cut])
-        tallies[cut].add(PEAK_SCALE * total * 1e3 / cuts,
-                         f"{name} at ({um((x1 + x2) / 2, units)} {um((y1 + y2) / 2, units)}), {cuts} cuts")
+        below, above = technology.joined_by(cut)
+        density = PEAK_SCALE * total * 1e3 / cuts
+        place = ((x1 + x2) / 2, (y1 + y2) / 2)
+        what = f"via between {below} and {above}, {cuts} cuts"
+        tallies[cut].add(density, place, what, name)
+        name_worst("via", cut, density, place, what)
 
-    return net, rows, tallies, pin_segments, pin_worst, via_reach / units
+    return net, rows, tallies, named, pin_segments, pin_worst, via_reach / units
+
+
+# Solver logs
+
+LOG_FIGURE = re.compile(r"^\s*([A-Za-z][A-Za-z ]*?)\s*:\s*([-+]?[0-9.]+(?:[eE][-+]?[0-9]+)?)\s*[A-Za-z%]*\s*$")
+
+
+def solver_figures(folder):
+    """The figures of each net's log in an ir folder, such as its supply voltage and total power."""
+    figures = {}
+    for log in sorted(Path(folder).glob("*.log")):
+        net = log.name[:-len(".log")]
+        for line in log.read_text(errors="replace").splitlines():
+            match = LOG_FIGURE.match(line)
+            if match:
+                figures.setdefault(net, {})[match.group(1)] = float(match.group(2))
+    return figures
+
+
+def supply_voltage(folder):
+    """The supply voltage that the logs state, and the nets whose logs state it.
+
+    A ground net's log states 0 V, so only the power nets' values count, and
+    they must agree.
+    """
+    stated = {net: values["Supply voltage"] for net, values in solver_figures(folder).items()
+              if "Supply voltage" in values}
+    powered = {net: volts for net, volts in stated.items() if volts > 0}
+    if not powered:
+        raise CheckError(f"no log in {folder} states a supply voltage")
+    if len(set(powered.values())) > 1:
+        raise CheckError(f"the logs in {folder} state several supply voltages: {powered}")
+    return next(iter(powered.values())), sorted(powered)
 
 
 def main():
@@ -709,34 +888,52 @@ def main():
             files.extend(sorted(path.glob("*.current.csv")) if path.is_dir() else [path])
         if not files:
             raise CheckError("no current files found")
+        supplies = {}
+        for folder in sorted({path.parent for path in files}):
+            volts, nets = supply_voltage(folder)
+            supplies[volts] = supplies.get(volts, []) + [f"{folder / net}.log" for net in nets]
+        if len(supplies) > 1:
+            raise CheckError(f"the current files come from runs at several supply voltages: {supplies}")
         layout = Layout(arguments.layout, technology)
         results = [judge(path, layout, technology) for path in files]
-    except (CheckError, OSError) as error:
+    except (CheckError, OSError, ValueError) as error:
         print(f"FAIL current density: {error}")
         return 1
 
+    units = layout.units
+    for volts, logs in supplies.items():
+        print(f"Supply {volts:g} V, as {', '.join(logs)} states; the solver's currents are in A at that supply")
     print(f"Currents at {PEAK_SCALE} times the workload's, bar {LIMIT_SHARE} of the LEF's DC limit")
     over = 0
-    for net, rows, tallies, pin_segments, pin_worst, via_reach in results:
+    for net, rows, tallies, named, pin_segments, pin_worst, via_reach in results:
         print(f"\n{net}: {rows} rows; {pin_segments} segments in cell and macro pins are not judged"
               f" (up to {pin_worst[0]:.4f} mA/um on {pin_worst[1]}); via rows lie up to {via_reach:.2f} um"
               " off their via")
-        print(f"  {'layer':<10} {'bar':>14} {'worst':>14} {'share':>7} {'items':>8} {'over':>5}")
+        print(f"  {'layer':<10} {'bar':>14} {'worst':>14} {'share':>7} {'items':>8} {'over':>5}"
+              f"  {'worst at (um)':<20} worst item")
         for layer in technology.order:
             tally = tallies.get(layer)
             if tally is None:
                 continue
-            worst = max(tally.worst)[0]
+            worst, place, what, _ = max(tally.worst)
             print(f"  {layer:<10} {tally.bar:>7.3f} {tally.unit:<6} {worst:>7.4f} {tally.unit:<6}"
-                  f" {100 * worst / tally.bar:>6.1f}% {tally.count:>8} {tally.over:>5}")
+                  f" {100 * worst / tally.bar:>6.1f}% {tally.count:>8} {tally.over:>5}"
+                  f"  {place_text(place, units):<20} {what}")
             over += tally.over
+        for category in ("rail", "strap", "via"):
+            if category not in named:
+                print(f"  worst {category:<6} none")
+                continue
+            share, layer, value, place, what = named[category]
+            print(f"  worst {category:<6} {100 * share:5.1f}% of the bar, {value:.4f} {tallies[layer].unit}"
+                  f" at {place_text(place, units)}: {what}")
         print("  worst items")
         for layer in technology.order:
             tally = tallies.get(layer)
             if tally is None:
                 continue
-            for value, where in sorted(tally.worst, reverse=True):
-                print(f"    {layer:<10} {value:.4f} {tally.unit}  {where}")
+            for value, place, what, detail in sorted(tally.worst, reverse=True):
+                print(f"    {layer:<10} {value:.4f} {tally.unit} at {place_text(place, units)}  {what}, {detail}")
 
     if over:
         print(f"\nFAIL current density: items over the bar: {over}")
