@@ -1,7 +1,7 @@
 # Filler cells
 source [file join [file dirname [info script]] helpers.tcl]
 
-open_stage 5_2_detail_route 1
+open_stage 5_3_eco 1
 
 # Fill
 # Fill cells alone: the kit's decap cells break the Metal1 spacing rule
@@ -22,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set lines [list "fill cells: $fillers"]
-lappend lines {*}[routed_figures 5_3_fill]
-write_summary 5_3_fill $lines
+lappend lines {*}[routed_figures 5_4_fill]
+write_summary 5_4_fill $lines
 
-save_stage 5_3_fill
+save_stage 5_4_fill

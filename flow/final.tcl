@@ -1,7 +1,7 @@
 # Final layout and its figures
 source [file join [file dirname [info script]] helpers.tcl]
 
-open_stage 5_3_fill 1
+open_stage 5_4_fill 1
 
 # Final views
 # The database and the DEF are written before extraction, which drops the

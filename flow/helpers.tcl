@@ -851,6 +851,15 @@ proc report_stage_timing {stage} {
   return $lines
 }
 
+# Slew, capacitance and fanout misses at the slow corner
+proc design_rule_misses {} {
+  utl::redirectStringBegin
+  report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::redirectStringEnd]
+  set misses [regexp -all -line {\(VIOLATED\)$} $text]
+  return "slew, capacitance and fanout misses at the slow corner: $misses"
+}
+
 proc write_summary {stage lines} {
   set stream [open [report_file ${stage}.rpt] w]
   foreach line $lines {
