@@ -42,6 +42,8 @@ $(eval $(call content_rule,flow_cts,flow/cts.tcl))
 $(eval $(call content_rule,flow_cts_repair,flow/cts_repair.tcl))
 $(eval $(call content_rule,flow_global_route,flow/global_route.tcl))
 $(eval $(call content_rule,flow_detail_route,flow/detail_route.tcl))
+$(eval $(call content_rule,flow_eco,flow/eco.tcl))
+$(eval $(call content_rule,flow_mode_timing,flow/mode_timing.tcl))
 $(eval $(call content_rule,flow_fill,flow/fill.tcl))
 $(eval $(call content_rule,flow_final,flow/final.tcl))
 $(eval $(call content_rule,flow_gds_merge,flow/gds_merge.py))
@@ -105,10 +107,28 @@ $(LAYOUT)/5_1_global_route.odb: $(call content_stamp,flow_global_route) $(LAYOUT
 $(LAYOUT)/5_2_detail_route.odb: $(call content_stamp,flow_detail_route) $(LAYOUT)/5_1_global_route.odb $(call content_stamp,flow_common)
 	$(call layout_step,5_2_detail_route,detail_route)
 
-$(LAYOUT)/5_3_fill.odb: $(call content_stamp,flow_fill) $(LAYOUT)/5_2_detail_route.odb $(call content_stamp,flow_common)
-	$(call layout_step,5_3_fill,fill)
+# ECO on the routed database; each sign-off mode is timed before and after
+# in a session of its own
+SIGNOFF_MODES := func shift bist
+define mode_timing
+	for mode in $(SIGNOFF_MODES); do \
+	  MODE_STAGE=$(1) MODE_NAME=$$mode $(LAYOUT_ENV) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT)/logs/$(1)_$$mode.log flow/mode_timing.tcl > /dev/null \
+	    || { tail -20 $(LAYOUT)/logs/$(1)_$$mode.log; exit 1; }; \
+	  cat $(LAYOUT)/reports/$(1)_$$mode.rpt; \
+	done
+endef
 
-$(LAYOUT)/final.odb: $(call content_stamp,flow_final) $(LAYOUT)/5_3_fill.odb $(call content_stamp,flow_common)
+$(LAYOUT)/5_3_eco.odb: $(call content_stamp,flow_eco) $(call content_stamp,flow_mode_timing) $(LAYOUT)/5_2_detail_route.odb $(call content_stamp,flow_common)
+	$(call mode_timing,5_2_detail_route)
+	$(call layout_step,5_3_eco,eco)
+	$(call mode_timing,5_3_eco)
+	@grep -E '^(changes|rerouted|router markers|setup|hold)' $(LAYOUT)/reports/5_3_eco.rpt
+
+$(LAYOUT)/5_4_fill.odb: $(call content_stamp,flow_fill) $(LAYOUT)/5_3_eco.odb $(call content_stamp,flow_common)
+	$(call layout_step,5_4_fill,fill)
+
+$(LAYOUT)/final.odb: $(call content_stamp,flow_final) $(LAYOUT)/5_4_fill.odb $(call content_stamp,flow_common)
 	$(call layout_step,6_final,final)
 
 # GDS: the final DEF with the kit's cell and SRAM layouts. The SRAM's own
