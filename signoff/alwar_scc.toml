@@ -64,18 +64,27 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP directly from TRST; it is released with TMS high, where the controller stays in Test-Logic-Reset for the first edges"
 
-# Power at the typical corner from the workload run, fed at the six
-# TopMetal2 pins of each rail (north, south, east), none on the west edge
+# Power of the workload run at the fast corner (1.32 V), where the supply
+# current is highest, fed at the six TopMetal2 pins of each rail (north,
+# south, east), none on the west edge
 [power]
 mode = "func"
-corner = "typ_1p20V_25C"
+corner = "fast_1p32V_m40C"
+# supply sources: begin (written by checks/supply_sources.py from the final DEF)
 sources.VDD = [
-  ["TopMetal2", 495.12, 2487.02], ["TopMetal2", 995.12, 2487.02],
-  ["TopMetal2", 495.12, 4.0], ["TopMetal2", 995.12, 4.0],
-  ["TopMetal2", 1582.2, 895.36], ["TopMetal2", 1582.2, 1695.36],
+  ["TopMetal2", 555.12, 2515.04],   # north
+  ["TopMetal2", 1055.12, 2515.04],  # north
+  ["TopMetal2", 555.12, 4.0],       # south
+  ["TopMetal2", 1055.12, 4.0],      # south
+  ["TopMetal2", 1566.84, 899.14],   # east
+  ["TopMetal2", 1566.84, 1699.14],  # east
 ]
 sources.VSS = [
-  ["TopMetal2", 575.12, 2487.02], ["TopMetal2", 1075.12, 2487.02],
-  ["TopMetal2", 575.12, 4.0], ["TopMetal2", 1075.12, 4.0],
-  ["TopMetal2", 1574.2, 875.36], ["TopMetal2", 1574.2, 1675.36],
+  ["TopMetal2", 545.12, 2515.04],   # north
+  ["TopMetal2", 1045.12, 2515.04],  # north
+  ["TopMetal2", 545.12, 4.0],       # south
+  ["TopMetal2", 1045.12, 4.0],      # south
+  ["TopMetal2", 1558.84, 879.14],   # east
+  ["TopMetal2", 1558.84, 1679.14],  # east
 ]
+# supply sources: end
