@@ -64,6 +64,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc
 FINAL := $(LAYOUT)/final
 
 signoff: gds
+	$(MAKE) supply-sources CHECKS_DEF=$(FINAL).def
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
 	$(MAKE) signoff-own
 
