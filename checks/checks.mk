@@ -150,3 +150,29 @@ power-report-fails: $(CHECKS_DEF)
 	  echo "the power report passed a feed point off the grid"; exit 1; \
 	fi
 	@grep '^FAIL.*no TopMetal2 node within' $(CHECKS_OUT)/bad_power/moved.log
+
+# Worst paths and exceptions of a whole sign-off run, for its run record
+PATHS_RUN ?= $(BUILD)/signoff/alwar_scc
+PATHS_NAME ?= r00
+PATHS_COMMIT ?= $(shell git rev-parse --short HEAD)
+PATHS_OUT ?= $(CHECKS_OUT)/paths.rst
+PATH_EXCERPTS = python3 checks/path_excerpts.py $(1) --name $(PATHS_NAME) --commit $(PATHS_COMMIT) --out $(2)
+
+.PHONY: path-excerpts path-excerpts-fails
+
+path-excerpts:
+	@mkdir -p $(CHECKS_OUT)
+	$(call PATH_EXCERPTS,$(PATHS_RUN),$(PATHS_OUT))
+	@python3 -c "import sys, docutils.core; docutils.core.publish_doctree(open(sys.argv[1]).read(), source_path=sys.argv[1], settings_overrides={'report_level': 2, 'halt_level': 2})" $(PATHS_OUT)
+
+# A copy of the run whose first setup slack line is cut
+path-excerpts-fails:
+	@rm -rf $(CHECKS_OUT)/bad_run && mkdir -p $(CHECKS_OUT)
+	cp -rs "$(abspath $(PATHS_RUN))" $(CHECKS_OUT)/bad_run
+	rm $(CHECKS_OUT)/bad_run/timing/func/slow_1p08V_125C/setup.rpt
+	sed '0,/slack (/{/slack (/d}' $(PATHS_RUN)/timing/func/slow_1p08V_125C/setup.rpt \
+	  > $(CHECKS_OUT)/bad_run/timing/func/slow_1p08V_125C/setup.rpt
+	@if $(call PATH_EXCERPTS,$(CHECKS_OUT)/bad_run,$(CHECKS_OUT)/bad_paths.rst) > $(CHECKS_OUT)/bad_paths.log 2>&1; then \
+	  echo "the excerpts passed a run with a cut slack line"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECKS_OUT)/bad_paths.log

@@ -196,6 +196,31 @@ foreach corner {slow fast} {
       [dict get $figures skew] {*}$skews [dict get $figures latest_pin]]
   }
 
+  # Registers alone, without the SRAMs that are clocked early on purpose
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach cell [all_registers -rise_clock $name -edge_triggered -cells] {
+      if {[get_property $cell ref_name] eq $sram_master} {
+        continue
+      }
+      foreach pin [clock_pins $cell] {
+        set arrival [late_rise_arrival $pin $corner]
+        if {[string is double -strict $arrival]} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      puts "FAIL clock_report: no register arrivals of $name at $corner"
+      exit 1
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "  registers of %-8s insertion %.3f to %.3f ns, mean %.3f, skew %.3f, %d clock pins" $name $low $high \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {$high - $low}] [llength $arrivals]]
+  }
+
   puts [format "  SRAM clock against its wrapper registers, late arrivals, bar %.2f ns at %s" $sram_lead $lead_corner]
   puts [format "  %-44s %9s %9s %9s" macro macro registers lead]
   foreach memory $memories {
