@@ -1,7 +1,7 @@
 # Setup and hold repair behind the clock tree
 source [file join [file dirname [info script]] helpers.tcl]
 
-open_stage 4_1_cts 1
+open_stage 4_2_sram_taps 1
 set block [ord::get_db_block]
 
 # Port buffers
@@ -40,15 +40,23 @@ estimate_parasitics -placement
 # Repairs
 # Setup is repaired at the slow corner and hold at both, each corner with
 # its own views. Hold keeps a margin, which the SRAMs' inputs need on this
-# kit to stay met at sign-off. The tree's cells are held as they are, since
-# the repairs would size its leaf buffers by the data paths.
+# kit to stay met at sign-off. The tree's cells and nets are held as they
+# are, since the repairs would size its leaf buffers by the data paths and
+# buffer its nets against slew.
 set tree {}
+set tree_nets {}
 foreach port $clock_ports {
-  foreach inst [dict get [clock_network [clock_port_net $port]] cells] {
+  set network [clock_network [clock_port_net $port]]
+  foreach inst [dict get $network cells] {
     lappend tree [sta::db_to_sta_inst $inst]
   }
+  foreach net [concat [dict get $network trunks] [dict get $network leaves]] {
+    lappend tree_nets [$net getName]
+  }
 }
+set tree_nets [get_nets $tree_nets]
 set_dont_touch $tree
+set_dont_touch $tree_nets
 set lifted [lift_fences]
 set earlier [instance_names]
 set placed [master_counts]
@@ -58,6 +66,7 @@ set repaired [master_counts]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 set held [master_counts]
 unset_dont_touch $tree
+unset_dont_touch $tree_nets
 
 # Legal places
 set joined [lay_fences $lifted]
@@ -78,7 +87,7 @@ foreach {label before after} [list "setup and design repair" $placed $repaired "
 lappend lines {*}[clock_figures]
 lappend lines "$trunks trunk nets with the rule $clock_trunk_rule"
 lappend lines {*}[sram_lead_lines]
-lappend lines {*}[report_stage_timing 4_2_cts_repair]
-write_summary 4_2_cts_repair $lines
+lappend lines {*}[report_stage_timing 4_3_cts_repair]
+write_summary 4_3_cts_repair $lines
 
-save_stage 4_2_cts_repair
+save_stage 4_3_cts_repair

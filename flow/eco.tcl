@@ -25,21 +25,30 @@ foreach net [$block getNets] {
 # The flow's constraints time the shift paths and both SRAM port sets at
 # the functional clock, which covers what the three sign-off modes time.
 # Hold is repaired to the flow's margin at the fast corner, where the
-# routed wires left some paths short of it. The tree is held as it is.
+# routed wires left some paths short of it. The tree's cells and nets are
+# held as they are.
 global_route -start_incremental
 set tree {}
+set tree_nets {}
 foreach port $clock_ports {
-  foreach inst [dict get [clock_network [clock_port_net $port]] cells] {
+  set network [clock_network [clock_port_net $port]]
+  foreach inst [dict get $network cells] {
     lappend tree [sta::db_to_sta_inst $inst]
   }
+  foreach net [concat [dict get $network trunks] [dict get $network leaves]] {
+    lappend tree_nets [$net getName]
+  }
 }
+set tree_nets [get_nets $tree_nets]
 set_dont_touch $tree
+set_dont_touch $tree_nets
 set lifted [lift_fences]
 set earlier [instance_names]
 repair_design
 repair_timing -setup -skip_last_gasp {*}$repair_timing_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 unset_dont_touch $tree
+unset_dont_touch $tree_nets
 set joined [lay_fences $lifted]
 set gathered [gather_new_cells $earlier]
 detailed_placement

@@ -1,7 +1,7 @@
 # Global routing and antenna repair
 source [file join [file dirname [info script]] helpers.tcl]
 
-open_stage 4_2_cts_repair 1
+open_stage 4_3_cts_repair 1
 
 # Layers and capacity
 # The clock trunks keep to their own layers, and every layer gives up a

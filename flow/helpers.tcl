@@ -71,15 +71,46 @@ proc open_stage {name {clock_tree 0}} {
   read_db [layout_file $name odb]
   if {$clock_tree} {
     source [file join $::env(FLOW_HOME) $::wire_rc_script]
+    trunk_wire_rc
+    rule_clock_trunks
     estimate_parasitics -placement
     read_tree_constraints
   } else {
     read_constraints $::env(LAYOUT_SDC)
   }
   source [file join $::env(FLOW_HOME) $::wire_rc_script]
+  if {$clock_tree} {
+    trunk_wire_rc
+  }
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $::route_layer_low-$::route_layer_high
   }
+}
+
+# The clock wire of the estimates: the trunk rule's twice the width on
+# Metal3 to Metal5 halves the resistance of a default wire on those
+# layers, and the wider wire's area capacitance is about what the doubled
+# spacing takes off its coupling, so the capacitance stays.
+proc trunk_wire_rc {} {
+  set layer_rc {}
+  set stream [open [file join $::env(FLOW_HOME) $::wire_rc_script]]
+  foreach {line layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (\w+) -resistance (\S+) -capacitance (\S+)} [read $stream]] {
+    dict set layer_rc $layer [list $resistance $capacitance]
+  }
+  close $stream
+  set low [lsearch $::signal_layers $::clock_trunk_low]
+  set high [lsearch $::signal_layers $::clock_trunk_high]
+  set layers [lrange $::signal_layers $low $high]
+  foreach layer $layers {
+    if {![dict exists $layer_rc $layer]} {
+      error "no wire resistance for $layer"
+    }
+  }
+  set resistance [expr {[tcl::mathop::+ {*}[lmap layer $layers {lindex [dict get $layer_rc $layer] 0}]] / [llength $layers] / 2}]
+  set capacitance [expr {[tcl::mathop::+ {*}[lmap layer $layers {lindex [dict get $layer_rc $layer] 1}]] / [llength $layers]}]
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  set ::trunk_rc [list $resistance $capacitance]
 }
 
 proc save_stage {name} {
@@ -586,7 +617,7 @@ proc sram_lead_lines {} {
     set fast [sram_clock_lead $channel $sram fast]
     lappend lines [format "SRAM %d leads its wrapper registers by %.3f ns slow, %.3f ns fast" $channel $slow $fast]
     if {$slow < $::sram_clock_lead} {
-      error "SRAM $channel leads its wrapper registers by only [format %.3f $slow] ns at the slow corner"
+      lappend ::short_leads $channel
     }
   }
   return $lines
@@ -867,6 +898,9 @@ proc write_summary {stage lines} {
     puts $stream $line
   }
   close $stream
+  if {[info exists ::short_leads] && [llength $::short_leads] > 0} {
+    error "SRAMs [lsort -unique -integer $::short_leads] lead their wrapper registers by less than $::sram_clock_lead ns at the slow corner"
+  }
 }
 
 # Instances by master

@@ -50,7 +50,7 @@ set frame_register_reach 20.0
 set clock_pin_reach 30.0
 
 # SRAM column
-set channel_height 80.0
+set channel_height 90.0
 set back_gap 10.0
 set macro_halo 5.0
 
@@ -64,7 +64,7 @@ set tm1_spacing 4.0
 set tm1_pitch 50.0
 set tm1_offset 50.0
 set rail_via_columns 4
-set channel_mouth 120.0
+set channel_mouth 160.0
 set tm2_width 10.0
 set tm2_spacing 10.0
 set tm2_pitch 100.0
@@ -148,8 +148,11 @@ set clock_trunk_stub 1.0
 # at least.
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set sram_clock_buffer sg13g2_buf_8
+# A tap drives the long way from the tree to its pair's two drivers
+set sram_tap_buffer sg13g2_buf_16
 set sram_clock_lead 0.35
 set sram_clock_lead_aim 0.45
+set sram_tap_skew 0.03
 
 # Repair behind the tree
 set hold_margin 0.1
