@@ -39,6 +39,7 @@ $(eval $(call content_rule,flow_setup,flow/setup.tcl))
 $(eval $(call content_rule,flow_taps,flow/taps.tcl))
 $(eval $(call content_rule,flow_timing_placed,flow/timing_placed.tcl))
 $(eval $(call content_rule,flow_cts,flow/cts.tcl))
+$(eval $(call content_rule,flow_sram_taps,flow/sram_taps.tcl))
 $(eval $(call content_rule,flow_cts_repair,flow/cts_repair.tcl))
 $(eval $(call content_rule,flow_global_route,flow/global_route.tcl))
 $(eval $(call content_rule,flow_detail_route,flow/detail_route.tcl))
@@ -98,10 +99,13 @@ route: $(LAYOUT)/final.def
 $(LAYOUT)/4_1_cts.odb: $(call content_stamp,flow_cts) $(LAYOUT)/3_4_place_detail.odb $(call content_stamp,flow_common)
 	$(call layout_step,4_1_cts,cts)
 
-$(LAYOUT)/4_2_cts_repair.odb: $(call content_stamp,flow_cts_repair) $(LAYOUT)/4_1_cts.odb $(call content_stamp,flow_common)
-	$(call layout_step,4_2_cts_repair,cts_repair)
+$(LAYOUT)/4_2_sram_taps.odb: $(call content_stamp,flow_sram_taps) $(LAYOUT)/4_1_cts.odb $(call content_stamp,flow_common)
+	$(call layout_step,4_2_sram_taps,sram_taps)
 
-$(LAYOUT)/5_1_global_route.odb: $(call content_stamp,flow_global_route) $(LAYOUT)/4_2_cts_repair.odb $(call content_stamp,flow_common)
+$(LAYOUT)/4_3_cts_repair.odb: $(call content_stamp,flow_cts_repair) $(LAYOUT)/4_2_sram_taps.odb $(call content_stamp,flow_common)
+	$(call layout_step,4_3_cts_repair,cts_repair)
+
+$(LAYOUT)/5_1_global_route.odb: $(call content_stamp,flow_global_route) $(LAYOUT)/4_3_cts_repair.odb $(call content_stamp,flow_common)
 	$(call layout_step,5_1_global_route,global_route)
 
 $(LAYOUT)/5_2_detail_route.odb: $(call content_stamp,flow_detail_route) $(LAYOUT)/5_1_global_route.odb $(call content_stamp,flow_common)
