@@ -30,7 +30,8 @@ include checks/checks.mk
 include tools/gatesim.mk
 include tools/handoff.mk
 
-.PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff signoff-own signoff-early readme-picture clean
+.PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff signoff-own signoff-early release \
+  readme-picture clean
 
 all: layout
 
@@ -60,13 +61,21 @@ signoff-early: $(LAYOUT)/3_4_place_detail.def
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command
 # in every mode and corner, then the project's own checks of the final
 # layout. A miss listed in signoff/pending leaves the verdict open.
+# The timing views and the LEF are built first, since the run compares them
+# with the committed ones. SIGNOFF_ARGS = --record rewrites runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc
+SIGNOFF_ARGS ?=
 FINAL := $(LAYOUT)/final
 
-signoff: gds
+signoff: gds handoff-views
 	$(MAKE) supply-sources CHECKS_DEF=$(FINAL).def
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own
+
+# Release: the whole run with the release bars, where nothing may be open,
+# then the own checks and the hand-off
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 signoff-own:
 	$(MAKE) gate-scan gate-scan-broken-caught gate-reset-x gate-bist GATE_NETLIST=$(FINAL).v

@@ -7,6 +7,15 @@ synth = "build/synth/alwar_scc.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# Hand-off views, built from the routed layout ahead of the run
+[[rebuilt]]
+committed = "views/alwar_scc_*.lib"
+built = "build/views/alwar_scc_*.lib"
+
+[[rebuilt]]
+committed = "views/alwar_scc.lef"
+built = "build/views/alwar_scc.lef"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/sram_2p_256x32_model.sv"]
