@@ -48,8 +48,13 @@ foreach steps [list [expr {int(floor($ideal_width / $width_step))}] [expr {int(c
 lassign $best utilization die_width die_height sites rows
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+# Rows start on the row grid from the die's origin, where the floorplan
+# would otherwise move them, losing a row.
 set core_x [expr {round(($die_width - $core_width) / 2 / $track_pitch_x) * $track_pitch_x}]
-set core_y [expr {round(($die_height - $core_height) / 2 / $track_pitch_y) * $track_pitch_y}]
+set core_y [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
+if {$core_y < $margin_y - 1e-6 || $die_height - $core_y - $core_height < $margin_y - 1e-6} {
+  error [format "the core's %d rows leave less than %.2f um above or below" $rows $margin_y]
+}
 
 # Room for the SRAM column
 set column_height [expr {12 * $macro_height + 6 * $channel_height + 5 * $back_gap}]
