@@ -87,7 +87,7 @@ handoff-sdc-broken-caught: $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/func.f
 	done
 
 # Everything for the parent: GDS, netlist, sign-off SPEF per corner,
-# standalone SDCs, LEF and timing views
+# standalone SDCs, LEF, timing views and the power report of the checks
 handoff: handoff-parasitics handoff-views handoff-sdc $(LAYOUT)/final.gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
 	cp $(LAYOUT)/final.gds $(HANDOFF)/alwar_scc.gds
@@ -97,4 +97,7 @@ handoff: handoff-parasitics handoff-views handoff-sdc $(LAYOUT)/final.gds
 	done
 	cp $(HANDOFF_MODES:%=$(HANDOFF_SDC_DIR)/%.sdc) $(HANDOFF)/constraints/
 	cp $(VIEWS)/alwar_scc.lef $(VIEWS)/alwar_scc_slow.lib $(VIEWS)/alwar_scc_fast.lib $(HANDOFF)/
+	@test -s $(CHECKS_OUT)/power_report/power_report.rst \
+	  || { echo "handoff: no power report in $(CHECKS_OUT)/power_report; run make checks first"; exit 1; }
+	cp -r $(CHECKS_OUT)/power_report $(HANDOFF)/power
 	@ls $(HANDOFF) $(HANDOFF)/constraints
