@@ -85,15 +85,15 @@ sources.VDD = [
   ["TopMetal2", 1055.12, 2515.04],  # north
   ["TopMetal2", 555.12, 4.0],       # south
   ["TopMetal2", 1055.12, 4.0],      # south
-  ["TopMetal2", 1566.84, 899.14],   # east
-  ["TopMetal2", 1566.84, 1699.14],  # east
+  ["TopMetal2", 1566.84, 895.36],   # east
+  ["TopMetal2", 1566.84, 1695.36],  # east
 ]
 sources.VSS = [
   ["TopMetal2", 545.12, 2515.04],   # north
   ["TopMetal2", 1045.12, 2515.04],  # north
   ["TopMetal2", 545.12, 4.0],       # south
   ["TopMetal2", 1045.12, 4.0],      # south
-  ["TopMetal2", 1558.84, 879.14],   # east
-  ["TopMetal2", 1558.84, 1679.14],  # east
+  ["TopMetal2", 1558.84, 875.36],   # east
+  ["TopMetal2", 1558.84, 1675.36],  # east
 ]
 # supply sources: end
