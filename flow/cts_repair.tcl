@@ -7,34 +7,43 @@ set block [ord::get_db_block]
 # Port buffers
 # Sign-off wants a buffer between each switching port and the logic, and
 # the placement leaves many ports on registers and gates. Each such port
-# gets one, and the repairs keep them.
+# gets one. The repairs below would otherwise move loads back onto a port
+# net or size its buffers away, so every port net and the repeaters on it
+# are held as they are.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
     continue
   }
-  set direct 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && (![is_repeater $inst]
-        || ([$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]))} {
-      set direct 1
+  if {[port_meets_logic $bterm]} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $port_buffer -net [get_nets [list [$net getName]]] \
+        -buffer_name port_buffer_ -net_name port_net_
+    } else {
+      insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [list [$bterm getName]]] \
+        -buffer_name port_buffer_ -net_name port_net_
     }
-  }
-  if {!$direct} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [get_nets [list [$net getName]]] \
-      -buffer_name port_buffer_ -net_name port_net_]
-  } else {
-    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [list [$bterm getName]]] \
-      -buffer_name port_buffer_ -net_name port_net_]
+    lappend port_buffers [$bterm getName]
   }
 }
 set buffered [llength $port_buffers]
-set_dont_touch $port_buffers
+set port_nets {}
+set port_repeaters {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  lappend port_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend port_repeaters [sta::db_to_sta_inst [$iterm getInst]]
+    }
+  }
+}
+set_dont_touch $port_repeaters
+set_dont_touch [get_nets $port_nets]
 estimate_parasitics -placement
 
 # Repairs
@@ -78,7 +87,7 @@ set trunks [rule_clock_trunks]
 
 # Figures
 estimate_parasitics -placement
-set lines [list "port buffers: $buffered" "repair cells in the channel fences: $joined standing there, $gathered brought in"]
+set lines [list "port buffers: $buffered added; [llength $port_nets] port nets and [llength $port_repeaters] port repeaters held" "repair cells in the channel fences: $joined standing there, $gathered brought in"]
 foreach {label before after} [list "setup and design repair" $placed $repaired "hold repair" $repaired $held] {
   set added [added_repeaters $before $after]
   lappend lines [format "%s: %+d buffers and delay cells (%s); delay cells %d before, %d after" \
@@ -89,5 +98,6 @@ lappend lines "$trunks trunk nets with the rule $clock_trunk_rule"
 lappend lines {*}[sram_lead_lines]
 lappend lines {*}[report_stage_timing 4_3_cts_repair]
 write_summary 4_3_cts_repair $lines
+check_port_buffers
 
 save_stage 4_3_cts_repair

@@ -129,3 +129,4 @@ lappend lines {*}[clock_figures]
 lappend lines {*}[sram_lead_lines]
 lappend lines {*}[report_stage_timing 5_3_eco]
 write_summary 5_3_eco $lines
+check_port_buffers

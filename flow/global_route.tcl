@@ -8,7 +8,9 @@ open_stage 4_3_cts_repair 1
 # share of its tracks for the detailed router's vias and pin access.
 set_routing_layers -signal $route_layer_low-$route_layer_high -clock $clock_trunk_low-$clock_trunk_high
 set trunks [rule_clock_trunks]
-set_global_routing_layer_adjustment $route_layer_low-$route_layer_high $global_route_adjustment
+foreach {layer adjustment} $global_route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Global routes
 # Any gcell edge over the capacity left after the planned reserve stops

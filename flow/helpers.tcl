@@ -420,6 +420,32 @@ proc net_driver {net} {
   return ""
 }
 
+# A port meets logic when its net reaches a cell other than a repeater, or
+# an output port is driven by one other than a repeater
+proc port_meets_logic {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && (![is_repeater $inst]
+        || ([$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]))} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc check_port_buffers {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$bterm getName] ni $::clock_ports && [port_meets_logic $bterm]} {
+      lappend bare [$bterm getName]
+    }
+  }
+  if {[llength $bare] > 0} {
+    error "[llength $bare] ports meet logic with no buffer between, such as [lrange $bare 0 4]"
+  }
+}
+
 # Net driver through repeaters
 proc net_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {

@@ -160,8 +160,9 @@ set port_buffer sg13g2_buf_4
 
 # Routing
 # A share of every routing layer is kept back from the global router for
-# the detailed router's vias and pin access.
-set global_route_adjustment 0.3
+# the detailed router's vias and pin access, less on Metal4 and Metal5,
+# which reach no cell pin.
+set global_route_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set extraction_rules platforms/ihp-sg13g2/rcx_patterns.rules
