@@ -161,10 +161,10 @@ route-check-trunks: $(LAYOUT)/final.def
 	@grep -E '^(PASS|FAIL|trunk wire|check_clock_trunks)' $(LAYOUT)/logs/check_clock_trunks.log
 
 # Trunk check on damaged copies: the root trunk's Metal5 moved to Metal2,
-# and the trunk rule taken off the net below it
+# and the trunk rule taken off the first net that carries it
 route-check-trunks-damaged: $(LAYOUT)/final.def
 	sed -e '/^    - clknet_0_clk /,/;$$/s/NEW Metal5 (/NEW Metal2 (/' $< > $(LAYOUT)/damaged_trunk_layer.def
-	sed -e '/^    - clknet_1_0_0_clk /,/;$$/s/ + NONDEFAULTRULE clock_trunk//' $< > $(LAYOUT)/damaged_trunk_rule.def
+	sed -e '0,/ + NONDEFAULTRULE clock_trunk/s/ + NONDEFAULTRULE clock_trunk//' $< > $(LAYOUT)/damaged_trunk_rule.def
 	@for damaged in layer rule; do \
 	  if cmp -s $< $(LAYOUT)/damaged_trunk_$$damaged.def; then echo "the $$damaged damage changed nothing"; exit 1; fi; \
 	  if $(call LAYOUT_TRUNKS,$(LAYOUT)/damaged_trunk_$$damaged.def) > $(LAYOUT)/logs/check_trunks_damaged_$$damaged.log 2>&1; then \
