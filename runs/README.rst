@@ -13,13 +13,17 @@ r01     8bfefd5  synthesis       -0.70 ns    n/a        n/a         n/a       n/
 r02     ad973ff  placement       -0.97 ns    -24.2 ns   -0.28 ns    n/a       n/a    not recorded 
 r03     cf27762  placement       -1.47 ns    -28.8 ns   -0.28 ns    n/a       n/a    not recorded
 r04     04ec25c  placement       +0.46 ns    0          -0.26 ns    n/a       n/a    2,084,215 um2
-r05     41e6cf0  sign-off        +0.637 ns   0          +0.062 ns   0 *       0      2,117,062 um2
-r06     520bb17  sign-off pass   +0.637 ns   0          +0.062 ns   0 *       0      2,117,062 um2
+r05     41e6cf0  sign-off        +0.637 ns   0          +0.062 ns   328 *     0      2,117,062 um2
+r06     520bb17  sign-off pass   +0.637 ns   0          +0.062 ns   328 *     0      2,117,062 um2
+r07     f6139e0  sign-off pass   +0.757 ns   0          +0.101 ns   0         0      2,153,343 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
-counts start with routing. (*) Global routing of r05 left 328 tracks over
-the capacity that the router keeps back, at the west ends of the SRAM
-channels, and no edge short of real tracks; r05's slacks and DRC count are
-the sign-off run's, with extracted parasitics and the kit's deck; r06
-signed off the layout of r05.
+counts start with routing; overflow is the tracks over the planned
+capacity, what the router keeps back for pin access and vias included.
+(*) Global routing of r05 left 328 tracks over that capacity, at the west
+ends of the SRAM channels, and no edge short of real tracks; the table had
+given 0 until r07. r05's to r07's slacks and DRC counts are the sign-off
+runs', with extracted parasitics and the kit's deck; r06 signed off the
+layout of r05, and r07 the layout of the 1.6 to 1 die
+(``r07_closure.rst``, with ``r07_paths.rst``).
