@@ -3,7 +3,8 @@ ALWAR-SCC design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second reading of the plan added the cases R1 to R3. Each row gives the
+second reading of the plan added the cases R1 to R3, and a reading of the
+first signed-off layout (runs r05 and r06) as a hand-off added C1 to C10. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -152,3 +153,94 @@ record in ``runs/``.
        clears at one edge.
      - ``resets`` (update during ``rst_n``) and ``reset_cross`` (resets in
        each cycle of the crossing)
+   * - C1
+     - The outline took the 1.6 to 1 ratio for the core, and the margins made
+       the die 1589.76 by 2491.02 um, 1.567 to 1, while the chip floorplan
+       reserves a 1.6 to 1 boundary for the block.
+     - serious
+     - The floorplan sizes the die at 1.6 to 1 and puts the core inside it
+       at 53%: 1574.40 by 2519.04 um, 3,965,977 um2.
+     - placed-design check (die ratio and utilization); sign-off goal
+       ``die_area_um2``; run r07
+   * - C2
+     - ``clk`` entered at the north-west corner, so its tree reached the
+       south-east from one end: 1.71 to 1.85 ns of insertion at the slow
+       corner, a quarter of the period under the 5% derate. The sign-off
+       feed points were typed coordinates of the old supply pins.
+     - moderate
+     - The north pins move as a group after the first placement so that
+       ``clk`` stands over its sinks' centre; the feed points are written
+       from the DEF and checked against it before every whole run.
+     - placed-design check (``clock pin``, and a copy with ``clk`` moved
+       that fails it); ``supply-sources`` and its moved-pin case; run r07
+   * - C3
+     - Only the SRAMs and their wrappers were placed by plan. The placer put
+       the ring, NCO and frequency loop in the north and lane 0 below them,
+       away from its channels, and nothing held the plan's unit heights.
+     - moderate
+     - Frame registers fixed at their pins by script; lanes, NCO and
+       CORDIC, reference buffer and frequency loop moved to their planned
+       heights after the first placement; unit bars in the placed-design
+       check; a placement picture coloured by unit.
+     - placed-design check (``frame registers``, ``unit placement``, and
+       a copy with lane 0 moved south that fails it); run r07
+   * - C4
+     - The grid was one even TopMetal1 pitch, and a Metal1 rail under the
+       lanes reached 89% of the electromigration bar at the typical corner,
+       about 98% at the fast corner where the current is highest; the
+       corner of the measurement was not the worst one.
+     - serious
+     - TopMetal1 pitch halved to 50 um with narrower straps and rail vias
+       of four columns at most; power, drop and current density taken at
+       the fast corner.
+     - sign-off ``ir`` at the fast corner; ``current-density`` and
+       ``power-report``; run r07
+   * - C5
+     - The trunk rule was applied after the tree was built, and each SRAM
+       pair was hung higher in the tree with no check of the skew it added;
+       the climb read ideal arrivals of zero, and every pair went to the
+       top of its branch (lead 0.76 to 0.96 ns).
+     - moderate
+     - The builder gets the trunk rule's wire and buffers chosen from the
+       Liberty; the taps are placed in a stage of their own on propagated
+       clocks, each at the deepest level that gives a 0.45 ns lead, and the
+       stage fails if they add more than 0.03 ns of skew.
+     - ``4_2_sram_taps`` stage; clock report before (r06) and after (r07)
+   * - C6
+     - Global routing left 328 tracks over the planned capacity at the
+       channel mouths, which the record gave as no overflow. The rail via
+       stacks under the TopMetal1 straps took a share of every row's tracks
+       there.
+     - moderate
+     - No rail vias in the first 160 um of each channel, 90 um channels,
+       and global routing fails on any edge over the planned capacity.
+     - ``5_1_global_route`` stage; run r07
+   * - C7
+     - Hold was repaired once, on placement estimates, and routing left
+       +0.062 ns; the flow had no ECO stage.
+     - moderate
+     - ``flow/eco.tcl`` repairs the routed, extracted database in every
+       mode to the 0.1 ns margin and routes the touched nets again.
+     - ``5_3_eco`` stage and its change list; run r07
+   * - C8
+     - The layout scripts used commands that only the team's
+       place-and-route tool has.
+     - minor
+     - Those commands stand in ``tools/layout_hooks.tcl``; the scripts use
+       OpenROAD's extraction, ``set_dont_touch`` and the router's own
+       congestion report.
+     - every layout stage of run r07
+   * - C9
+     - The records gave the worst slacks alone, not the paths or the
+       exceptions' reach.
+     - minor
+     - ``checks/path_excerpts.py`` writes the worst paths and each
+       exception's endpoints from the whole run.
+     - ``runs/r07_paths.rst``
+   * - C10
+     - The README said that the constraints set no clock slew limit, while
+       sign-off measures clock-pin slew at the typical corner.
+     - minor
+     - The README says what is measured, where and at which corner.
+     - README, run r07
+

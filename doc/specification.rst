@@ -560,6 +560,20 @@ OCV derates early and late. Setup and hold close at the slow corner (1.08 V,
 125 C), and hold also at the fast corner (1.32 V). Above the leaf buffers,
 every clock net uses double width and double spacing on Metal3 to Metal5.
 
+The trees are built of ``sg13g2_buf_4``, ``buf_8`` and ``buf_16``, the
+plain buffers of drive 4 and up at the slow corner, with a ``buf_16`` root,
+and the tree builder is given the trunk rule's wire resistance, half that
+of a default wire on Metal3 to Metal5. ``clk`` enters at the north edge over
+the centre of its sinks. Each macro's four clock pins hang on a ``buf_8`` at
+the pins, and a pair's two drivers on a ``buf_16`` tap at the deepest level
+of the tree that gives both macros a lead of 0.45 ns over their wrapper
+registers at the slow corner, so that the lead stays above the 0.35 ns that
+*SRAM timing* asks for after routing. The taps may add at most 0.03 ns to
+the registers' skew. In run r07 the ``clk`` registers see 1.52 to 1.80 ns of
+insertion at the slow corner and 0.72 to 0.97 ns at the fast corner, and
+the macros lead their wrapper registers by 0.41 to 0.67 ns at the slow
+corner (the project's clock report, on the routed layout).
+
 Three clock gates, each a kit ``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper, switch the input register (open at a capture), the output register
 (open at edge 31) and the update stage of the ring (open for one load). The
@@ -687,75 +701,119 @@ and the chains exist only in the netlist after scan insertion.
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6 to 1 with its long edge west. The core
-size follows from the starting utilization of 53%, counted as standard cells
-plus macros over the core. The twelve macros take
-``12 * 702.83 * 136.97 = 1.155 mm2``. With an estimate of 0.6 mm2
-of cells, the core is ``(0.6 + 1.155) / 0.53 = 3.31 mm2``, about 1439 um wide
-and 2302 um high. These are estimates. The frozen RTL synthesizes to
-0.752 mm2 of cells, which gives a core of 1499.52 by 2400.30 um
-(3.599 mm2) at 52.98%. The die adds about 45 um on every side for the supply
-ring and the pins, 1589.76 by 2491.02 um, or 3,960,124 um2 (run r04).
+The outline is the block's boundary in the chip floorplan, so the die, not
+the core, is a rectangle of 1.6 to 1 (height over width) with its long edge
+west. The core stands inside it with margins of about 45 um on every side
+for the supply ring and the pins, and its size follows from the starting
+utilization of 53%, counted as standard cells plus macros over the core. The
+twelve macros take ``12 * 702.83 * 136.97 = 1.155 mm2``. With an estimate of
+0.6 mm2 of cells, the core is ``(0.6 + 1.155) / 0.53 = 3.31 mm2``. These are
+estimates. The frozen RTL synthesizes to 0.752 mm2 of cells, 1.907 mm2 with
+the macros, so the core must be 3.598 mm2. A die of width ``w`` and height
+``1.6 w`` with the margins gives ``(w - 90.24) * (1.6 w - 92.28) = 3.598
+mm2``, or ``w`` near 1574 um. The floorplan script solves this, steps the
+width by 2.4 um (on which both the sites and the height fall on the grid)
+and keeps the step nearest 53%: a die of 1574.40 by 2519.04 um (3,965,977
+um2, exactly 1.6 to 1) and a core of 1484.16 by 2426.76 um (3092 sites, 642
+rows) at 52.95%, with the core's lower left corner at (45.12, 46.20) um
+(run r07).
 
 The macros stand in one column along the east edge, centred in height, with
 channel 0 at the north end. Pairs face each other, the upper macro in R0 and
-the lower in MX, so both pin edges face an 80 um channel between them that
+the lower in MX, so both pin edges face a 90 um channel between them that
 holds both wrappers' registers (fenced there). The backs of neighbouring pairs
 stand 10 um apart under a placement blockage, and every macro keeps a 5 um
-halo. The column is ``12 * 136.97 + 6 * 80 + 5 * 10 = 2174 um`` high. With
-the estimate it fits the 2302 um core with 128 um to spare, and it fits at
-all while the cells take at least ``0.53 * 2174**2 / 1.6 - 1.155 mm2 =
-0.41 mm2``. The column is 703 um wide, about half the core width, which
+halo. The column is ``12 * 136.97 + 6 * 90 + 5 * 10 = 2234 um`` high and
+fits the 2427 um core with 193 um to spare. The channels were 80 um wide
+until run r07, where the mouth of the middle channel came 20 tracks short
+of the planned routing capacity once the clock tree and its hold buffers
+changed; at 90 um every channel routes with room (run r07). The column is
+703 um wide, about half the core width, which
 leaves the western half to the logic.
 
 The west edge carries all frame pins, 397 inputs (``in_valid``, ``in_i``,
 ``in_q``, ``in_gain``) and 385 outputs (``out_valid``, ``out_i``,
-``out_q``), 782 pins on Metal3. Over a core height near 2300 um they stand
-about 2.9 um apart. ``in_valid`` and ``out_valid`` come first at the north
-end, and then channels 0 to 11 from north to south, each channel's input,
-gain and output bits grouped (65 pins a channel). A channel's group is then
-about as high as a macro pair's share of the column, 182 um, so each channel
+``out_q``), 782 pins on Metal3, spread over the height of the macro column,
+2.86 um apart on average. ``in_valid`` and ``out_valid`` come first at the north end,
+and then channels 0 to 11 from north to south, each channel's input, gain
+and output bits grouped (65 pins a channel). A channel's group is then about
+as high as a macro pair's share of the column, 182 um, so each channel
 stands level with its macro. The north edge carries the 34 pins of the
-clocks, resets, ring, TAP and scan on Metal2.
+clocks, resets, ring, TAP and scan on Metal2, in the order of the pin-order
+file at a 10 um pitch. The group stands where ``clk`` is nearest the centre
+of its sinks, since the clock tree starts at its pin: the first placement
+finds that centre, and the group moves there before the placements that
+follow (run r07: ``clk`` at x = 556.80 um, 6.8 um from the sinks' centre).
 
 .. code-block:: text
 
-                  north: clk, rst_n, ring, TAP, scan, 2 supply pins per rail
+             north: 2 supply pins per rail, and the pin group of clk,
+                    rst_n, ring, TAP and scan, with clk over its sinks
       +--------------------------------------------------------------+
-      | ring, TAP, BIST                |                             |
-    W | ch 0 pins  interface   lane 0  | [ SRAM ch 0   R0, pins down]|  E
-      | ch 1 ...   registers           |   wrappers of ch 0 and 1    |
-      |  ...                           | [ SRAM ch 1   MX, pins up  ]|  2 supply
-      |            NCO, CORDIC, loop   |   (pairs repeat to ch 11)   |  pins
-      |                                |                             |  per rail
-      | ch 11                  lane 1  | [ SRAM ch 11 ]              |
+      | frame  ring, TAP, BIST,        |                             |
+    W | regs   frame sequencer         | [ SRAM ch 0   R0, pins down]|  E
+      | ch 0                           |   wrappers of ch 0 and 1    |
+      |  ...         lane 0            | [ SRAM ch 1   MX, pins up  ]|
+      | ch 5                           |   (pairs repeat to ch 11)   |  2 supply
+      |        NCO, CORDIC, reference  |                             |  pins
+      | ch 6   buffer, frequency loop  |                             |  per rail
+      |  ...         lane 1            |                             |
+      | ch 11                          | [ SRAM ch 11 ]              |
       +--------------------------------------------------------------+
                   south: 2 supply pins per rail
 
-The interface registers stand along the west edge. The lanes sit between
-them and the macro column, each level with its own channel group, and the
-NCO, CORDIC and frequency loop sit at mid-height, so that the cross-lane sums
-and the reference broadcast travel at most half the core height. The ring,
-TAP and BIST controller sit near the north edge. Only the macros and the
-wrapper registers are fixed by the floorplan, and the placer puts the rest by
-their connections. Signals stay on Metal1 to Metal5, with the router's
-wiring on Metal2 to Metal5, and cross the macros, whose blockage covers
-Metal1 to Metal4, only on Metal5.
+Each register that a west pin loads or that drives a west pin is fixed by
+script in a 40 um band along the west edge, level with its pin (781
+registers, the farthest 17.9 um from its pin's height in run r07), so that the
+port budgets of 2.9 and 3.3 ns are spent outside the block. The lanes sit
+between them and the macro column, each level with its own channel group,
+and the NCO, CORDIC, reference buffer and frequency loop sit at mid-height,
+so that the cross-lane sums and the reference broadcast travel at most half
+the core height. Left to itself, the placer packed the ring, the NCO and the
+frequency loop into the north and put lane 0 below them, away from its
+channels. So after the first placement each of these units moves as a whole
+to its planned height, and the timing-driven placement starts from there.
+The NCO and CORDIC centre at mid-height in two parts, the phase and
+increment registers above the middle and the CORDIC's pipeline below it.
+The ring, TAP, BIST controller and frame sequencer sit near the north edge,
+where their pins are. The macros, their wrapper registers and the frame
+registers are fixed; the placer puts the rest by their connections, and the
+placed-design check holds each unit's register centre to its planned
+height. Run r07 records each unit's bounding box, with a picture of the
+placement coloured by unit. Signals stay on Metal1 to Metal5, with the
+router's wiring on Metal2 to Metal5, and cross the macros, whose blockage
+covers Metal1 to Metal4, only on Metal5.
 
 Power
 -----
 
 The grid has Metal1 rails along the rows, TopMetal1 straps running north to
-south and TopMetal2 straps running east to west, each 10 um wide in VDD and
-VSS pairs 10 um apart at a 100 um pitch, and a TopMetal1 and TopMetal2 ring
-round the core. Over every macro, Metal5 stripes of 4 um at a 20 um pitch
-cross the macro's Metal4 supply pins and tie them to TopMetal1. Each rail
-has six TopMetal2 pins, two on each of the north, east and south edges, near
-one and two thirds of the edge. The east pins end TopMetal2 straps, and the
-north and south pins end TopMetal1 straps lifted to TopMetal2 at the edge.
-The west edge has none, because the chip's bus channel runs there, so the
-interface registers are fed over TopMetal2 from the east and over TopMetal1
-from the north and south.
+south, TopMetal2 straps running east to west and a TopMetal1 and TopMetal2
+ring round the core. The TopMetal2 straps are 10 um wide in VDD and VSS
+pairs 10 um apart at a 100 um pitch. The TopMetal1 straps are 6 um wide in
+pairs 4 um apart at a 50 um pitch, the first pair 50 um inside the core, so
+that the west band of frame registers is fed by the rails from the ring and
+the first straps, and its pins' escape on Metal3 crosses no strap. The
+pitch is half that of the first grid, because the current of a rail between
+two straps grows with their distance, and a Metal1 rail next to a strap was
+the grid's weakest item (run r05: 89% of the bar at the typical corner, at
+(466, 1058) um, under the lanes). The via stacks from the straps down to the
+rails have at most four cut columns, which keeps them narrow where they
+cross the Metal2 to Metal4 tracks, and the first 160 um of each SRAM channel
+has none: every wire between a pair's wrappers and the lanes leaves the
+channel there, and the stacks under the straps took the tracks that global
+routing came short of (328 tracks over the planned capacity in run r05, all
+at the channel mouths). Over every macro, Metal5 stripes of 4 um at a 20 um
+pitch cross the macro's Metal4 supply pins and tie them to TopMetal1. Each
+rail has six TopMetal2 pins, two on each of the north, east and south edges,
+near one and two thirds of the edge. The east pins end TopMetal2 straps, and
+the north and south pins end TopMetal1 straps lifted to TopMetal2 at the
+edge. The west edge has none, because the chip's bus channel runs there, so
+the interface registers are fed over TopMetal2 from the east and over
+TopMetal1 from the north and south. The sign-off configuration's feed
+points are written from the final DEF's supply pins by
+``checks/supply_sources.py``, which fails on a point that no longer matches
+a pin.
 
 Static drop is linear in current, so the requirement of 2% per rail at 1.25
 times the peak workload's power is ``2% / 1.25 = 1.6%`` at the peak workload
@@ -763,7 +821,11 @@ as simulated, and the limit is set there. The electromigration bar is the
 technology LEF's DC limit, derated to 50% for the mission profile (125 C
 junction over 15 years), with every strap and via below 70% of that at 1.25
 times the peak power. At the simulated peak this is
-``0.5 * 0.7 / 1.25 = 0.28`` of the LEF's limit. The kit's process
+``0.5 * 0.7 / 1.25 = 0.28`` of the LEF's limit. Both are measured with the
+workload's power at the fast corner (1.32 V, -40 C), where the supply
+current is highest: the switching power grows with the square of the
+supply, so its current grows with the supply, about 10% over the typical
+corner's, while the leakage, higher at the slow corner, is a small share. The kit's process
 specification rates the cut layers per via (section on maximum current
 densities), and we read the LEF's cut values that way.
 
@@ -781,8 +843,9 @@ TopMetal2           16 mA/um            4.48 mA/um
 
 A TopMetal2 line wider than 5 um keeps 5 um from any parallel line that runs
 beside it for more than 50 um (the kit's rule TM2.bR). This holds for the
-straps, the ring and the supply pins, whose pairs stand 10 um and 6 um
-apart, and the grid script checks it.
+straps and the ring, whose pairs stand 10 um and 6 um apart; the supply pins
+on the north and south edges stand 4 um apart but run only 8 um side by
+side. The grid script checks it.
 
 Peak workload and the workload run
 ----------------------------------
@@ -831,7 +894,9 @@ The RTL is frozen at commit 15baa8c, after the first routed layout and the
 whole sign-off run (run r05 in ``runs/``). A later change of the RTL needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline at 53% starting utilization with the frozen RTL is the die of
-1589.76 by 2491.02 um given under *Floorplan*.
+1574.40 by 2519.04 um (3,965,977 um2, 1.6 to 1) given under *Floorplan*.
+Runs r04 to r06 had taken the 1.6 to 1 ratio for the core, which gave a die
+of 1589.76 by 2491.02 um, 1.567 to 1.
 
 Known limitations
 -----------------
