@@ -16,6 +16,7 @@ r04     04ec25c  placement       +0.46 ns    0          -0.26 ns    n/a       n/
 r05     41e6cf0  sign-off        +0.637 ns   0          +0.062 ns   328 *     0      2,117,062 um2
 r06     520bb17  sign-off pass   +0.637 ns   0          +0.062 ns   328 *     0      2,117,062 um2
 r07     f6139e0  sign-off pass   +0.757 ns   0          +0.101 ns   0         0      2,153,343 um2
+r08     2d9a2ab  release 1.0     +0.757 ns   0          +0.101 ns   0         0      2,153,343 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -26,4 +27,6 @@ ends of the SRAM channels, and no edge short of real tracks; the table had
 given 0 until r07. r05's to r07's slacks and DRC counts are the sign-off
 runs', with extracted parasitics and the kit's deck; r06 signed off the
 layout of r05, and r07 the layout of the 1.6 to 1 die
-(``r07_closure.rst``, with ``r07_paths.rst``).
+(``r07_closure.rst``, with ``r07_paths.rst``). r08 is release 1.0, the
+same layout rebuilt from a clean checkout and signed off with the release
+bars (``r08_release.rst``).
