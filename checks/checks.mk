@@ -165,14 +165,38 @@ path-excerpts:
 	$(call PATH_EXCERPTS,$(PATHS_RUN),$(PATHS_OUT))
 	@python3 -c "import sys, docutils.core; docutils.core.publish_doctree(open(sys.argv[1]).read(), source_path=sys.argv[1], settings_overrides={'report_level': 2, 'halt_level': 2})" $(PATHS_OUT)
 
-# A copy of the run whose first setup slack line is cut
+# Copies of the run: the first setup slack line cut, the group clk taken out
+# of the bist setup report, and the endpoint slacks out of the shift table
+PATHS_SETUP = timing/$(1)/slow_1p08V_125C/setup.rpt
+PATHS_TABLE = timing/shift/slow_1p08V_125C/sta.tsv
+DROP_CLOCK_GROUP = awk '/^Startpoint: /{ if (!drop) printf "%s", block; block = ""; drop = 0 } \
+  { block = block $$0 "\n" } /^Path Group: clk$$/{ drop = 1 } END { if (!drop) printf "%s", block }'
+
 path-excerpts-fails:
-	@rm -rf $(CHECKS_OUT)/bad_run && mkdir -p $(CHECKS_OUT)
+	@rm -rf $(addprefix $(CHECKS_OUT)/,bad_run bad_group_run bad_table_run) && mkdir -p $(CHECKS_OUT)
 	cp -rs "$(abspath $(PATHS_RUN))" $(CHECKS_OUT)/bad_run
-	rm $(CHECKS_OUT)/bad_run/timing/func/slow_1p08V_125C/setup.rpt
-	sed '0,/slack (/{/slack (/d}' $(PATHS_RUN)/timing/func/slow_1p08V_125C/setup.rpt \
-	  > $(CHECKS_OUT)/bad_run/timing/func/slow_1p08V_125C/setup.rpt
+	rm $(CHECKS_OUT)/bad_run/$(call PATHS_SETUP,func)
+	sed '0,/slack (/{/slack (/d}' $(PATHS_RUN)/$(call PATHS_SETUP,func) > $(CHECKS_OUT)/bad_run/$(call PATHS_SETUP,func)
+	cp -rs "$(abspath $(PATHS_RUN))" $(CHECKS_OUT)/bad_group_run
+	rm $(CHECKS_OUT)/bad_group_run/$(call PATHS_SETUP,bist)
+	$(DROP_CLOCK_GROUP) $(PATHS_RUN)/$(call PATHS_SETUP,bist) > $(CHECKS_OUT)/bad_group_run/$(call PATHS_SETUP,bist)
+	cp -rs "$(abspath $(PATHS_RUN))" $(CHECKS_OUT)/bad_table_run
+	rm $(CHECKS_OUT)/bad_table_run/$(PATHS_TABLE)
+	grep -v '^slack' $(PATHS_RUN)/$(PATHS_TABLE) > $(CHECKS_OUT)/bad_table_run/$(PATHS_TABLE)
+	@if cmp -s $(PATHS_RUN)/$(call PATHS_SETUP,bist) $(CHECKS_OUT)/bad_group_run/$(call PATHS_SETUP,bist); then \
+	  echo "taking out the group clk changed nothing"; exit 1; \
+	fi
 	@if $(call PATH_EXCERPTS,$(CHECKS_OUT)/bad_run,$(CHECKS_OUT)/bad_paths.rst) > $(CHECKS_OUT)/bad_paths.log 2>&1; then \
 	  echo "the excerpts passed a run with a cut slack line"; exit 1; \
 	fi
 	@grep '^FAIL' $(CHECKS_OUT)/bad_paths.log
+	@if $(call PATH_EXCERPTS,$(CHECKS_OUT)/bad_group_run,$(CHECKS_OUT)/bad_group_paths.rst) \
+	    > $(CHECKS_OUT)/bad_group_paths.log 2>&1; then \
+	  echo "the excerpts passed a run without the group clk"; exit 1; \
+	fi
+	@grep "^FAIL.*no path in the group 'clk'" $(CHECKS_OUT)/bad_group_paths.log
+	@if $(call PATH_EXCERPTS,$(CHECKS_OUT)/bad_table_run,$(CHECKS_OUT)/bad_table_paths.rst) \
+	    > $(CHECKS_OUT)/bad_table_paths.log 2>&1; then \
+	  echo "the excerpts passed a run without endpoint slacks"; exit 1; \
+	fi
+	@grep '^FAIL.*no setup slack rows' $(CHECKS_OUT)/bad_table_paths.log

@@ -15,6 +15,7 @@ FAST = "fast_1p32V_m40C"
 SETUP_MODES = ("func", "bist")
 CROSSING_MODE = "func"
 CROSSING_GROUP = "path delay"
+CLOCK_GROUP = "clk"
 HEAD_POINTS = 4
 TAIL_POINTS = 3
 ROUNDING_NS = 0.00015
@@ -31,6 +32,9 @@ TOTAL = re.compile(r"^\s+(-?\d+\.\d+)\s+(data arrival time|data required time|sl
 RULE = re.compile(r"^-{20,}$")
 NAMED = re.compile(r"^(Startpoint|Endpoint): (\S+)( \(.*\))?$")
 EDGE = re.compile(r"^clock \S+ \((rise|fall) edge\)$")
+CLOCK_START = re.compile(rf"^\((rising|falling) edge-triggered flip-flop clocked by {CLOCK_GROUP}'?\)$")
+CLOCK_END = re.compile(rf"^\(((rising|falling) edge-triggered flip-flop clocked by {CLOCK_GROUP}'?"
+                       rf"|setup check against (rising|falling)-edge clock {CLOCK_GROUP})\)$")
 
 
 class ExcerptError(Exception):
@@ -112,11 +116,14 @@ def parse_path(report, lines, first, last):
         match = NAMED.match(lines[at]) if at < last else None
         if not match or match[1] != word:
             raise ExcerptError(f"{place()}: expected the {word.lower()}")
-        setattr(path, "start" if word == "Startpoint" else "end", match[2])
+        side = "start" if word == "Startpoint" else "end"
+        setattr(path, side, match[2])
         path.header.append(lines[at])
         at += 1
+        kind = match[3] or take(r"^\s+\(.*\)$", f"{word.lower()}'s kind")[0]
         if not match[3]:
-            path.header.append(take(r"^\s+\(.*\)$", f"{word.lower()}'s kind")[0])
+            path.header.append(kind)
+        setattr(path, side + "_kind", kind.strip())
     path.group = take(r"^Path Group: (.+)$", "path group")[1]
     path.kind = take(r"^Path Type: (max|min)$", "path type")[1]
     path.header += lines[at - 2:at]
@@ -242,11 +249,102 @@ def data_remark(path):
     return text
 
 
-def excerpt_block(path, run, title):
+def excerpt_block(path, run, title, remark=""):
     relative = Path(path.report).relative_to(run)
-    text = [f"{title}, from ``{relative}``: slack {path.slack:.4f} ns, "
+    text = [f"{title}, from ``{relative}``{remark}: slack {path.slack:.4f} ns, "
             f"``{path.start}`` to ``{path.end}``. {data_remark(path)}", "", "::", ""]
     return text + ["    " + line if line else "" for line in excerpt_lines(path)] + [""]
+
+
+# Register paths of clk
+
+class Endpoint:
+    def __init__(self, line, fields):
+        self.line = line
+        self.role, self.port, slack, self.end, self.start = fields
+        self.slack = float(slack)
+
+
+def instance(pin):
+    return pin.rpartition("/")[0]
+
+
+def endpoint_rows(path):
+    """The worst setup path of each endpoint, and a test for pins of registers and macros on clk."""
+    clocks = {}
+    macros = set()
+    rows = []
+    for number, line in enumerate(read_lines(path), 1):
+        fields = line.split("\t")
+        if fields[0] == "sink" and len(fields) == 4:
+            clocks[instance(fields[2])] = fields[1]
+        elif fields[0] == "macro_pin" and len(fields) == 2:
+            macros.add(instance(fields[1]))
+        elif fields[0] == "slack" and fields[1] == "max":
+            if len(fields) != 7 or not re.fullmatch(r"-?\d+\.\d+", fields[4]):
+                raise ExcerptError(f"{path}:{number}: unread slack row {line!r}")
+            rows.append(Endpoint(number, fields[2:]))
+    if not rows:
+        raise ExcerptError(f"{path} has no setup slack rows")
+    if CLOCK_GROUP not in clocks.values():
+        raise ExcerptError(f"{path} has no register on {CLOCK_GROUP}")
+
+    # The SRAM macros have no sink rows; every one of them runs on clk.
+    def on_clock(pin):
+        owner = instance(pin)
+        return owner in macros or clocks.get(owner) == CLOCK_GROUP
+
+    return rows, on_clock
+
+
+def register_path(rows, on_clock, path):
+    """The worst endpoint row of a register path within clk, and the rows that may hide one behind them."""
+    ends = [row for row in rows if row.role == "setup" and row.port == "0" and on_clock(row.end)]
+    proper = [row for row in ends if on_clock(row.start)]
+    if not proper:
+        raise ExcerptError(f"{path} has no setup row from a register of {CLOCK_GROUP} to another")
+    best = min(proper, key=lambda row: row.slack)
+    hidden = sorted((row for row in ends if not on_clock(row.start) and row.slack < best.slack),
+                    key=lambda row: row.slack)
+    return best, hidden
+
+
+def clock_group_block(run, mode, paths):
+    report = f"timing/{mode}/{SLOW}/setup.rpt"
+    table = f"timing/{mode}/{SLOW}/sta.tsv"
+    group = [path for path in paths if path.group == CLOCK_GROUP]
+    if not group:
+        raise ExcerptError(f"{report}: no path in the group '{CLOCK_GROUP}'")
+    rows, on_clock = endpoint_rows(run / table)
+    best, hidden = register_path(rows, on_clock, table)
+    proper = [path for path in group if CLOCK_START.match(path.start_kind) and CLOCK_END.match(path.end_kind)]
+    title = f"``{mode}``, group ``{CLOCK_GROUP}``"
+
+    if proper:
+        path = min(proper, key=lambda path: path.slack)
+        if abs(path.slack - best.slack) > ROUNDING_NS:
+            raise ExcerptError(f"{path.where()}: slack {path.slack}, but the worst register row of {table} "
+                               f"(line {best.line}) has {best.slack}")
+        lines = excerpt_block(path, run, title, f", line {path.line}")
+        lines[0] += f" The worst register row of ``{table}`` (line {best.line}) has the same slack."
+    else:
+        first = min(group, key=lambda path: path.slack)
+        last = max(group, key=lambda path: path.slack)
+        if best.slack < last.slack - ROUNDING_NS:
+            raise ExcerptError(f"{table}:{best.line}: slack {best.slack} is below the last path of the group "
+                               f"'{CLOCK_GROUP}' in {report} ({last.slack}), which should then hold it")
+        ported = all("input port" in path.start_kind or "output port" in path.end_kind for path in group)
+        lines = [f"{title}: none of the {len(group)} paths of the group in ``{report}`` runs between registers"
+                 f"{'; each starts or ends at a port' if ported else ''} (the worst, {first.slack:.4f} ns, from "
+                 f"``{first.start}`` to ``{first.end}``). The worst register row of ``{table}`` (line {best.line}) "
+                 f"stands in for it, with the slack, endpoint and startpoint but no points: slack {best.slack:.4f} "
+                 f"ns, ``{instance(best.start)}`` to ``{instance(best.end)}``.", ""]
+    if hidden:
+        worst_hidden = hidden[0]
+        lines[0] += (f" {len(hidden)} endpoints of ``{CLOCK_GROUP}`` have a worse path from a port or another clock "
+                     f"(the worst {worst_hidden.slack:.4f} ns, ``{worst_hidden.start}`` to ``{worst_hidden.end}``), "
+                     f"and a register path to one of them would not show in these rows.")
+    return lines
 
 
 # Crossings
@@ -409,17 +507,31 @@ def compose(run, name, commit, repository):
              f"the clock trees into one line and keeps the first {HEAD_POINTS} and last {TAIL_POINTS} points "
              "of a longer data path.", ""]
 
-    sections = [(f"Worst setup paths at {SLOW}", [(mode, SLOW, "setup") for mode in SETUP_MODES]),
-                (f"Worst hold paths at {FAST}", [(mode, FAST, "hold") for mode in MODES])]
-    for heading, keys in sections:
-        lines += [heading, "-" * len(heading), ""]
-        for mode, corner, kind in keys:
-            path = worst(reports[mode, corner, kind], f"timing/{mode}/{corner}/{kind}.rpt")
-            reported = figure(report, f"{kind}_slack_{mode}_{corner}_ns")
-            if abs(path.slack - reported) > ROUNDING_NS:
-                raise ExcerptError(f"the worst path of {path.report} has slack {path.slack}, "
-                                   f"the run reports {reported}")
-            lines += excerpt_block(path, run, f"``{mode}``")
+    def worst_block(mode, corner, kind):
+        path = worst(reports[mode, corner, kind], f"timing/{mode}/{corner}/{kind}.rpt")
+        reported = figure(report, f"{kind}_slack_{mode}_{corner}_ns")
+        if abs(path.slack - reported) > ROUNDING_NS:
+            raise ExcerptError(f"the worst path of {path.report} has slack {path.slack}, the run reports {reported}")
+        return excerpt_block(path, run, f"``{mode}``")
+
+    heading = f"Worst setup paths at {SLOW}"
+    lines += [heading, "-" * len(heading), ""]
+    lines += [f"Next to the worst path of {' and '.join(f'``{mode}``' for mode in SETUP_MODES)}, each mode shows the "
+              f"worst setup path of the group ``{CLOCK_GROUP}`` proper: launched at a register or SRAM macro on "
+              f"``{CLOCK_GROUP}`` and captured at another, which leaves out recovery and removal checks, ports and "
+              "clock gates. We take the worst such path of the group in the setup report and hold it to the worst "
+              "endpoint row of the same kind in the timer's per-endpoint slacks (``sta.tsv``), which list each "
+              "endpoint's worst slack and startpoint. The report keeps only the worst few paths of each group, so "
+              "where none of them is such a path, the row stands in for it.", ""]
+    for mode in MODES:
+        if mode in SETUP_MODES:
+            lines += worst_block(mode, SLOW, "setup")
+        lines += clock_group_block(run, mode, reports[mode, SLOW, "setup"])
+
+    heading = f"Worst hold paths at {FAST}"
+    lines += [heading, "-" * len(heading), ""]
+    for mode in MODES:
+        lines += worst_block(mode, FAST, "hold")
 
     heading = "Clock-domain crossings"
     lines += [heading, "-" * len(heading), ""]

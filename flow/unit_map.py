@@ -28,6 +28,33 @@ BACKGROUND = (255, 255, 255)
 FILL_PREFIXES = ("FILLER_", "TAP_", "PHY_")
 NET_FANOUT_LIMIT = 16
 PASSES = 4
+CONGESTION_TRACKS = 2
+CONGESTION = (((255, 0, 0), "overflow above 2 tracks"), ((120, 0, 0), "overflow up to 2 tracks"))
+
+# Legend
+TEXT_COLOUR = (0, 0, 0)
+OUTLINE = (90, 90, 90)
+TEXT_SCALE = 2
+MARGIN = 12
+SWATCH = (28, 18)
+ENTRY_PITCH = 26
+
+# Glyphs of 5 by 9 pixels, one base-32 digit a row from the top, the leftmost pixel in the highest bit
+GLYPHS = {
+    'A': 'ehhhvhh00', 'B': 'uhhuhhu00', 'C': 'ehggghe00', 'D': 'sihhhis00', 'E': 'vgguggv00', 'F': 'vgguggg00',
+    'G': 'ehgnhhf00', 'H': 'hhhvhhh00', 'I': 'e44444e00', 'J': '72222ic00', 'K': 'hikokih00', 'L': 'ggggggv00',
+    'M': 'hrllhhh00', 'N': 'hhpljhh00', 'O': 'ehhhhhe00', 'P': 'uhhuggg00', 'Q': 'ehhhlid00', 'R': 'uhhukih00',
+    'S': 'fgge11u00', 'T': 'v44444400', 'U': 'hhhhhhe00', 'V': 'hhhhha400', 'W': 'hhhllla00', 'X': 'hha4ahh00',
+    'Y': 'hha444400', 'Z': 'v1248gv00', 'a': '00e1fhf00', 'b': 'ggmphhu00', 'c': '00egghe00', 'd': '11djhhf00',
+    'e': '00ehvge00', 'f': '698s88800', 'g': '00fhhhf1e', 'h': 'ggmphhh00', 'i': '40c444e00', 'j': '2062222ic',
+    'k': 'ggikoki00', 'l': 'c44444e00', 'm': '00qllll00', 'n': '00mphhh00', 'o': '00ehhhe00', 'p': '00uhhhugg',
+    'q': '00fhhhf11', 'r': '00mpggg00', 's': '00ege1u00', 't': '88s889600', 'u': '00hhhjd00', 'v': '00hhha400',
+    'w': '00hhlla00', 'x': '00ha4ah00', 'y': '00hhhhf1e', 'z': '00v248v00', '0': 'ehjlphe00', '1': '4c4444e00',
+    '2': 'eh1248v00', '3': 'v2421he00', '4': '26aiv2200', '5': 'vgu11he00', '6': '68guhhe00', '7': 'v12488800',
+    '8': 'ehhehhe00', '9': 'ehhf12c00', ' ': '000000000', '.': '00000cc00', ',': '00000cc48', '-': '000e00000',
+    '(': '248884200', ')': '842224800', '/': '01248g000', ':': '0cc0cc000', '+': '044v44000', '=': '00v0v0000',
+    '%': 'op248j300',
+}
 
 
 class MapError(Exception):
@@ -144,12 +171,60 @@ def write_png(path, pixels):
         stream.write(chunk(b"IEND", b""))
 
 
-def draw(die_box, cells, unit_of, resolution, marks):
+def text_width(text):
+    return (6 * len(text) - 1) * TEXT_SCALE
+
+
+def draw_text(pixels, text, left, top):
+    for position, character in enumerate(text):
+        if character not in GLYPHS:
+            raise MapError(f"no glyph for {character!r} in the legend text '{text}'")
+        for row, digit in enumerate(GLYPHS[character]):
+            bits = int(digit, 32)
+            for column in range(5):
+                if bits & (16 >> column):
+                    y = top + row * TEXT_SCALE
+                    x = left + (6 * position + column) * TEXT_SCALE
+                    pixels[y:y + TEXT_SCALE, x:x + TEXT_SCALE] = TEXT_COLOUR
+
+
+def legend_entries(marks):
+    entries = [(label, colour) for label, _, colour in UNITS]
+    entries += [("other cells", UNASSIGNED), ("SRAM macros", SRAM_COLOUR)]
+    if marks:
+        entries += [(label, colour) for colour, label in CONGESTION]
+    return entries
+
+
+def legend_size(titles, entries):
+    widths = [text_width(title) for title in titles]
+    widths += [SWATCH[0] + 10 + text_width(label) for label, _ in entries]
+    height = MARGIN + len(titles) * ENTRY_PITCH + (10 if titles else 0) + len(entries) * ENTRY_PITCH + MARGIN
+    return 2 * MARGIN + max(widths), height
+
+
+def draw_legend(pixels, left, titles, entries):
+    top = MARGIN
+    for title in titles:
+        draw_text(pixels, title, left + MARGIN, top)
+        top += ENTRY_PITCH
+    if titles:
+        top += 10
+    for label, colour in entries:
+        x = left + MARGIN
+        pixels[top:top + SWATCH[1], x:x + SWATCH[0]] = OUTLINE
+        pixels[top + 1:top + SWATCH[1] - 1, x + 1:x + SWATCH[0] - 1] = colour
+        draw_text(pixels, label, x + SWATCH[0] + 10, top + 2)
+        top += ENTRY_PITCH
+
+
+def draw(die_box, cells, unit_of, resolution, marks, titles):
     x0, y0, x1, y1 = die_box
-    legend_width = 190
     width = int((x1 - x0) / resolution) + 1
     height = int((y1 - y0) / resolution) + 1
-    pixels = numpy.full((height, width + legend_width, 3), 255, dtype=numpy.uint8)
+    entries = legend_entries(marks)
+    legend_width, legend_height = legend_size(titles, entries)
+    pixels = numpy.full((max(height, legend_height), width + legend_width, 3), 255, dtype=numpy.uint8)
 
     def box(x, y, w, h, colour):
         if x + w < x0 or x > x1 or y + h < y0 or y > y1:
@@ -169,16 +244,13 @@ def draw(die_box, cells, unit_of, resolution, marks):
         colour = UNITS[unit_of[name]][2] if name in unit_of else UNASSIGNED
         box(x, y, w, h, colour)
     for x, y, w, h, tracks in marks:
-        box(x, y, w, h, (255, 0, 0) if tracks > 2 else (120, 0, 0))
+        box(x, y, w, h, CONGESTION[0 if tracks > CONGESTION_TRACKS else 1][0])
     pixels[0, :width] = 0
     pixels[height - 1, :width] = 0
-    pixels[:, 0] = 0
-    pixels[:, width - 1] = 0
+    pixels[:height, 0] = 0
+    pixels[:height, width - 1] = 0
 
-    # Legend: a swatch per unit
-    for index, (_, _, colour) in enumerate(UNITS + [("other", (), UNASSIGNED)]):
-        top = 10 + index * 24
-        pixels[top:top + 16, width + 12:width + 40] = colour
+    draw_legend(pixels, width, titles, entries)
     return pixels
 
 
@@ -226,6 +298,7 @@ def main():
     parser.add_argument("--congestion", help="the global router's congestion report, drawn in red")
     parser.add_argument("--window", type=float, nargs=4, help="x1 y1 x2 y2 in um: draw this part of the die")
     parser.add_argument("--resolution", type=float, default=2.0, help="um per pixel")
+    parser.add_argument("--title", action="append", default=[], help="a line above the legend, such as the run")
     arguments = parser.parse_args()
     try:
         sizes = read_sizes(arguments.lef)
@@ -233,7 +306,8 @@ def main():
         if arguments.window:
             die_box = arguments.window
         unit_of = assign_units(cells, links)
-        write_png(arguments.png, draw(die_box, cells, unit_of, arguments.resolution, read_congestion(arguments.congestion)))
+        marks = read_congestion(arguments.congestion)
+        write_png(arguments.png, draw(die_box, cells, unit_of, arguments.resolution, marks, arguments.title))
         lines = table(cells, unit_of)
     except (MapError, OSError) as error:
         print(f"FAIL unit_map: {error}")

@@ -8,6 +8,8 @@ Sign-off verdict PASS. Times are in ns as the timer printed them. Each excerpt f
 Worst setup paths at slow_1p08V_125C
 ------------------------------------
 
+Next to the worst path of ``func`` and ``bist``, each mode shows the worst setup path of the group ``clk`` proper: launched at a register or SRAM macro on ``clk`` and captured at another, which leaves out recovery and removal checks, ports and clock gates. We take the worst such path of the group in the setup report and hold it to the worst endpoint row of the same kind in the timer's per-endpoint slacks (``sta.tsv``), which list each endpoint's worst slack and startpoint. The report keeps only the worst few paths of each group, so where none of them is such a path, the row stands in for it.
+
 ``func``, from ``timing/func/slow_1p08V_125C/setup.rpt``: slack 0.7567 ns, ``u_reset_sync.stage[1]$_DFF_PN0_`` to ``u_frame_output.out_q[176]$_DFF_PP0_``. The data path takes 5.8601 ns over 33 points; the largest steps are 0.3530 ns at ``u_reset_sync.stage[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)`` and 0.2879 ns at ``rebuffer5976/X (sg13g2_buf_2)``. The clock reaches the startpoint after 1.7556 ns and the endpoint after 1.5156 ns.
 
 ::
@@ -48,6 +50,48 @@ Worst setup paths at slow_1p08V_125C
     -------------------------------------------------------------------------------------
                                             0.7567   slack (MET)
 
+``func``, group ``clk``, from ``timing/func/slow_1p08V_125C/setup.rpt``, line 571: slack 0.7780 ns, ``g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_`` to ``g_lane[0].u_lms_lane.rotation_low[29]$_DFF_P_``. The data path takes 5.6765 ns over 34 points; the largest steps are 0.4457 ns at ``g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_/Q (sg13g2_sdfrbpq_2)`` and 0.2832 ns at ``_060583_/X (sg13g2_xor2_1)``. The clock reaches the startpoint after 1.7676 ns and the endpoint after 1.4655 ns. The worst register row of ``timing/func/slow_1p08V_125C/sta.tsv`` (line 6697) has the same slack.
+
+::
+
+    Startpoint: g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: g_lane[0].u_lms_lane.rotation_low[29]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+                                              ...   8 clock network points left out
+                        0.0734    0.0011    1.7676 ^ g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+         5   27.8196    0.1295    0.4457    2.2133 ^ g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+         1    5.8990    0.0751    0.1246    2.3379 v remap12998/Y (sg13g2_a21oi_2)
+         2    8.8248    0.1816    0.2042    2.5421 ^ remap12999/Y (sg13g2_o21ai_1)
+                                              ...   28 data path points left out
+         1    5.4348    0.0633    0.0746    7.2805 v remap15504/Y (sg13g2_nand2_2)
+         1    4.7006    0.0864    0.1633    7.4438 v _084178_/Y (sg13g2_xnor2_1)
+                        0.0864    0.0003    7.4441 v g_lane[0].u_lms_lane.rotation_low[29]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                            7.4441   data arrival time
+
+                                  7.2727    7.2727   clock clk (rise edge)
+                                  0.0000    7.2727   clock source latency
+                                              ...   8 clock network points left out
+                        0.0792    0.0014    8.7382 ^ g_lane[0].u_lms_lane.rotation_low[29]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.2182    8.5200   clock uncertainty
+                                  0.0464    8.5664   clock reconvergence pessimism
+                                 -0.3443    8.2221   library setup time
+                                            8.2221   data required time
+    -------------------------------------------------------------------------------------
+                                            8.2221   data required time
+                                           -7.4441   data arrival time
+    -------------------------------------------------------------------------------------
+                                            0.7780   slack (MET)
+
+``shift``, group ``clk``: none of the 5 paths of the group in ``timing/shift/slow_1p08V_125C/setup.rpt`` runs between registers; each starts or ends at a port (the worst, 18.4010 ns, from ``g_channel[11].u_weight_memory.write_data[0]$_DFFE_PP_`` to ``scan_out[7]``). The worst register row of ``timing/shift/slow_1p08V_125C/sta.tsv`` (line 6725) stands in for it, with the slack, endpoint and startpoint but no points: slack 32.5233 ns, ``g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_`` to ``g_lane[0].u_lms_lane.rotation_low[29]$_DFF_P_``. 8 endpoints of ``clk`` have a worse path from a port or another clock (the worst 18.8579 ns, ``scan_in[0]`` to ``u_frame_output.out_q[176]$_DFF_PP0_/SCD``), and a register path to one of them would not show in these rows.
+
 ``bist``, from ``timing/bist/slow_1p08V_125C/setup.rpt``: slack 0.7567 ns, ``u_reset_sync.stage[1]$_DFF_PN0_`` to ``u_frame_output.out_q[176]$_DFF_PP0_``. The data path takes 5.8601 ns over 33 points; the largest steps are 0.3530 ns at ``u_reset_sync.stage[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)`` and 0.2879 ns at ``rebuffer5976/X (sg13g2_buf_2)``. The clock reaches the startpoint after 1.7556 ns and the endpoint after 1.5156 ns.
 
 ::
@@ -87,6 +131,46 @@ Worst setup paths at slow_1p08V_125C
                                            -7.6157   data arrival time
     -------------------------------------------------------------------------------------
                                             0.7567   slack (MET)
+
+``bist``, group ``clk``, from ``timing/bist/slow_1p08V_125C/setup.rpt``, line 571: slack 0.7780 ns, ``g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_`` to ``g_lane[0].u_lms_lane.rotation_low[29]$_DFF_P_``. The data path takes 5.6765 ns over 34 points; the largest steps are 0.4457 ns at ``g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_/Q (sg13g2_sdfrbpq_2)`` and 0.2832 ns at ``_060583_/X (sg13g2_xor2_1)``. The clock reaches the startpoint after 1.7676 ns and the endpoint after 1.4655 ns. The worst register row of ``timing/bist/slow_1p08V_125C/sta.tsv`` (line 6697) has the same slack.
+
+::
+
+    Startpoint: g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: g_lane[0].u_lms_lane.rotation_low[29]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+                                              ...   8 clock network points left out
+                        0.0734    0.0011    1.7676 ^ g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+         5   27.8196    0.1295    0.4457    2.2133 ^ g_lane[0].u_lms_lane.gradient_i[1]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+         1    5.8990    0.0751    0.1246    2.3379 v remap12998/Y (sg13g2_a21oi_2)
+         2    8.8248    0.1816    0.2042    2.5421 ^ remap12999/Y (sg13g2_o21ai_1)
+                                              ...   28 data path points left out
+         1    5.4348    0.0633    0.0746    7.2805 v remap15504/Y (sg13g2_nand2_2)
+         1    4.7006    0.0864    0.1633    7.4438 v _084178_/Y (sg13g2_xnor2_1)
+                        0.0864    0.0003    7.4441 v g_lane[0].u_lms_lane.rotation_low[29]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                            7.4441   data arrival time
+
+                                  7.2727    7.2727   clock clk (rise edge)
+                                  0.0000    7.2727   clock source latency
+                                              ...   8 clock network points left out
+                        0.0792    0.0014    8.7382 ^ g_lane[0].u_lms_lane.rotation_low[29]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.2182    8.5200   clock uncertainty
+                                  0.0464    8.5664   clock reconvergence pessimism
+                                 -0.3443    8.2221   library setup time
+                                            8.2221   data required time
+    -------------------------------------------------------------------------------------
+                                            8.2221   data required time
+                                           -7.4441   data arrival time
+    -------------------------------------------------------------------------------------
+                                            0.7780   slack (MET)
 
 Worst hold paths at fast_1p32V_m40C
 -----------------------------------
