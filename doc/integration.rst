@@ -747,10 +747,12 @@ Known limitations
 - An output due within three edges before an asynchronous ``rst_n``
   assertion may or may not appear.
 - With the gain state alternating, each state's weights update at the frame
-  rate divided by the number of states in use. Spurs that alias together at
-  that rate couple through the weights and can make the loop run away, so
-  the receiver's frequency plan has to keep them apart (the *ALWAR-SCC
-  specification*, section *Known limitations*).
+  rate divided by the number of states in use. Two spurs that nearly
+  coincide modulo that rate can pull each other's NCO tones by kilohertz
+  (2 kHz from the alias gave -862 and +784 Hz after 16,000 frames in the
+  model), so the receiver's frequency plan has to keep them apart (the
+  *ALWAR-SCC specification*, section *Known limitations*). From release 1.1
+  the chip can read the trims through the TAP (``NCOTRIM``).
 - Only the netlist has scan chains. The RTL ties ``scan_out`` low, so scan
   patterns come from the netlist.
 - The reference model leaves out the TAP and the memory BIST, which the

@@ -340,9 +340,9 @@ The TAP is the state machine of IEEE 1149.1 with 16 states, clocked by
 ``tck`` and steered by ``tms``, as the laboratory guide "Система граничного
 сканування" describes in section 3.3. It has an instruction register, the
 bypass register and the identification register of section 3.2 of that
-guide, and one instruction of our own, ``MBIST``, with a code outside those
-of the standard's instructions (section 3.5 of the guide). The TAP has no
-boundary register.
+guide, and instructions of our own with codes outside those of the
+standard's instructions (section 3.5 of the guide): ``MBIST`` and, from
+release 1.1, ``NCOTRIM``. The TAP has no boundary register.
 
 The edges follow the standard behaviour described in the article
 "Регистры и команды граничного сканирования" (JTAG.TEST, second article of
@@ -379,6 +379,9 @@ the falling edge in Update-IR or Update-DR.
        low
    * - BIST run request loads
      - falling edge in Update-DR with ``MBIST`` selected
+   * - trim request and tone select load (release 1.1)
+     - falling edge in Update-DR with ``NCOTRIM`` selected, when no request
+       is in flight
 
 ``tdo`` and ``tdo_en`` are valid at most 25 ns after the falling edge, in
 time for the next rising edge. ``trst_n`` low puts the TAP in
@@ -401,11 +404,15 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
    * - ``IDCODE``
      - 0001
      - 32 bits
-     - ``0x1A5C0001``
+     - ``0x1A5C0001`` in release 1.0, ``0x2A5C0001`` in release 1.1
    * - ``MBIST``
      - 1000
      - 15 bits
      - see `BIST register`_
+   * - ``NCOTRIM`` (release 1.1)
+     - 1001
+     - 36 bits
+     - see `Trim register`_
    * - ``BYPASS``
      - 1111
      - 1 bit
@@ -414,6 +421,11 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
      -
      - 1 bit
      - 0, as ``BYPASS``
+
+In release 1.0 code 1001 is one of the other codes and acts as ``BYPASS``.
+The identification code has the layout of the standard: version in bits
+31:28, part number ``0xA5C0`` in bits 27:12, manufacturer field 0 and a 1 in
+bit 0. Release 1.1 raises the version from 1 to 2.
 
 Every data register shifts toward bit 0, with ``tdi`` entering its top bit
 and ``tdo`` showing bit 0.
@@ -460,6 +472,104 @@ request and at least 49 edges after the last accepted frame's capture edge.
 ``done`` rises at edge ``i + 2566``, 18.7 us later, and the TAP sees it two or
 three ``tck`` edges after that. The specification's section *Memory BIST*
 gives the sequence.
+
+Trim register
+~~~~~~~~~~~~~
+
+Release 1.1 adds ``NCOTRIM``, which reads the present ``trim[t]`` of one NCO
+tone while the frequency loop runs (specification, section *Frequency
+loop*). The host names the tone at one Update-DR, the block copies that
+tone's trim in ``clk`` into a snapshot register, and a later Capture-DR reads
+the copy. A trim of zero is a real value, so the register carries a valid
+flag and the tone of the word as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Name
+     - Capture value and use
+   * - 2:0
+     - tone
+     - captures the tone of the word. At Update-DR the shifted bits name
+       the tone of the next request.
+   * - 3
+     - valid
+     - 1 when bits 35:4 hold the trim of that tone, copied after the last
+       accepted request. Ignored when shifted in.
+   * - 35:4
+     - trim
+     - ``trim[t]``, two's complement, in the units of ``base`` (137.5 MHz /
+       2**32). Ignored when shifted in.
+
+The register captures ``{trim, 1, tone}`` when a word is ready and 36 zeros
+otherwise. A word is ready when a request has been accepted since
+``trst_n``, its acknowledge has come back, and ``rst_n`` did not meet it as
+given below.
+
+Requests and acknowledge
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A request is in flight from the falling edge ``u`` of the Update-DR that
+raised it until the acknowledge has passed the two-stage synchronizer in
+``tck``. At an Update-DR with ``NCOTRIM`` selected and no request in flight,
+bits 2:0 of the register load the tone select and a new request starts. At
+an Update-DR while a request is in flight nothing changes: the tone select
+and the request keep their values, and the host learns of it from the next
+capture. An Update-DR without any bits shifted requests the tone that the
+capture left in bits 2:0.
+
+The request is a toggle that crosses into ``clk`` through a two-stage
+synchronizer. The snapshot register loads ``trim[t]`` and ``t`` at edge
+``c``, the third rising ``clk`` edge after ``u``, or the fourth if the first
+edge misses it. It takes the value that the tone held before that edge, so a
+loop step that writes the same tone at edge ``c`` is seen at the next read.
+The acknowledge toggles at edge ``c + 1`` and crosses back into ``tck``
+through a two-stage synchronizer. The request is no longer in flight from
+the second rising ``tck`` edge after ``c + 1``, and a Capture-DR whose rising
+edge comes after that edge captures the word.
+
+At the functional rates (``tck`` at most 20 MHz, ``clk`` at 137.5 MHz),
+``c + 1`` comes at most 36.4 ns after ``u``, so the word is ready at the
+fourth rising ``tck`` edge after ``u``. A scan that goes from Update-DR
+through Select-DR-Scan straight to Capture-DR captures at the third edge,
+which may come before the acknowledge: it may read the word or 36 zeros.
+One cycle in Run-Test/Idle between Update-DR and Select-DR-Scan always
+reads the word.
+
+Host procedure
+^^^^^^^^^^^^^^
+
+1. Load ``NCOTRIM`` into the instruction register.
+2. Scan 36 bits with the tone ``t`` in bits 2:0. Update-DR starts the
+   request.
+3. Stay in Run-Test/Idle for at least one rising ``tck`` edge.
+4. Scan 36 bits. The capture gives the word of step 2; bits 2:0 shifted in
+   name the tone of the next request, so a sweep of all eight tones takes
+   nine scans.
+5. If a capture reads valid = 0, go on with step 3 and scan again with the
+   same tone. A host takes a word only where valid is 1 and bits 2:0 name
+   the tone that it asked for.
+
+Resets
+^^^^^^
+
+``trst_n`` clears the request, the acknowledge synchronizer and the flag
+that a request was accepted, so a capture after ``trst_n`` reads 36 zeros
+until a new request has come back. It does not clear the tone select, which
+``clk`` may be sampling at that moment. Where a request was outstanding, the
+cleared toggle is one more request of the same tone, which the ``clk`` side
+answers within 36.4 ns, inside the minimum ``trst_n`` length.
+
+``rst_n`` clears ``trim`` (and ``I``) over the spread of the datapath's
+reset tree, so a snapshot taken while it asserts may hold a partly cleared
+word. The block marks every snapshot whose acknowledge edge ``c + 1`` falls
+between the assertion of ``rst_n`` and edge ``e0 + 2`` as not valid, and
+the capture reads 36 zeros; the host then requests again. A word whose
+acknowledge came before the assertion stays valid through the reset, since
+it is a value that the tone held. ``rst_n`` does not reach the request, the
+tone select or the acknowledge, so no request is lost or doubled.
 
 Outcomes where requests meet
 ----------------------------
@@ -613,3 +723,45 @@ Memory and BIST
        release.
    * - ``trst_n`` before the falling edge of Update-DR
      - no start
+
+Trim readback (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u`` is the falling ``tck`` edge of the Update-DR that starts a request and
+``c`` the ``clk`` edge at which its snapshot loads, as in `Trim register`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - capture at the fourth rising ``tck`` edge after ``u`` or later
+     - ``{trim[t], 1, t}``, with ``trim[t]`` as it stood before edge ``c``
+   * - capture straight after Update-DR (third rising edge after ``u``)
+     - ``{trim[t], 1, t}`` or 36 zeros
+   * - loop step of tone ``t`` at edge ``c``
+     - the old trim. A step at an earlier edge is in the word.
+   * - trim of zero (after ``rst_n``, or with loop = 0 from the start)
+     - ``{0, 1, t}``
+   * - Update-DR while a request is in flight
+     - ignored. The request in flight completes with its own tone.
+   * - Capture-DR before any request since ``trst_n``
+     - 36 zeros
+   * - ``rst_n`` asserted after ``c + 1``
+     - the word stays valid, with the value from before the reset
+   * - ``c + 1`` from the assertion of ``rst_n`` up to edge ``e0 + 2``
+     - 36 zeros at every capture until a new request. The edge at which
+       the assertion reaches the block may go either way.
+   * - request during ``rst_n``
+     - accepted. Its snapshot is not valid if ``c + 1`` falls up to edge
+       ``e0 + 2``, and valid with the cleared trim (0) after that.
+   * - ``trst_n`` with a request in flight
+     - the capture reads 36 zeros until a new request after the release
+       has come back. The next request after the release reads its own
+       tone.
+   * - ``trst_n`` at any time
+     - no effect on the trims, the loop, frames or a BIST run
+   * - ``NCOTRIM`` reads during a BIST run or in the ``bist`` mode
+     - the trims hold, since no frame steps the loop, and reads return
+       them

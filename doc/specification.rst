@@ -620,6 +620,19 @@ the clock latencies left out and drop its hold check.
    * - ``trst_n``
      - port to ``tck``
      - asynchronous, no synchronizer
+   * - trim request (release 1.1)
+     - ``tck`` to ``clk``
+     - toggle, two-stage synchronizer, compared with the request seen
+   * - trim tone select (release 1.1)
+     - ``tck`` to ``clk``
+     - held still while a request is in flight, loaded at the edge where
+       the synchronized request differs from the request seen
+   * - trim acknowledge (release 1.1)
+     - ``clk`` to ``tck``
+     - toggle, two-stage synchronizer
+   * - trim word, its tone and ``good`` (release 1.1)
+     - ``clk`` to ``tck``
+     - held still while no request is in flight, captured only then
 
 Resets
 ------
@@ -649,7 +662,9 @@ does alone. ``test_mode`` bypasses the reset synchronizers.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected and clears
        ``tdo``, ``tdo_en`` and the ``done`` synchronizer, without a
-       synchronizer. A BIST run goes on.
+       synchronizer. A BIST run goes on. In release 1.1 it also clears the
+       trim request, its acknowledge synchronizer and the word flag, but
+       not the tone select.
      - one ``tck`` period
 
 The minimum lengths follow from what each reset has to clear, counted from
@@ -887,12 +902,124 @@ tones per channel            4 at least          4
 worst channel, slots 0 to 3  20 dB               45.8, 45.8, 42.9, 42.7 dB
 ===========================  ==================  ===========================
 
+Trim readback (release 1.1)
+---------------------------
+
+Release 1.0 gives the chip no view of the frequency loop: the ring reads back
+only the image that was written, and the TAP reads the IDCODE and the BIST
+result. A loop that drifts, for example under the aliasing that *Known
+limitations* describes, cannot be seen in the field. Release 1.1 adds a
+private TAP instruction, ``NCOTRIM`` (code 1001), that reads the present
+``trim[t]`` of a tone chosen by the host while the loop runs. The interface
+specification, section *Trim register*, gives the register, the host's
+procedure and the outcomes. Release 1.1 changes no port, SRAM or ring field,
+and the IDCODE's version field goes from 1 to 2 (``0x2A5C0001``).
+
+The readback has a ``tck`` half in the TAP and a ``clk`` half,
+``trim_readback``, beside the trim registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Register
+     - Clock
+     - Use
+   * - tone select (3 bits)
+     - ``tck``
+     - loaded at an accepted Update-DR, no reset
+   * - request
+     - ``tck``
+     - toggles at an accepted Update-DR, cleared by ``trst_n``
+   * - word flag
+     - ``tck``
+     - a request was accepted since ``trst_n``
+   * - acknowledge synchronizer
+     - ``tck``
+     - two stages, cleared by ``trst_n``
+   * - request synchronizer
+     - ``clk``
+     - two stages, no reset
+   * - request seen
+     - ``clk``
+     - the synchronized request one edge later. Where they differ, the
+       snapshot loads.
+   * - snapshot (32 bits), tone (3 bits)
+     - ``clk``
+     - ``trim[t]`` and ``t`` from an 8-to-1 multiplexer on the trim bus,
+       no reset
+   * - clean
+     - ``clk``
+     - cleared by the datapath reset, 1 from the first edge after its
+       release
+   * - good
+     - ``clk``
+     - ``clean`` at the acknowledge edge
+   * - acknowledge
+     - ``clk``
+     - the request seen, one edge later, no reset
+
+A request is in flight while the request and the synchronized acknowledge
+differ. The TAP accepts an Update-DR only when none is, so the tone select
+has been still for at least one ``clk`` edge whenever the ``clk`` half
+samples it, and the snapshot, its tone and ``good`` are still whenever the
+TAP captures them. The TAP captures ``{snapshot, 1, tone}`` when the word
+flag and ``good`` are set and no request is in flight, and 36 zeros
+otherwise. The request, request seen and acknowledge have no reset, so
+neither ``rst_n`` nor ``trst_n`` can change the tone select or the snapshot
+under a capture. A simulation from unknown values settles them within four
+``clk`` edges of the ``trst_n`` that clears the request.
+
+Four cases shaped the design:
+
+- A trim of zero is a real value after ``rst_n`` and with loop = 0, so the
+  register has a valid flag and an echo of the tone rather than reading
+  zeros for "no data".
+- A scan that goes from Update-DR straight to Capture-DR can capture before
+  the acknowledge has passed its two stages. The capture then reads 36
+  zeros, and the host scans again. One cycle in Run-Test/Idle is enough at
+  the functional rates.
+- The datapath reset clears the trims over a spread below one ``clk``
+  period (5.86 ns on the worst path in run r07). A snapshot taken in that
+  window may be partly cleared, but ``clean`` is cleared by the same tree
+  within that spread, so it is low at the acknowledge edge one period later
+  and the word is marked not valid. ``clean`` is the one new load on the
+  datapath reset. It sits on a leaf beside the loop, away from the branch
+  of the output register's recovery path, and no synchronous clear could
+  serve, since sampling the asserting reset is itself a crossing.
+- The loop can step the tone being read at the snapshot edge. The snapshot
+  takes the register's value before the edge, which the tone held, and the
+  next read sees the step.
+
+The request, the acknowledge, the tone select into the snapshot and the word
+into the TAP are crossings of their own, listed under *Clocking*. The
+snapshot's ``clk`` registers join the scan chains beside the loop, none at a
+chain's end; the TAP half is not scanned, as in release 1.0. The
+multiplexer and the snapshot stand beside the trim registers and feed the
+TAP, at the mouth of channels 0 and 1, with a 36-bit bus from the west,
+away from the middle channel, where runs r05 and r07 ran short of tracks.
+The change is placed as an ECO on the release 1.0 layout (*RTL freeze*).
+The patch takes the cones of the new and changed registers from the
+synthesis of release 1.1, 549 cells, adds 15 clock, reset and scan-enable
+leaves and ties, and sweeps 123 gates of the old capture cones. The repair
+after it adds 261 hold buffers, most of them at the frame input, whose port
+budget follows the registers' mean clock arrival, which the new leaves
+moved by 3 ps (run r09).
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 15baa8c, after the first routed layout and the
 whole sign-off run (run r05 in ``runs/``). A later change of the RTL needs a
-reason from a report, a review or a failing test, named in its commit. The
+reason from a report, a review or a failing test, named in its commit.
+
+Release 1.1 is the first such change. Its reason is the missing view of the
+frequency loop (*Trim readback*), and its failing test is the readback run
+of the testbench on the release 1.0 RTL. The release 1.0 RTL, model,
+testbench and layout scripts stay as they are, and make still builds release
+1.0 from them. The change is a set of patches in ``eco/`` that make applies
+to a copy, and the layout change is a script on the release 1.0 database
+before fill, which adds cells and moves none of the old ones. The
 outline at 53% starting utilization with the frozen RTL is the die of
 1574.40 by 2519.04 um (3,965,977 um2, 1.6 to 1) given under *Floorplan*.
 Runs r04 to r06 had taken the 1.6 to 1 ratio for the core, which gave a die
@@ -906,12 +1033,22 @@ Known limitations
   by ``trst_n``. In silicon the request holds still and no run starts, and
   after ``trst_n`` every state is known.
 
-- With the gain state alternating, each state's weights update at the frame
-  rate divided by the number of states in use. Spurs that alias together at
-  that rate couple through the weights, and the loop can run away. The model
-  showed drifts of -740 Hz and +850 Hz. The workload spaces its spur
-  frequencies to avoid it, and the receiver's frequency plan must do the
-  same.
+- Each gain state's weights update only in the frames that carry it, at the
+  frame rate divided by the number of states in use. Two spurs that nearly
+  coincide modulo that rate look alike to those weights, so the loop can
+  pull each of their NCO tones toward the other spur. With the workload's
+  two states, a spur 2 kHz from the alias of the 8.952 MHz spur at half the
+  frame rate drove the two tones to -2186 and +2366 Hz, and left them at
+  -862 and +784 Hz after 16,000 frames. At 10 kHz from the alias they
+  wandered by up to 4.9 kHz with 22 dB of suppression left, while an exact
+  alias only kept the start offsets for a while (at most 128 Hz, below
+  10 Hz from frame 7,000). ``model/alias_drift.py`` runs these cases and
+  writes their figures to ``tests/cases/alias_drift.txt``. The workload's
+  spurs lie at least 715 kHz apart modulo half the frame rate, but within
+  0.8 kHz modulo a quarter of it, where four gain states held two tones
+  134 Hz off for a while. The receiver's frequency plan must keep its spurs
+  apart at the update rate of every gain pattern it uses. Release 1.1's
+  ``NCOTRIM`` lets the chip read the trims and see such a drift.
 - A frame off the grid, and the first frame after the timer was idle, is
   output uncancelled.
 - An output due within three edges before an asynchronous ``rst_n``
