@@ -29,8 +29,9 @@ include tools/layout.mk
 include checks/checks.mk
 include tools/gatesim.mk
 include tools/handoff.mk
+include tools/eco.mk
 
-.PHONY: all ci ci-function ci-layout cases cases-check docs-check bench signoff signoff-own signoff-early release \
+.PHONY: all ci ci-function ci-function-1v1 ci-layout cases cases-check docs-check bench signoff signoff-own signoff-early release \
   readme-picture clean
 
 all: layout
@@ -60,7 +61,8 @@ signoff-early: $(LAYOUT)/3_4_place_detail.def
 
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command
 # in every mode and corner, then the project's own checks of the final
-# layout. A miss listed in signoff/pending leaves the verdict open.
+# layout; then the same for release 1.1, the ECO on that layout (see
+# tools/eco.mk). A miss listed in signoff/pending leaves the verdict open.
 # The timing views and the LEF are built first, since the run compares them
 # with the committed ones. SIGNOFF_ARGS = --record rewrites runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc
@@ -71,6 +73,7 @@ signoff: gds handoff-views
 	$(MAKE) supply-sources CHECKS_DEF=$(FINAL).def
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own
+	$(MAKE) eco-signoff
 
 # Release: the whole run with the release bars, where nothing may be open,
 # then the own checks and the hand-off
@@ -85,10 +88,15 @@ signoff-own:
 
 # Landing check: the function checks beside the layout chain
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+	$(MAKE) -j3 --output-sync=target ci-function ci-function-1v1 ci-layout SIGNOFF_CORES=5
 
 ci-function: cases-check docs-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_CORES)
+
+# Release 1.1's bench, coverage and mutants on the patched copy
+ci-function-1v1: eco-src
+	cd $(ECO_SRC) && python3 model/make_cases.py --check
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function-1v1 -j $(SIGNOFF_CORES)
 
 ci-layout:
 	$(MAKE) layout
