@@ -8,7 +8,7 @@ ECO_SRC := $(ECO)/src
 ECO_LAYOUT := $(ECO)/layout
 ECO_VIEWS := $(ECO)/views
 ECO_STAMPS := $(ECO)/stamps
-ECO_PATCHES := eco/1.1/rtl.patch eco/1.1/bench.patch eco/1.1/gate.patch eco/1.1/constraints.patch
+ECO_PATCHES := eco/1.1/rtl.patch eco/1.1/bench.patch eco/1.1/gate.patch eco/1.1/constraints.patch eco/1.1/unit.patch
 ECO_COPIED := rtl tb tests model constraints design.json
 ECO_REGISTERS := eco/1.1/registers.txt
 ECO_CONFIG := signoff/alwar_scc_1v1.toml
@@ -30,7 +30,7 @@ $(eval $(call content_rule,eco_repair,flow/eco_repair.tcl))
 $(eval $(call content_rule,eco_trial,flow/eco_trial.tcl))
 
 .PHONY: eco-src eco-synth eco-netlist eco-netlist-proof eco-trial eco-layout eco-gds eco-views eco-bench \
-  eco-signoff eco-own eco-handoff eco-frozen-list eco-frozen-list-fails
+  eco-signoff eco-own eco-handoff eco-frozen-list eco-frozen-list-fails eco-unit
 
 define eco_step
 	@mkdir -p $(ECO_LAYOUT)/logs
@@ -142,7 +142,7 @@ eco-views: $(ECO_LAYOUT)/final.gds
 eco-own: $(ECO_LAYOUT)/final.gds
 	$(ECO_SUBMAKE) gate-scan gate-scan-broken-caught gate-reset-x gate-bist
 	$(ECO_SUBMAKE) checks checks-fail
-	$(MAKE) --no-print-directory eco-frozen-list-fails
+	$(MAKE) --no-print-directory eco-frozen-list-fails eco-unit
 	$(call LAYOUT_TRUNKS,$(ECO_LAYOUT)/final.def) > $(ECO_LAYOUT)/logs/check_clock_trunks.log 2>&1 \
 	  || { tail -40 $(ECO_LAYOUT)/logs/check_clock_trunks.log; exit 1; }
 	@grep -E '^(PASS|FAIL|trunk wire|check_clock_trunks)' $(ECO_LAYOUT)/logs/check_clock_trunks.log
@@ -164,6 +164,40 @@ eco-frozen-list-fails: $(ECO_LAYOUT)/5_3_eco.odb
 	@if $(ECO_FROZEN) --check $(ECO)/checks/short_frozen.toml > $(ECO)/checks/short_frozen.log 2>&1; then \
 	  echo "the frozen list check passed a list with a cell left out"; exit 1; fi
 	@echo "a list with a cell left out:"; cat $(ECO)/checks/short_frozen.log
+
+# Unit bench of the readback: the TAP and the clk half with per-bit reset
+# spread and crossing delays, at the functional clk and at slower ones,
+# where Update-DRs meet requests in flight. A copy whose TAP accepts an
+# Update-DR in flight must fail it.
+ECO_UNIT := $(ECO)/unit
+ECO_UNIT_RUNS := +clk=7.2727 +mode=1 +mode=2 +mode=5 +clk=60:+noready +clk=150:+noready
+ECO_UNIT_SOURCES = $(1)/rtl/synchronizer.sv $(1)/rtl/tap_controller.sv $(1)/rtl/trim_readback.sv
+define eco_unit_build
+	rm -rf $(2)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module trim_readback_tb -Mdir $(2) \
+	  $(ECO_SRC)/tests/unit/trim_readback_tb.sv $(call ECO_UNIT_SOURCES,$(1)) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+eco-unit: $(ECO)/design.json
+	@mkdir -p $(ECO_UNIT)
+	$(call eco_unit_build,$(ECO_SRC),$(ECO_UNIT)/obj)
+	@for run in $(ECO_UNIT_RUNS); do \
+	  args=$$(echo $$run | tr ':' ' '); \
+	  $(ECO_UNIT)/obj/Vtrim_readback_tb $$args > $(ECO_UNIT)/run.log 2>&1; \
+	  verdict=$$(grep -x -E 'PASS|FAIL' $(ECO_UNIT)/run.log | tail -1); \
+	  echo "unit $$args: $$(grep '^unit:' $(ECO_UNIT)/run.log) $${verdict:-no verdict}"; \
+	  [ "$$verdict" = PASS ] || { grep FAIL $(ECO_UNIT)/run.log | head -5; exit 1; }; \
+	done
+	@rm -rf $(ECO_UNIT)/guardless && mkdir -p $(ECO_UNIT)/guardless/rtl
+	cp $(call ECO_UNIT_SOURCES,$(ECO_SRC)) $(ECO_UNIT)/guardless/rtl/
+	sed -i -e 's/ && !trim_in_flight;$$/;/' $(ECO_UNIT)/guardless/rtl/tap_controller.sv
+	@if cmp -s $(ECO_SRC)/rtl/tap_controller.sv $(ECO_UNIT)/guardless/rtl/tap_controller.sv; then \
+	  echo "the guardless copy changed nothing"; exit 1; fi
+	$(call eco_unit_build,$(ECO_UNIT)/guardless,$(ECO_UNIT)/guardless_obj)
+	@$(ECO_UNIT)/guardless_obj/Vtrim_readback_tb +clk=60 +noready > $(ECO_UNIT)/guardless.log 2>&1; \
+	  verdict=$$(grep -x -E 'PASS|FAIL' $(ECO_UNIT)/guardless.log | tail -1); \
+	  if [ "$$verdict" != FAIL ]; then echo "the unit bench passed a TAP without the in-flight guard"; exit 1; fi; \
+	  echo "guardless TAP: $$(grep -m1 '^FAIL at' $(ECO_UNIT)/guardless.log)"
 
 # Bench of the patched copy
 eco-bench: $(ECO)/design.json
