@@ -4,7 +4,11 @@ ALWAR-SCC design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan added the cases R1 to R3, and a reading of the
-first signed-off layout (runs r05 and r06) as a hand-off added C1 to C10. Each row gives the
+first signed-off layout (runs r05 and r06) as a hand-off added C1 to C10.
+The plan of release 1.1 (the ``NCOTRIM`` readback) raised E1 to E5 before
+its RTL was written, and a reader who had no part in the change then tried
+to break the patched design, including the scan and bist modes, which added
+E6 to E9. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -243,4 +247,86 @@ record in ``runs/``.
      - minor
      - The README says what is measured, where and at which corner.
      - README, run r07
-
+   * - E1
+     - A trim of zero is a real value (after ``rst_n``, or with loop = 0),
+       so a register that reads zeros for "no data" cannot be told from a
+       real read.
+     - serious
+     - The trim register carries a valid flag and the tone of its word;
+       "no word" is 36 zeros with valid = 0.
+     - ``readback`` (reads after each ``rst_n`` release return 0 with
+       valid = 1; the first capture after ``trst_n`` must be 36 zeros)
+   * - E2
+     - A scan that goes from Update-DR straight to Capture-DR captures
+       before a two-stage acknowledge can arrive.
+     - moderate
+     - The capture takes the word only when no request is in flight, and
+       reads 36 zeros otherwise; the interface allows either outcome there
+       and gives the one-cycle wait in Run-Test/Idle that always reads it.
+     - ``readback`` (six back-to-back scans, both outcomes seen); unit
+       bench ``tests/unit/trim_readback_tb.sv``
+   * - E3
+     - ``rst_n`` clears the trims over the spread of the reset tree
+       (5.86 ns in run r07), so a snapshot in that window is half cleared,
+       and a read could hand it over as valid.
+     - serious
+     - ``clean``, cleared by the same tree, is sampled into ``good`` one
+       edge after the snapshot; any snapshot that the clear may have met is
+       marked not valid. ``clean`` is the only new load on the reset tree.
+     - ``readback`` (acknowledge at A - 1, A, ``e0 + 2``, ``e0 + 3``);
+       unit bench modes 1 and 5 (per-bit clear spread)
+   * - E4
+     - ``trst_n`` could change the tone select while ``clk`` samples it,
+       and mix two tones in one word.
+     - serious
+     - The tone select has no reset and loads only at an accepted
+       Update-DR, with no request in flight; the request synchronizer,
+       request seen and acknowledge have no reset either.
+     - ``readback`` (``trst_n`` on a raised and a lowered request and on a
+       ready word); unit bench modes 2 and 5
+   * - E5
+     - The loop can step the tone being read at the snapshot edge.
+     - minor
+     - The snapshot takes the register's value before the edge, which the
+       tone held; the next read sees the step.
+     - ``readback`` (snapshot edge placed on a loop step, and one edge
+       after one)
+   * - E6
+     - A scan load leaves the ``clk`` half's request, seen, acknowledge,
+       ``good`` and snapshot at the shifted values while the TAP, which is
+       not scanned, keeps its request and word flag. After the scan test and
+       ``rst_n``, a capture read a word marked valid that no request
+       produced (``0xFFFFFFFFF`` after a load of ones, gate-level, four
+       states).
+     - minor
+     - None in the logic: after a scan test the host applies ``trst_n``
+       with ``rst_n`` before ``NCOTRIM`` reads. The interface and the
+       integration notes say so.
+     - gate-level probe of the review (not in the project's runs)
+   * - E7
+     - In a four-state simulation, a request made before the first
+       ``rst_n``, or after ``trst_n`` alone, reads unknown trim bits,
+       because the trims are unknown until ``rst_n`` clears them.
+     - minor
+     - None: a known limitation. With the power-up order of the
+       integration notes, and with ``rst_n`` before ``trst_n``, ``tdo``
+       stays known.
+     - ``gate-reset-x`` on the release 1.1 netlist (IDCODE after each
+       reset order); four-state probe of the review
+   * - E8
+     - At the functional rates an Update-DR can never meet a request in
+       flight, so the chip bench did not exercise the guard that keeps the
+       tone select still; the bench passed with the guard removed.
+     - moderate
+     - A unit bench of the TAP and the ``clk`` half runs at ``clk`` periods
+       of 60 and 150 ns as well, where Update-DRs meet requests in flight,
+       and fails on a TAP without the guard.
+     - ``make eco-unit`` (in CI and after sign-off), with its guardless
+       copy
+   * - E9
+     - The specification said the request had no reset (it is cleared by
+       ``trst_n``), and the integration notes still gave the release 1.0
+       IDCODE and chain lengths.
+     - minor
+     - Both corrected.
+     - documents of release 1.1

@@ -463,6 +463,8 @@ The shift protocol:
   went in at shift ``n - L + 1``.
 - A capture holds ``scan_en`` low from one falling ``clk`` edge to the next,
   which takes in one rising edge of each clock.
+- In release 1.1, ``trst_n`` and ``rst_n`` follow the scan test before any
+  ``NCOTRIM`` read.
 
 Since no sign-off mode lets ``scan_en`` or ``test_mode`` change, no timing
 check covers their changes. We keep half a shift period between a change of
@@ -494,14 +496,16 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
 ``0101``. Every data register shifts toward bit 0, with ``tdi`` entering its
 top bit.
 
-===========  ======  ==================  ====================================
-Instruction  Code    Data register       Capture value
-===========  ======  ==================  ====================================
-``IDCODE``   0001    32 bits             ``0x1A5C0001``
-``MBIST``    1000    15 bits             see `Memory BIST`_
-``BYPASS``   1111    1 bit               0
-other codes          1 bit               0, as ``BYPASS``
-===========  ======  ==================  ====================================
+=============  ======  ==============  ======================================
+Instruction    Code    Data register   Capture value
+=============  ======  ==============  ======================================
+``IDCODE``     0001    32 bits         ``0x1A5C0001`` (1.0), ``0x2A5C0001``
+                                       (1.1)
+``MBIST``      1000    15 bits         see `Memory BIST`_
+``NCOTRIM``    1001    36 bits         release 1.1, see `Release 1.1`_
+``BYPASS``     1111    1 bit           0
+other codes            1 bit           0, as ``BYPASS``
+=============  ======  ==============  ======================================
 
 ``IDCODE`` is selected at the falling edge in Test-Logic-Reset, and at once
 while ``trst_n`` is low. ``MBIST`` uses a code outside those of the
@@ -566,6 +570,45 @@ twelve SRAMs, and a stuck data bit in the SRAM of channel 0, 5 or 11 set
 that channel's ``fail`` bit and ``fail_any``. Its start followed ``rst_n``
 closely, so the weight clear came first, and it read ``done`` at the 19th
 poll, 19.9 us after the start.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one private TAP instruction, ``NCOTRIM`` (code 1001), that
+reads the present NCO trim of a tone while the frequency loop runs, so that
+the chip can see whether a spur pair pulls the loop (`Known limitations`_).
+Nothing else changes for the chip: the outline, the pins and their order,
+the supply pins, the port budgets and the constraints' exceptions are those
+of release 1.0, and the layout is release 1.0's with cells added and no cell
+moved. The IDCODE's version field is 2, so the chip reads ``0x2A5C0001``.
+
+The data register has 36 bits. Bits 2:0 name the tone of the next request
+as they are shifted in, and give the tone of the word as they are captured;
+bit 3 captures valid; bits 35:4 capture ``trim[t]``, two's complement, in
+units of 137.5 MHz / 2**32. A capture without a ready word reads 36 zeros.
+The host's procedure:
+
+#. Load ``NCOTRIM`` into the instruction register.
+#. Scan 36 bits with the tone in bits 2:0. Update-DR starts the request.
+#. Stay in Run-Test/Idle for at least one rising ``tck`` edge.
+#. Scan 36 bits: the capture gives the word, and the bits shifted in name
+   the next tone, so eight tones take nine scans.
+#. Take a word only where valid is 1 and bits 2:0 name the tone asked for;
+   otherwise go back to step 3 and scan again with the same tone.
+
+The word is the trim that the tone held two to three ``clk`` cycles after
+the falling ``tck`` edge of Update-DR. ``rst_n`` makes a read that meets it
+read 36 zeros; ``trst_n`` clears the word, and the next request reads its
+own tone. After a scan test, apply ``trst_n`` and ``rst_n`` before reading
+trims, since a scan load leaves the ``clk`` half of the readback out of
+step with the TAP. The *ALWAR-SCC interface*, section *Trim register*,
+gives the edges and every outcome.
+
+The 41 new ``clk`` registers of the readback joined scan chain 3, which now
+holds |chain_3_flops| flops; the other chains are unchanged. The release's
+views are in ``views/1.1/`` and its hand-off in ``build/1.1/handoff/``
+(``make signoff`` builds both releases). The timing views and the sign-off
+figures of release 1.1 come from run |eco_run|.
 
 Hand-off views
 --------------
@@ -770,6 +813,8 @@ Known limitations
 .. Layout figures of run r07, commit f6139e0
 
 .. |layout_run| replace:: r07
+.. |eco_run| replace:: r09
+.. |chain_3_flops| replace:: 920
 .. |die_width| replace:: 1574.40 um
 .. |die_height| replace:: 2519.04 um
 .. |die_area| replace:: 3,965,977 um2

@@ -562,6 +562,11 @@ until a new request has come back. It does not clear the tone select, which
 cleared toggle is one more request of the same tone, which the ``clk`` side
 answers within 36.4 ns, inside the minimum ``trst_n`` length.
 
+A scan load leaves the ``clk`` half in any state while the TAP, which is
+not scanned, keeps its own, so a capture after a scan test may show a word
+marked valid that no request produced. After a scan test the host applies
+``trst_n`` and ``rst_n`` before it reads trims.
+
 ``rst_n`` clears ``trim`` (and ``I``) over the spread of the datapath's
 reset tree, so a snapshot taken while it asserts may hold a partly cleared
 word. The block marks every snapshot whose acknowledge edge ``c + 1`` falls
@@ -745,7 +750,9 @@ Trim readback (release 1.1)
    * - trim of zero (after ``rst_n``, or with loop = 0 from the start)
      - ``{0, 1, t}``
    * - Update-DR while a request is in flight
-     - ignored. The request in flight completes with its own tone.
+     - ignored. The request in flight completes with its own tone. At the
+       functional rates no Update-DR can come while a request is in flight;
+       with a slower ``clk`` one can.
    * - Capture-DR before any request since ``trst_n``
      - 36 zeros
    * - ``rst_n`` asserted after ``c + 1``

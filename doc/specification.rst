@@ -965,9 +965,9 @@ has been still for at least one ``clk`` edge whenever the ``clk`` half
 samples it, and the snapshot, its tone and ``good`` are still whenever the
 TAP captures them. The TAP captures ``{snapshot, 1, tone}`` when the word
 flag and ``good`` are set and no request is in flight, and 36 zeros
-otherwise. The request, request seen and acknowledge have no reset, so
-neither ``rst_n`` nor ``trst_n`` can change the tone select or the snapshot
-under a capture. A simulation from unknown values settles them within four
+otherwise. The request synchronizer, request seen and acknowledge have no
+reset, and the tone select none either, so neither ``rst_n`` nor ``trst_n``
+can change the tone select or the snapshot under a capture. A simulation from unknown values settles them within four
 ``clk`` edges of the ``trst_n`` that clears the request.
 
 Four cases shaped the design:
@@ -994,7 +994,10 @@ Four cases shaped the design:
 The request, the acknowledge, the tone select into the snapshot and the word
 into the TAP are crossings of their own, listed under *Clocking*. The
 snapshot's ``clk`` registers join the scan chains beside the loop, none at a
-chain's end; the TAP half is not scanned, as in release 1.0. The
+chain's end; the TAP half is not scanned, as in release 1.0. A scan load
+therefore leaves the two halves out of step, and a word marked valid may
+follow that no request produced, so after a scan test the host applies
+``trst_n`` and ``rst_n`` before it reads trims. The
 multiplexer and the snapshot stand beside the trim registers and feed the
 TAP, at the mouth of channels 0 and 1, with a 36-bit bus from the west,
 away from the middle channel, where runs r05 and r07 ran short of tracks.
@@ -1028,6 +1031,9 @@ of 1589.76 by 2491.02 um, 1.567 to 1.
 Known limitations
 -----------------
 
+- In a four-state simulation, an ``NCOTRIM`` request made before the first
+  ``rst_n``, or after ``trst_n`` alone, reads unknown trim bits, since the
+  trims are unknown until ``rst_n`` clears them (release 1.1).
 - ``rst_n`` alone does not make the BIST controller's start detection known
   in a four-state simulation, because the TAP's run request is cleared only
   by ``trst_n``. In silicon the request holds still and no run starts, and
