@@ -30,7 +30,7 @@ $(eval $(call content_rule,eco_repair,flow/eco_repair.tcl))
 $(eval $(call content_rule,eco_trial,flow/eco_trial.tcl))
 
 .PHONY: eco-src eco-synth eco-netlist eco-netlist-proof eco-trial eco-layout eco-gds eco-views eco-bench \
-  eco-signoff eco-own eco-handoff eco-frozen-list eco-frozen-list-fails eco-unit
+  eco-signoff eco-own eco-handoff eco-frozen-list eco-frozen-list-fails eco-unit eco-equiv-trial
 
 define eco_step
 	@mkdir -p $(ECO_LAYOUT)/logs
@@ -75,9 +75,19 @@ $(ECO)/netlist/alwar_scc.v: $(ECO)/patch.tcl $(RELEASED_NETLIST) $(call content_
 	  flow/eco_netlist.tcl > /dev/null || { tail -20 $(ECO)/netlist/patch.log; rm -f $@; exit 1; }
 	@grep '^patch:' $(ECO)/netlist/patch.log
 
-eco-netlist-proof: $(ECO)/netlist/alwar_scc.v
+eco-netlist-proof: $(ECO)/netlist/proved
+
+$(ECO)/netlist/proved: $(ECO)/netlist/alwar_scc.v
+	rm -f $@
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$< SYNTH_DIR=$(ECO)/synth STAMPS=$(ECO_STAMPS) \
 	  RTL_FILES="$(ECO_RTL)" EQ_DIR=$(ECO)/netlist/eqcheck
+	grep -h 'Verdict: EQUIVALENT' $(ECO)/netlist/eqcheck/run.log > $@
+
+# The sign-off's equivalence of the patched release netlist against the
+# synthesis of release 1.1, as a trial before layout work
+eco-equiv-trial: $(ECO)/netlist/proved
+	signoff run $(ECO_CONFIG) --only equiv -D eco_def=$(ECO)/netlist/alwar_scc.def \
+	  --out $(BUILD)/signoff/eco-equiv-trial -j $(SIGNOFF_CORES)
 
 # Start: the release's database before fill, with the checksums of it and
 # of the release's final DEF
@@ -101,7 +111,7 @@ $(ECO_LAYOUT)/reports/7_0_trial.rpt: $(ECO_LAYOUT)/7_0_start.odb $(call content_
 eco-layout: $(ECO_LAYOUT)/5_3_eco.odb
 
 $(ECO_LAYOUT)/7_1_eco_patch.odb: $(ECO_LAYOUT)/7_0_start.odb $(ECO)/patch.tcl $(call content_stamp,eco_patch) \
-    $(call content_stamp,flow_common) $(ECO_LAYOUT)/reports/7_0_trial.rpt
+    $(call content_stamp,flow_common) $(ECO_LAYOUT)/reports/7_0_trial.rpt $(ECO)/netlist/proved
 	$(call eco_step,7_1_eco_patch,flow/eco_patch.tcl)
 	@grep -E '^(patch|cells|tree|scan|global route|router markers|setup|hold|chain)' $(ECO_LAYOUT)/reports/7_1_eco_patch.rpt
 
@@ -204,7 +214,7 @@ eco-bench: $(ECO)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco-bench -j $(SIGNOFF_CORES)
 
 # Whole sign-off of release 1.1, after the release 1.0 run
-eco-signoff: eco-gds eco-views eco-frozen-list
+eco-signoff: eco-equiv-trial eco-gds eco-views eco-frozen-list
 	$(MAKE) --no-print-directory supply-sources CHECKS_DEF=$(ECO_LAYOUT)/final.def CHECKS_TOML=$(ECO_CONFIG)
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-own
