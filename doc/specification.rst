@@ -1003,11 +1003,10 @@ TAP, at the mouth of channels 0 and 1, with a 36-bit bus from the west,
 away from the middle channel, where runs r05 and r07 ran short of tracks.
 The change is placed as an ECO on the release 1.0 layout (*RTL freeze*).
 The patch takes the cones of the new and changed registers from the
-synthesis of release 1.1, 549 cells, adds 15 clock, reset and scan-enable
+synthesis of release 1.1, 549 cells, adds 21 clock, reset and scan-enable
 leaves and ties, and sweeps 123 gates of the old capture cones. The repair
-after it adds 261 hold buffers, most of them at the frame input, whose port
-budget follows the registers' mean clock arrival, which the new leaves
-moved by 3 ps (run r09).
+after it adds 65 hold buffers, which the frame ports take most of, since
+their budgets follow the registers' mean clock arrival (run r09).
 
 RTL freeze
 ----------

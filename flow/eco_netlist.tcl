@@ -33,4 +33,5 @@ foreach entry [dict get $patch later] {
 }
 
 write_verilog $env(ECO_NETLIST_OUT)
+write_def [file rootname $env(ECO_NETLIST_OUT)].def
 puts "patch: [llength [dict get $patch added]] cells added, [llength [dict get $patch rewired]] registers rewired, [llength [dict get $patch swept]] gates swept, [dict size $ties] tie cells"

@@ -292,10 +292,32 @@ proc attach_to_tree {leaf iterms label {same_depth 1}} {
     }
     $cell setDoNotTouch $held
     $net setDoNotTouch $held
+
+    # A clock leaf stands beside the trunk's own load nearest to its sinks,
+    # so that the trunk's new branch is short and the leaf net, at the
+    # default rule, carries the way to the sinks. A long new branch of a
+    # trunk left the router a Metal2 jog far from any pin.
+    if {$same_depth} {
+      set near ""
+      foreach load [$best getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $cell} {
+          continue
+        }
+        lassign [inst_center [$load getInst]] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$near eq "" || $distance < $near_distance} {
+          set near [list $lx $ly]
+          set near_distance $distance
+        }
+      }
+      if {$near ne ""} {
+        lassign $near x y
+      }
+    }
     put_at $cell $x $y
     lappend ::tree_cells $cell
-    lappend ::tree_lines [format "%s: %s on %s feeds %d loads, %.0f um from the trunk's driver" \
-      $label [$cell getName] [$best getName] [llength $group] [um $best_distance]]
+    lappend ::tree_lines [format "%s: %s on %s feeds %d loads, %.0f um from the trunk's driver, placed at (%.0f %.0f)" \
+      $label [$cell getName] [$best getName] [llength $group] [um $best_distance] [um $x] [um $y]]
     incr created
   }
   return $created

@@ -6,9 +6,14 @@ name = "alwar_scc_1v1"
 # The patched copy of the sources that make builds from eco/
 design = "build/1.1/design.json"
 
+# The layout to judge; the trial before layout work gives the patched
+# release netlist here (make eco-equiv-trial)
+[vars]
+eco_def = "build/1.1/layout/final.def"
+
 [files]
 synth = "build/1.1/synth/alwar_scc.v"
-def = "build/1.1/layout/final.def"
+def = "$eco_def"
 gds = "build/1.1/layout/final.gds"
 
 # Hand-off views of release 1.1, in a folder of their own
