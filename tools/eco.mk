@@ -30,7 +30,8 @@ $(eval $(call content_rule,eco_repair,flow/eco_repair.tcl))
 $(eval $(call content_rule,eco_trial,flow/eco_trial.tcl))
 
 .PHONY: eco-src eco-synth eco-netlist eco-netlist-proof eco-trial eco-layout eco-gds eco-views eco-bench \
-  eco-signoff eco-own eco-handoff eco-frozen-list eco-frozen-list-fails eco-unit eco-equiv-trial
+  eco-signoff eco-own eco-handoff eco-frozen-list eco-frozen-list-fails eco-unit eco-equiv-trial \
+  eco-bench-on-release
 
 define eco_step
 	@mkdir -p $(ECO_LAYOUT)/logs
@@ -208,6 +209,24 @@ eco-unit: $(ECO)/design.json
 	  verdict=$$(grep -x -E 'PASS|FAIL' $(ECO_UNIT)/guardless.log | tail -1); \
 	  if [ "$$verdict" != FAIL ]; then echo "the unit bench passed a TAP without the in-flight guard"; exit 1; fi; \
 	  echo "guardless TAP: $$(grep -m1 '^FAIL at' $(ECO_UNIT)/guardless.log)"
+
+# The bench of release 1.1 on the release 1.0 RTL: the readback run must
+# fail there, as must the IDCODE checks of the tap and reset_cross runs,
+# and every other run must pass
+ECO_ON_RELEASE := $(ECO)/on_release
+eco-bench-on-release: $(ECO)/design.json
+	@mkdir -p $(ECO_ON_RELEASE)
+	python3 flow/eco_design.py --released-rtl $(ECO_SRC) $(ECO_ON_RELEASE)/design.json
+	sed -e '0,/^name = .*/s//name = "alwar_scc_1v1_bench_on_1v0"/' -e 's|^design = .*|design = "$(ECO_ON_RELEASE)/design.json"|' \
+	  $(ECO_CONFIG) > $(ECO_ON_RELEASE)/config.toml
+	-signoff run $(ECO_ON_RELEASE)/config.toml --only bench --out $(ECO_ON_RELEASE)/signoff -j $(SIGNOFF_CORES) \
+	  > $(ECO_ON_RELEASE)/signoff.log 2>&1
+	@grep -E '^(PASS|FAIL|ERROR)  bench|fail run' $(ECO_ON_RELEASE)/signoff.log
+	@failed=$$(grep -o 'fail run/test=[a-z_]*' $(ECO_ON_RELEASE)/signoff.log | sort | tr '\n' ' '); \
+	  if [ "$$failed" != "fail run/test=readback fail run/test=reset_cross fail run/test=tap " ]; then \
+	    echo "on the release 1.0 RTL the bench of release 1.1 failed '$$failed', not readback, reset_cross and tap"; exit 1; fi; \
+	  grep -q 'readback,vec=.*: BENCH FAIL' $(ECO_ON_RELEASE)/signoff.log || { echo "no readback failure line"; exit 1; }
+	@echo "the readback run fails on the release 1.0 RTL, as it must"
 
 # Bench of the patched copy
 eco-bench: $(ECO)/design.json
