@@ -96,7 +96,7 @@ ci-function: cases-check docs-check
 # Release 1.1's bench, coverage and mutants on the patched copy
 ci-function-1v1: eco-src
 	cd $(ECO_SRC) && python3 model/make_cases.py --check
-	$(MAKE) --no-print-directory eco-unit
+	$(MAKE) --no-print-directory eco-unit eco-bench-on-release
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function-1v1 -j $(SIGNOFF_CORES)
 
 ci-layout:

@@ -11,11 +11,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("copy", help="root of the patched copy")
     parser.add_argument("out", help="design file to write")
+    parser.add_argument("--released-rtl", action="store_true",
+                        help="keep the release's RTL with the copy's bench, model and vectors")
     args = parser.parse_args()
     try:
         design = json.load(open(os.path.join(args.copy, "design.json")))
         moved = lambda path: os.path.join(args.copy, path)
-        design["files"] = [moved(path) for path in design["files"]]
+        if args.released_rtl:
+            released = json.load(open("design.json"))
+            design["files"] = released["files"]
+        else:
+            design["files"] = [moved(path) for path in design["files"]]
         bench = design["bench"]
         bench["files"] = [moved(path) for path in bench["files"]]
         bench["data"] = [moved(path) for path in bench["data"]]
