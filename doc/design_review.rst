@@ -8,7 +8,8 @@ first signed-off layout (runs r05 and r06) as a hand-off added C1 to C10.
 The plan of release 1.1 (the ``NCOTRIM`` readback) raised E1 to E5 before
 its RTL was written, and a reader who had no part in the change then tried
 to break the patched design, including the scan and bist modes, which added
-E6 to E9. Each row gives the
+E6 to E9; the project's own scan run on the first ECO layout added E10.
+Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -330,3 +331,16 @@ record in ``runs/``.
      - minor
      - Both corrected.
      - documents of release 1.1
+   * - E10
+     - The TAP is not scanned and ``NCOTRIM``'s tone select has no reset,
+       so after the power-up resets it is unknown. A scan capture loads the
+       snapshot from it wherever the scanned request seen differs from the
+       synchronized request, and the gate-level scan run read unknown bits
+       from chain 3 after the capture (35 of 129 compared bits).
+     - moderate
+     - The scan test first loads the tone select through the TAP (one
+       ``NCOTRIM`` scan after the resets); the integration notes' scan
+       protocol says so, and the gate-level scan bench of release 1.1 does
+       it. Gating the snapshot with ``test_mode`` would hide the multiplexer
+       from scan as well, so it was not taken.
+     - ``gate-scan`` on the release 1.1 netlist (run r09)

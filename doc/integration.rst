@@ -463,8 +463,10 @@ The shift protocol:
   went in at shift ``n - L + 1``.
 - A capture holds ``scan_en`` low from one falling ``clk`` edge to the next,
   which takes in one rising edge of each clock.
-- In release 1.1, ``trst_n`` and ``rst_n`` follow the scan test before any
-  ``NCOTRIM`` read.
+- In release 1.1, one ``NCOTRIM`` scan after the power-up resets loads the
+  readback's tone select, which has no reset and is not scanned, so that a
+  capture into the snapshot is known; and ``trst_n`` and ``rst_n`` follow
+  the scan test before any ``NCOTRIM`` read.
 
 Since no sign-off mode lets ``scan_en`` or ``test_mode`` change, no timing
 check covers their changes. We keep half a shift period between a change of

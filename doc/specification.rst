@@ -997,7 +997,9 @@ snapshot's ``clk`` registers join the scan chains beside the loop, none at a
 chain's end; the TAP half is not scanned, as in release 1.0. A scan load
 therefore leaves the two halves out of step, and a word marked valid may
 follow that no request produced, so after a scan test the host applies
-``trst_n`` and ``rst_n`` before it reads trims. The
+``trst_n`` and ``rst_n`` before it reads trims. Before a scan test, one
+``NCOTRIM`` scan loads the tone select, which is neither reset nor scanned,
+so that a capture into the snapshot is known. The
 multiplexer and the snapshot stand beside the trim registers and feed the
 TAP, at the mouth of channels 0 and 1, with a 36-bit bus from the west,
 away from the middle channel, where runs r05 and r07 ran short of tracks.
