@@ -15,3 +15,19 @@ alwar_scc,setup_slack_ns,0.756747
 alwar_scc,synth_cells,49289
 alwar_scc,timed_endpoints,54301
 alwar_scc,wire_length_um,3.90595e+06
+alwar_scc_1v1,bench_frame_interval_cycles,24
+alwar_scc_1v1,bench_latency_cycles,31
+alwar_scc_1v1,bench_tones_per_channel,4
+alwar_scc_1v1,cell_area_um2,1.00565e+06
+alwar_scc_1v1,core_area_um2,3.6017e+06
+alwar_scc_1v1,die_area_um2,3.96598e+06
+alwar_scc_1v1,excepted_endpoints,7344
+alwar_scc_1v1,exceptions,20
+alwar_scc_1v1,hold_slack_ns,0.101023
+alwar_scc_1v1,max_delays_ns,227.818
+alwar_scc_1v1,period_ns,7.2727
+alwar_scc_1v1,power_mw,97.9136
+alwar_scc_1v1,setup_slack_ns,0.715932
+alwar_scc_1v1,synth_cells,49982
+alwar_scc_1v1,timed_endpoints,54592
+alwar_scc_1v1,wire_length_um,3.99165e+06
