@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -397,14 +398,25 @@ def crossing_table(run, facts):
 def constraint_text(repository, commit, root, site):
     """The one line of the constraints that a site names, as the run's commit holds it."""
     file, _, number = site.split("|")[0].rpartition(":")
-    if not file.startswith(root + "/") or not number.isdigit():
+    build = os.path.realpath(os.path.join(root, "build"))
+    if file.startswith(build + "/") and number.isdigit():
+        # A patched copy's constraints (release 1.1) stand in the build
+        # folder, which the patches in the commit rebuild; read them there.
+        relative = "build/" + file[len(build) + 1:]
+        try:
+            text = open(file).read()
+        except OSError as error:
+            raise ExcerptError(f"cannot read {relative}: {error}")
+    elif file.startswith(root + "/") and number.isdigit():
+        relative = file[len(root) + 1:]
+        result = subprocess.run(["git", "-C", str(repository), "show", f"{commit}:{relative}"],
+                                capture_output=True, text=True)
+        if result.returncode:
+            raise ExcerptError(f"cannot read {relative} at {commit}: {result.stderr.strip()}")
+        text = result.stdout
+    else:
         raise ExcerptError(f"the exception site {site} lies outside the project {root}")
-    relative = file[len(root) + 1:]
-    result = subprocess.run(["git", "-C", str(repository), "show", f"{commit}:{relative}"],
-                            capture_output=True, text=True)
-    if result.returncode:
-        raise ExcerptError(f"cannot read {relative} at {commit}: {result.stderr.strip()}")
-    lines = result.stdout.split("\n")[int(number) - 1:]
+    lines = text.split("\n")[int(number) - 1:]
     text = ""
     for line in lines:
         text += line.rstrip()
