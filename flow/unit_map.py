@@ -23,6 +23,7 @@ UNITS = [
     ("TAP and BIST", (r"u_tap_controller\.", r"u_memory_bist\."), (30, 30, 30)),
 ]
 UNASSIGNED = (200, 200, 200)
+HIGHLIGHT_COLOUR = (255, 0, 255)
 SRAM_COLOUR = (235, 225, 200)
 BACKGROUND = (255, 255, 255)
 FILL_PREFIXES = ("FILLER_", "TAP_", "PHY_")
@@ -188,12 +189,32 @@ def draw_text(pixels, text, left, top):
                     pixels[y:y + TEXT_SCALE, x:x + TEXT_SCALE] = TEXT_COLOUR
 
 
-def legend_entries(marks):
+def legend_entries(marks, highlight):
     entries = [(label, colour) for label, _, colour in UNITS]
     entries += [("other cells", UNASSIGNED), ("SRAM macros", SRAM_COLOUR)]
     if marks:
         entries += [(label, colour) for colour, label in CONGESTION]
+    if highlight:
+        entries += [(highlight[0], HIGHLIGHT_COLOUR)]
     return entries
+
+
+def read_highlight(label, files):
+    """Cell names, one a line, to draw on top in one colour and at least three pixels wide."""
+    if not files:
+        return None
+    names = set()
+    for path in files:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) == 1:
+                    names.add(words[0].replace("\\", ""))
+                elif len(words) > 1 and words[0] == "added":
+                    names.add(words[1].replace("\\", ""))
+    if not names:
+        raise MapError(f"no cell names in {', '.join(files)}")
+    return label, names
 
 
 def legend_size(titles, entries):
@@ -218,11 +239,11 @@ def draw_legend(pixels, left, titles, entries):
         top += ENTRY_PITCH
 
 
-def draw(die_box, cells, unit_of, resolution, marks, titles):
+def draw(die_box, cells, unit_of, resolution, marks, titles, highlight=None):
     x0, y0, x1, y1 = die_box
     width = int((x1 - x0) / resolution) + 1
     height = int((y1 - y0) / resolution) + 1
-    entries = legend_entries(marks)
+    entries = legend_entries(marks, highlight)
     legend_width, legend_height = legend_size(titles, entries)
     pixels = numpy.full((max(height, legend_height), width + legend_width, 3), 255, dtype=numpy.uint8)
 
@@ -245,6 +266,15 @@ def draw(die_box, cells, unit_of, resolution, marks, titles):
         box(x, y, w, h, colour)
     for x, y, w, h, tracks in marks:
         box(x, y, w, h, CONGESTION[0 if tracks > CONGESTION_TRACKS else 1][0])
+    if highlight:
+        found = 0
+        for name, (master, x, y, w, h) in cells.items():
+            if name.replace("\\", "") in highlight[1]:
+                grow = resolution
+                box(x - grow, y - grow, w + 2 * grow, h + 2 * grow, HIGHLIGHT_COLOUR)
+                found += 1
+        if found == 0:
+            raise MapError("no cell of the DEF is among the cells to highlight")
     pixels[0, :width] = 0
     pixels[height - 1, :width] = 0
     pixels[:height, 0] = 0
@@ -299,6 +329,9 @@ def main():
     parser.add_argument("--window", type=float, nargs=4, help="x1 y1 x2 y2 in um: draw this part of the die")
     parser.add_argument("--resolution", type=float, default=2.0, help="um per pixel")
     parser.add_argument("--title", action="append", default=[], help="a line above the legend, such as the run")
+    parser.add_argument("--highlight", action="append", default=[],
+                        help="a file of cell names (or a change list) to draw on top in magenta")
+    parser.add_argument("--highlight-label", default="highlighted cells", help="the legend's name for them")
     arguments = parser.parse_args()
     try:
         sizes = read_sizes(arguments.lef)
@@ -307,7 +340,9 @@ def main():
             die_box = arguments.window
         unit_of = assign_units(cells, links)
         marks = read_congestion(arguments.congestion)
-        write_png(arguments.png, draw(die_box, cells, unit_of, arguments.resolution, marks, arguments.title))
+        highlight = read_highlight(arguments.highlight_label, arguments.highlight)
+        write_png(arguments.png, draw(die_box, cells, unit_of, arguments.resolution, marks, arguments.title,
+                                      highlight))
         lines = table(cells, unit_of)
     except (MapError, OSError) as error:
         print(f"FAIL unit_map: {error}")
