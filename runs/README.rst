@@ -17,6 +17,8 @@ r05     41e6cf0  sign-off        +0.637 ns   0          +0.062 ns   328 *     0 
 r06     520bb17  sign-off pass   +0.637 ns   0          +0.062 ns   328 *     0      2,117,062 um2
 r07     f6139e0  sign-off pass   +0.757 ns   0          +0.101 ns   0         0      2,153,343 um2
 r08     2d9a2ab  release 1.0     +0.757 ns   0          +0.101 ns   0         0      2,153,343 um2
+r09     7a55534  sign-off pass   +0.716 ns   0          +0.101 ns   0         0      2,160,855 um2
+r10     77eadc3  release 1.1     +0.716 ns   0          +0.101 ns   0         0      2,160,855 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -29,4 +31,9 @@ runs', with extracted parasitics and the kit's deck; r06 signed off the
 layout of r05, and r07 the layout of the 1.6 to 1 die
 (``r07_closure.rst``, with ``r07_paths.rst``). r08 is release 1.0, the
 same layout rebuilt from a clean checkout and signed off with the release
-bars (``r08_release.rst``).
+bars (``r08_release.rst``). r09 rebuilt release 1.0 unchanged from an
+empty build folder and built release 1.1, the ``NCOTRIM`` readback, as an
+ECO on its database before fill; its row gives release 1.1's figures
+(``r09_release_1v1.rst``, with ``r09_paths.rst``).
+r10 is release 1.1: both layouts rebuilt from a clean checkout and signed
+off with the release bars (``r10_release_1v1.rst``).
