@@ -253,6 +253,56 @@ foreach corner {slow fast} {
   }
 }
 
+# Clock gates: registers behind each, the load and slew of its output,
+# and the arrival at its output by corner
+proc net_load {net} {
+  utl::redirectStringBegin
+  report_net -digits 4 [get_full_name $net]
+  set text [utl::redirectStringEnd]
+  if {![regexp {Total capacitance: [-\d.]+-([-\d.]+)} $text -> load]} {
+    puts "FAIL clock_report: no load of [get_full_name $net]: $text"
+    exit 1
+  }
+  return $load
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend gates $inst
+  }
+}
+puts [format "\nclock gates (%s): %d" $clock_gate_master [llength $gates]]
+puts [format "  %-58s %9s %7s %9s %9s %9s %9s" gate registers buffers "load pF" "slew ns" "slow ns" "fast ns"]
+set worst_slew 0.0
+set gated 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  set name [string map {\\ {}} [$inst getName]]
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} {
+    puts "FAIL clock_report: $name drives nothing"
+    exit 1
+  }
+  set network [clock_network [$output getNet]]
+  set pin [get_pins $name/GCLK]
+  set slew [get_property $pin slew_max]
+  set arrivals {}
+  foreach corner {slow fast} {
+    set arrival [late_rise_arrival $pin $corner]
+    if {$arrival eq ""} {
+      puts "FAIL clock_report: no rising arrival at $name/GCLK at $corner"
+      exit 1
+    }
+    lappend arrivals $arrival
+  }
+  set count [llength [dict get $network sinks]]
+  incr gated $count
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  puts [format "  %-58s %9d %7d %9.4f %9.3f %9.3f %9.3f" $name $count [llength [dict get $network cells]] \
+    [net_load [get_nets -of_objects $pin]] $slew {*}$arrivals]
+}
+puts [format "  %d register clock pins behind %d gates; worst gate output slew %.3f ns" $gated [llength $gates] $worst_slew]
+
 if {[llength $short] > 0} {
   puts [format "\nFAIL clock_report: %d of %d SRAMs are clocked less than %.2f ns before their wrapper registers at %s" \
     [llength $short] [llength $memories] $sram_lead $lead_corner]

@@ -289,10 +289,14 @@ set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
 lassign [clock_sink_center clk] sink_x sink_y sinks
 set offset [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sink_x)}]
 puts [format "     clk pin %.1f um from the centre of its %d sinks along the north edge" [um $offset] $sinks]
-if {$offset > [dbu $clock_pin_reach]} {
-  lappend problems [format "clk stands %.1f um from its sinks' centre, more than %.1f" [um $offset] $clock_pin_reach]
+if {$pins_from_lef ne ""} {
+  verdict "pins as released" [pins_against_lef $pins_from_lef]
+} else {
+  if {$offset > [dbu $clock_pin_reach]} {
+    lappend problems [format "clk stands %.1f um from its sinks' centre, more than %.1f" [um $offset] $clock_pin_reach]
+  }
+  verdict "clock pin" $problems
 }
-verdict "clock pin" $problems
 
 # Frame registers at the west pins
 set problems {}

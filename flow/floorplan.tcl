@@ -34,8 +34,19 @@ set b [expr {-2 * ($aspect_ratio * $margin_x + $margin_y)}]
 set c [expr {4 * $margin_x * $margin_y - $core_area}]
 set ideal_width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set width_step 2.4
+set widths [list [expr {int(floor($ideal_width / $width_step))}] [expr {int(ceil($ideal_width / $width_step))}]]
+# A later release keeps the released outline, whatever its netlist's area
+if {$outline_from_lef ne ""} {
+  set stream [open $outline_from_lef]
+  set found [regexp {\n\s*SIZE ([\d.]+) BY ([\d.]+) ;} [read $stream] -> released_width released_height]
+  close $stream
+  if {!$found} {
+    error "$outline_from_lef gives no SIZE"
+  }
+  set widths [list [expr {round($released_width / $width_step)}]]
+}
 set best ""
-foreach steps [list [expr {int(floor($ideal_width / $width_step))}] [expr {int(ceil($ideal_width / $width_step))}]] {
+foreach steps $widths {
   set die_width [expr {$steps * $width_step}]
   set die_height [expr {$aspect_ratio * $die_width}]
   set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width + 1e-6))}]
@@ -46,6 +57,10 @@ foreach steps [list [expr {int(floor($ideal_width / $width_step))}] [expr {int(c
   }
 }
 lassign $best utilization die_width die_height sites rows
+if {$outline_from_lef ne "" && (abs($die_width - $released_width) > 1e-6 || abs($die_height - $released_height) > 1e-6)} {
+  error [format "the outline %.2f x %.2f um is not the released %.2f x %.2f um" $die_width $die_height \
+    $released_width $released_height]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 # Rows start on the row grid from the die's origin, where the floorplan
@@ -80,7 +95,7 @@ lappend lines [format "Core %.2f x %.2f um (%d sites, %d rows), die %.2f x %.2f 
   [expr {$die_height / $die_width}]]
 lappend lines [format "SRAM column %.2f um high, %.2f um spare" $column_height [expr {$core_height - $column_height}]]
 write_summary 2_1_floorplan $lines
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+if {$outline_from_lef eq "" && abs($utilization - $target_utilization) > $utilization_tolerance} {
   error "utilization [format %.4f $utilization] misses $target_utilization"
 }
 

@@ -228,6 +228,77 @@ proc place_north_pins {names clock_x} {
   return [um [expr {$start + $clock_index * $pitch}]]
 }
 
+# Signal pin shapes of a LEF abstract, in database units: name to layer and box
+proc lef_pin_boxes {file} {
+  set stream [open $file]
+  set boxes {}
+  set pin ""
+  set layer ""
+  set shapes {}
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {[regexp {^PIN (\S+)$} $line -> name]} {
+      set pin [string map {\\ {}} $name]
+      set shapes {}
+      set supply 0
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {^USE (POWER|GROUND) ;$} $line]} {
+      set supply 1
+    } elseif {[regexp {^LAYER (\w+) ;$} $line -> layer]} {
+    } elseif {[regexp {^RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> x1 y1 x2 y2]} {
+      lappend shapes [list $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    } elseif {[regexp {^END (\S+)$} $line -> name] && [string map {\\ {}} $name] eq $pin} {
+      if {!$supply} {
+        if {[llength $shapes] != 1} {
+          close $stream
+          error "$file:$number: pin $pin has [llength $shapes] shapes, not one"
+        }
+        dict set boxes $pin [lindex $shapes 0]
+      }
+      set pin ""
+    }
+  }
+  close $stream
+  if {[dict size $boxes] == 0} {
+    error "$file holds no signal pins"
+  }
+  return $boxes
+}
+
+# Pins that differ from a LEF abstract's shapes, one line each
+proc pins_against_lef {file} {
+  set boxes [lef_pin_boxes $file]
+  set block [ord::get_db_block]
+  set lines {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $boxes $name]} {
+      lappend lines "$name: not in the abstract"
+      continue
+    }
+    set placed {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$placed ne [list [dict get $boxes $name]]} {
+      lappend lines [format "%s: placed %s, abstract %s" $name $placed [dict get $boxes $name]]
+    }
+    dict unset boxes $name
+  }
+  foreach name [dict keys $boxes] {
+    lappend lines "$name: in the abstract, not a port"
+  }
+  return $lines
+}
+
 # Centre of a clock's sinks: register clock pins and SRAM clock pins
 proc clock_sink_center {port} {
   set sum_x 0.0
@@ -333,6 +404,10 @@ proc unit_targets {units} {
   lassign [macro_column] bottom top
   foreach label $::mid_units {
     dict set targets $label [expr {($bottom + $top) / 2}]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  foreach label $::north_units {
+    dict set targets $label [expr {[$core yMax] - [$core dy] / 8}]
   }
   return $targets
 }
@@ -894,6 +969,27 @@ proc corner_slack {corner side} {
 }
 
 # Timing lines of a stage: setup at the slow corner, hold at both
+# Recovery at the slow corner and removal at the fast one, with the worst
+# endpoint of each. In the shift mode the resets come from their ports
+# through the scan bypass, where only recovery is timed.
+proc reset_check_lines {{prefix ""} {required {recovery removal}}} {
+  set lines {}
+  foreach {side corner label} {max slow recovery min fast removal} {
+    set paths [find_timing_paths -path_group {**async_default**} -path_delay $side -scenes $corner -group_path_count 1]
+    if {[llength $paths] == 0} {
+      if {$label in $required} {
+        error "no $label check at the $corner corner"
+      }
+      lappend lines "$prefix$label $corner: no check in this mode"
+      continue
+    }
+    set path [lindex $paths 0]
+    lappend lines [format "%s%s %s: worst %.3f ns at %s" $prefix $label $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  return $lines
+}
+
 proc report_stage_timing {stage} {
   set lines {}
   foreach {corner side label} {slow max setup fast min hold slow min hold} {

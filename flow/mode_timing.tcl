@@ -7,7 +7,7 @@ load_views
 read_db [layout_file $stage odb]
 read_spef [layout_file ${stage}_extracted spef]
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+read_constraints [file join [file dirname $::env(LAYOUT_SDC)] $mode.sdc]
 set_propagated_clock [all_clocks]
 
 set lines {}
@@ -15,5 +15,6 @@ foreach {corner side label} {slow max setup fast min hold} {
   lassign [corner_slack $corner $side] worst total count
   lappend lines [format "%s %s %s: worst %.3f ns, total %.3f ns over %d ends" $mode $label $corner $worst $total $count]
 }
+lappend lines {*}[reset_check_lines "$mode " [expr {$mode eq "shift" ? "recovery" : "recovery removal"}]]
 lappend lines "$mode [design_rule_misses]"
 write_summary ${stage}_$mode $lines

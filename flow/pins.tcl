@@ -47,7 +47,18 @@ foreach name $names {
 puts [format "%d pins on the west edge, %.2f um apart" $count [expr {abs($step)}]]
 
 # North pins in one group, with clk at the middle of the core for now. The
-# first placement moves the group to the clock's sinks.
-place_north_pins [dict get $edge_pins north] [expr {([$core xMin] + [$core xMax]) / 2}]
+# first placement moves the group to the clock's sinks. A later release
+# takes every pin where a released abstract has it, and then nothing moves.
+if {$pins_from_lef eq ""} {
+  place_north_pins [dict get $edge_pins north] [expr {([$core xMin] + [$core xMax]) / 2}]
+} else {
+  lassign [dict get [lef_pin_boxes $pins_from_lef] clk] - clock_x1 - clock_x2
+  place_north_pins [dict get $edge_pins north] [expr {($clock_x1 + $clock_x2) / 2}]
+  set moved [pins_against_lef $pins_from_lef]
+  if {[llength $moved] > 0} {
+    error "[llength $moved] pins differ from $pins_from_lef:\n[join [lrange $moved 0 9] \n]"
+  }
+  puts "every pin where $pins_from_lef has it"
+}
 
 save_stage 2_2_pins

@@ -55,7 +55,13 @@ foreach {edge name} $order {
   }
 }
 lassign [clock_sink_center clk] sink_x sink_y sinks
-set clock_x [place_north_pins $north $sink_x]
+if {$pins_from_lef eq ""} {
+  set clock_x [place_north_pins $north $sink_x]
+} else {
+  set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+  set clock_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+  lappend lines "pins kept where [file tail $pins_from_lef] has them"
+}
 lappend lines [format "clk: %d sinks centred at (%.1f, %.1f) um, pin at x %.2f um" \
   $sinks [um $sink_x] [um $sink_y] $clock_x]
 write_summary 3_1_place_first $lines

@@ -202,7 +202,107 @@ proc location_clusters {items size} {
     [location_clusters [lrange $sorted $first end] $size]]
 }
 
-set column_west [column_west]
+# Each node is a load pin, its place and its fence. Returns the tree's
+# cells and nets, the buffer count of each level, and the top node.
+proc location_tree {nodes buffers fanouts buffer_prefix net_prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set column_west [column_west]
+  set tree {}
+  set level 0
+  set level_counts {}
+  while {[llength $nodes] > 1} {
+    set master [$db findMaster [lindex $buffers [expr {min($level, [llength $buffers] - 1)}]]]
+    set size [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
+    set partitions {}
+    foreach node $nodes {
+      dict lappend partitions [lindex $node 3] $node
+    }
+    set next {}
+    set index 0
+    dict for {fence members} $partitions {
+      if {[llength $members] == 1 && [dict size $partitions] > 1} {
+        lappend next [lreplace [lindex $members 0] 3 3 NULL]
+        continue
+      }
+      set clusters [location_clusters $members $size]
+      foreach cluster $clusters {
+        set buffer [odb::dbInst_create $block $master "${buffer_prefix}${level}_$index"]
+        set net [odb::dbNet_create $block "${net_prefix}_${level}_$index"]
+        set sum_x 0
+        set sum_y 0
+        foreach node $cluster {
+          lassign $node iterm x y
+          $iterm connect $net
+          incr sum_x $x
+          incr sum_y $y
+        }
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+          }
+        }
+        set x [expr {$sum_x / [llength $cluster]}]
+        set y [expr {$sum_y / [llength $cluster]}]
+        if {$fence eq "NULL"} {
+          set x [expr {min($x, $column_west - [$master getWidth])}]
+        } else {
+          $fence addInst $buffer
+          if {[llength $clusters] == 1} {
+            set x [expr {[[lindex [[$fence getRegion] getBoundaries] 0] xMin] + [$master getWidth]}]
+          }
+        }
+        place_near $buffer $x $y
+        lappend tree $buffer $net
+        lappend next [list [signal_input $buffer] $x $y $fence]
+        incr index
+      }
+    }
+    lappend level_counts $index
+    set nodes $next
+    incr level
+  }
+  return [list $tree $level_counts [lindex $nodes 0]]
+}
+
+# Loads of a net behind the buffers that synthesis put on it. The buffers
+# go, and their loads stay unconnected for a tree to take.
+proc loads_behind_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {![$master isBlock] && $cell ne "" && [get_property $cell is_inverter]} {
+      error "[$inst getName] inverts [$net getName]"
+    }
+    if {![$master isBlock] && $cell ne "" && [get_property $cell is_buffer]} {
+      set output [output_net $inst X]
+      $iterm disconnect
+      lappend loads {*}[loads_behind_buffers $output]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      $iterm disconnect
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc tree_nodes {iterms} {
+  set nodes {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    lassign [inst_center $inst] x y
+    lappend nodes [list $iterm $x $y [$inst getGroup]]
+  }
+  return $nodes
+}
+
 set nodes {}
 dict for {chain entry} $chains {
   foreach inst [lindex $entry 1] {
@@ -210,60 +310,24 @@ dict for {chain entry} $chains {
     lappend nodes [list [$inst findITerm SCE] $x $y [$inst getGroup]]
   }
 }
-set tree {}
-set level 0
-set level_counts {}
-while {[llength $nodes] > 1} {
-  set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
-  set size [lindex $scan_enable_fanouts [expr {min($level, [llength $scan_enable_fanouts] - 1)}]]
-  set partitions {}
-  foreach node $nodes {
-    dict lappend partitions [lindex $node 3] $node
-  }
-  set next {}
-  set index 0
-  dict for {fence members} $partitions {
-    if {[llength $members] == 1 && [dict size $partitions] > 1} {
-      lappend next [lreplace [lindex $members 0] 3 3 NULL]
-      continue
+
+# Clock gates whose test input the RTL ties to scan_en join the enable tree
+set gate_pins {}
+set scan_net [[$block findBTerm scan_en] getNet]
+if {$scan_net ne "NULL"} {
+  foreach iterm [loads_behind_buffers $scan_net] {
+    if {![is_clock_gate [$iterm getInst]] || [[$iterm getMTerm] getName] ne "SCE"} {
+      error "scan_en reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a clock gate's test input"
     }
-    set clusters [location_clusters $members $size]
-    foreach cluster $clusters {
-      set buffer [odb::dbInst_create $block $master "${scan_buffer_prefix}${level}_$index"]
-      set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
-      set sum_x 0
-      set sum_y 0
-      foreach node $cluster {
-        lassign $node iterm x y
-        $iterm connect $net
-        incr sum_x $x
-        incr sum_y $y
-      }
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} {
-          $iterm connect $net
-        }
-      }
-      set x [expr {$sum_x / [llength $cluster]}]
-      set y [expr {$sum_y / [llength $cluster]}]
-      if {$fence eq "NULL"} {
-        set x [expr {min($x, $column_west - [$master getWidth])}]
-      } else {
-        $fence addInst $buffer
-        if {[llength $clusters] == 1} {
-          set x [expr {[[lindex [[$fence getRegion] getBoundaries] 0] xMin] + [$master getWidth]}]
-        }
-      }
-      place_near $buffer $x $y
-      lappend tree $buffer $net
-      lappend next [list [signal_input $buffer] $x $y $fence]
-      incr index
-    }
+    lappend gate_pins $iterm
   }
-  lappend level_counts $index
-  set nodes $next
-  incr level
+  lappend nodes {*}[tree_nodes $gate_pins]
 }
+
+lassign [location_tree $nodes $scan_enable_buffers $scan_enable_fanouts $scan_buffer_prefix scan_enable] \
+  tree level_counts top_node
+set nodes [list $top_node]
+set column_west [column_west]
 
 set port [$block findBTerm scan_en]
 set net [$port getNet]
@@ -292,7 +356,120 @@ foreach object [concat $tree [list $net]] {
 lappend level_counts 1
 set buffer_count [tcl::mathop::+ {*}$level_counts]
 set tree_line "scan enable tree: $buffer_count buffers in [llength $level_counts] levels ([join $level_counts {, }] from the leaves up)"
+if {[llength $gate_pins] > 0} {
+  append tree_line ", [llength $gate_pins] of its loads clock gates"
+}
 puts $tree_line
+
+# Datapath reset trees
+# The repairs would string the reset's thousands of loads on a chain of
+# buffers, so a later release plans a tree from each named synchronizer's
+# output, as for the scan enable, and the repairs leave it.
+set reset_lines {}
+foreach source $reset_tree_sources {
+  set register [$block findInst $source]
+  if {$register eq "NULL"} {
+    error "no reset synchronizer stage $source"
+  }
+  set stage_net [output_net $register Q]
+  set bypass ""
+  foreach iterm [$stage_net getITerms] {
+    if {[$iterm isInputSignal] && ![is_scan_master [[[$iterm getInst] getMaster] getName]]} {
+      if {$bypass ne ""} {
+        error "$source drives more than its bypass multiplexer"
+      }
+      set bypass [$iterm getInst]
+    }
+  }
+  if {$bypass eq ""} {
+    error "$source drives no bypass multiplexer"
+  }
+  set reset_net [output_net $bypass X]
+  set loads [loads_behind_buffers $reset_net]
+  set prefix "${reset_buffer_prefix}[llength $reset_lines]_"
+  lassign [location_tree [tree_nodes $loads] $reset_tree_buffers $reset_tree_fanouts $prefix \
+    "reset_tree_[llength $reset_lines]"] reset_tree reset_counts reset_top
+  [lindex $reset_top 0] connect $reset_net
+  foreach object [concat $reset_tree [list $reset_net]] {
+    $object setDoNotTouch 1
+  }
+  set line "reset tree of $source: [llength $loads] loads, [tcl::mathop::+ {*}$reset_counts] buffers in\
+    [llength $reset_counts] levels ([join $reset_counts {, }] from the leaves up), driven by [[$bypass getMaster] getName]"
+  puts $line
+  lappend reset_lines $line
+}
+
+# Isolated loads
+# Each register named by a pattern drives the cells of the named cone, back
+# from the registers that the cone's pattern names, through a buffer of its
+# own, so that this cone's pins leave the register's other path.
+set isolation_lines {}
+foreach {drivers cone_ends} $isolated_loads {
+  set cone {}
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[string match $cone_ends [$inst getName]] && [is_scan_master [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm D] getNet]
+    }
+  }
+  if {[llength $pending] == 0} {
+    error "no register matches $cone_ends"
+  }
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "" || [is_scan_master [[$driver getMaster] getName]] || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    dict set cone [$driver getName] 1
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  set count 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $drivers [$inst getName]] || ![is_scan_master [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [output_net $inst Q]
+    set branch {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $cone [[$iterm getInst] getName]]} {
+        lappend branch $iterm
+      }
+    }
+    if {[llength $branch] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $isolation_buffer] "isolation_buffer_$count"]
+    set branch_net [odb::dbNet_create $block "isolated_[$net getName]"]
+    foreach iterm $branch {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    [signal_input $buffer] connect $net
+    [$buffer findITerm X] connect $branch_net
+    lassign [inst_center $inst] x y
+    place_near $buffer $x $y
+    $buffer setDoNotTouch 1
+    incr count
+    incr moved [llength $branch]
+  }
+  if {$count == 0} {
+    error "no register of $drivers drives the cone of $cone_ends"
+  }
+  set line "isolated loads: $count registers of $drivers drive $moved pins of the cone of $cone_ends through buffers"
+  puts $line
+  lappend isolation_lines $line
+}
 
 connect_supplies
 
@@ -306,6 +483,9 @@ dict for {chain entry} $chains {
   puts $chain_report $line
 }
 puts $chain_report $tree_line
+foreach line [concat $reset_lines $isolation_lines] {
+  puts $chain_report $line
+}
 close $chain_report
 
 save_stage 3_2_scan_stitch

@@ -167,3 +167,21 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set extraction_rules platforms/ihp-sg13g2/rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of a later release
+# The defaults keep release 1.0's layout: the outline follows the
+# netlist's area, the north pins move to the clock's sinks after the first
+# placement, the repairs buffer the datapath reset, and the load nets stay
+# as synthesis wrote them.
+set pins_from_lef ""
+set north_units {}
+set outline_from_lef ""
+set reset_tree_sources {}
+set reset_tree_fanouts {8 8 4}
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_buffer_prefix reset_tree_buffer_
+set isolated_loads {}
+set isolation_buffer sg13g2_buf_1
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

@@ -1,0 +1,17 @@
+# Layout settings of release 1.2, after flow/settings.tcl
+
+# Outline and pins stay where release 1.1's abstract has them
+set outline_from_lef [file join [file dirname $flow_dir] views 1.1 alwar_scc.lef]
+set pins_from_lef $outline_from_lef
+
+# With the pins in place from the start, the first placement leaves the
+# ring below the north quarter that its pins and the TAP share, so it moves
+# there as a whole, as the lanes and the middle units do
+set north_units {ring}
+
+# Datapath reset tree from the synchronizer's last stage
+set reset_tree_sources {u_reset_sync.stage\[1\]$_DFF_PN0_}
+
+# The trim readback's multiplexer reads the trim registers through buffers
+# of their own, off the registers' path into the NCO increments
+set isolated_loads {u_frequency_loop.*trim* u_trim_readback.snapshot*}
