@@ -19,8 +19,10 @@ ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_NETLIST=$(ECO)/synth/alwar_scc.v LAYOU
   LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_PATCH_DATA=$(ECO)/patch.tcl
 
 # The recursive makes that build and prove release 1.1's synthesis take
-# its netlist as their own, so this file's rules stand only outside them.
-ifneq ($(SYNTH_DIR),$(ECO)/synth)
+# its netlist as their own, and those that check and hand off its layout
+# take its layout folder as theirs, where tools/layout.mk's rules stand for
+# the same targets; so this file's rules stand only outside them.
+ifeq ($(filter $(ECO)/synth,$(SYNTH_DIR))$(filter $(ECO_LAYOUT),$(LAYOUT)),)
 
 $(eval $(call content_rule,eco_sources,$(ECO_PATCHES) flow/eco_design.py $(shell find $(ECO_COPIED) -type f | sort)))
 $(eval $(call content_rule,eco_cones,flow/eco_cones.py $(ECO_REGISTERS)))

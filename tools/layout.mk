@@ -12,8 +12,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 LAYOUT_HOOKS := tools/layout_hooks.tcl
-LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl $(LAYOUT_HOOKS)
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+# A later release's settings, sourced after flow/settings.tcl; none keeps
+# release 1.0's layout
+LAYOUT_SETTINGS ?=
+LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl $(LAYOUT_HOOKS) $(LAYOUT_SETTINGS)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 # One laypnr step
 define layout_step
@@ -179,19 +183,28 @@ $(LAYOUT)/%.def: $(LAYOUT)/%.odb
 
 # Placed-design check
 LAYOUT_CHECK = CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(LAYOUT)/2_1_floorplan.def LAYOUT_SDC=$(LAYOUT_SDC) \
-  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_placed.tcl
+  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_placed.tcl
 
 layout-check: $(LAYOUT)/3_4_place_detail.def $(LAYOUT)/2_1_floorplan.def
 	$(call LAYOUT_CHECK,$<) > $(LAYOUT)/logs/check_placed.log 2>&1 || { tail -40 $(LAYOUT)/logs/check_placed.log; exit 1; }
 	@grep -E '^(PASS|FAIL|check_placed)' $(LAYOUT)/logs/check_placed.log
 
-# Check on damaged copies
+# Check on damaged copies; under a later release's settings, whose pins
+# stand where the released abstract has them, also the north group moved
+# one pitch
+NORTH_PITCH_DBU := 10000
 layout-check-damaged: $(LAYOUT)/3_4_place_detail.def $(LAYOUT)/2_1_floorplan.def
 	sed -e '/^    - g_channel\\\[4\\\]\.u_weight_memory\.u_sram /s/ ) N / ) FS /' $< > $(LAYOUT)/damaged_macro.def
 	sed -e '/^    - in_valid + NET in_valid/,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 1000000 )/' $< > $(LAYOUT)/damaged_pin.def
 	sed -e '/^    - clk + NET clk/,/FIXED/s/FIXED ( [0-9]* \([0-9]*\) )/FIXED ( 100000 \1 )/' $< > $(LAYOUT)/damaged_clock_pin.def
 	sed -e '/^    - g_lane\\\[0\\\]\.u_lms_lane\.[^ ]* sg13g2_sdfrbp/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 200000 )/' $< > $(LAYOUT)/damaged_unit.def
-	@for damaged in macro pin clock_pin unit; do \
+	awk 'NR == FNR { if (/^PINS/) pins = 1; if (/^END PINS/) pins = 0; \
+	    if (pins && match($$0, /FIXED \( [0-9]+ [0-9]+ \)/)) { split(substr($$0, RSTART, RLENGTH), f, " "); if (f[4] > top) top = f[4] }; next } \
+	  /^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	  pins && match($$0, /FIXED \( [0-9]+ [0-9]+ \)/) { split(substr($$0, RSTART, RLENGTH), f, " "); \
+	    if (f[4] == top) $$0 = substr($$0, 1, RSTART - 1) "FIXED ( " f[3] + $(NORTH_PITCH_DBU) " " f[4] " )" substr($$0, RSTART + RLENGTH) } \
+	  { print }' $< $< > $(LAYOUT)/damaged_north_group.def
+	@for damaged in macro pin clock_pin unit $(if $(LAYOUT_SETTINGS),north_group); do \
 	  if cmp -s $< $(LAYOUT)/damaged_$$damaged.def; then echo "the $$damaged damage changed nothing"; exit 1; fi; \
 	  if $(call LAYOUT_CHECK,$(LAYOUT)/damaged_$$damaged.def) > $(LAYOUT)/logs/check_damaged_$$damaged.log 2>&1; then \
 	    echo "the check passed a layout with a damaged $$damaged"; exit 1; \
