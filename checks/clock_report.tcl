@@ -145,7 +145,9 @@ proc clock_pins {cell} {
 
 set registers {}
 foreach cell [all_registers -cells] {
-  dict set registers [[sta::sta_to_db_inst $cell] getName] $cell
+  if {[get_property $cell ref_name] ne $clock_gate_master} {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] $cell
+  }
 }
 set memories {}
 foreach cell [get_cells -hierarchical -filter "ref_name == $sram_master" *] {
@@ -201,7 +203,7 @@ foreach corner {slow fast} {
     set name [get_name $clock]
     set arrivals {}
     foreach cell [all_registers -rise_clock $name -edge_triggered -cells] {
-      if {[get_property $cell ref_name] eq $sram_master} {
+      if {[get_property $cell ref_name] in [list $sram_master $clock_gate_master]} {
         continue
       }
       foreach pin [clock_pins $cell] {

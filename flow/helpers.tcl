@@ -677,11 +677,12 @@ proc clock_trunks {} {
   return $trunks
 }
 
-# Clock pins of one channel's wrapper registers, for the timer
+# Clock pins of one channel's wrapper registers, for the timer; a clock
+# gate's own clock pin is no register's
 proc wrapper_clock_pins {channel} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]
         || ![regexp {^g_channel\\?\[(\d+)\\?\]\.u_weight_memory\.} [$inst getName] -> index]
         || $index != $channel} {
       continue

@@ -109,7 +109,7 @@ set unit_patterns {
   lane_2 {^g_lane\\?\[2\\?\]\.}
   nco_cordic {^u_nco_bank\.}
   reference_buffer {^u_reference_buffer\.}
-  frequency_loop {^u_frequency_loop\.}
+  frequency_loop {^u_(frequency_loop|trim_readback)\.}
   wrappers {^g_channel\\?\[\d+\\?\]\.u_weight_memory\.}
   sequencer {^u_frame_sequencer\.}
   ring {^u_config_ring\.}

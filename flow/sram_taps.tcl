@@ -17,6 +17,8 @@ set lifted [lift_fences]
 # registers by the aim at the slow corner. The tap stands
 # beside the pin of the tapped net nearest the pair, so that the net gains
 # a short stub only, and the long way to the pair is a trunk of its own.
+# Nets of the tree above a clock pin, from the leaf up; a tap takes none
+# below a clock gate, which would gate the SRAM's clock
 proc tree_ancestors {net} {
   set nets {}
   while {1} {
@@ -24,7 +26,12 @@ proc tree_ancestors {net} {
     if {$driver eq "" || [clock_tree_cell_output $driver] eq ""} {
       return $nets
     }
-    set net [[signal_input $driver] getNet]
+    if {[is_clock_gate $driver]} {
+      set nets {}
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[signal_input $driver] getNet]
+    }
     lappend nets $net
   }
 }
@@ -152,8 +159,74 @@ dict for {pair branch} $branches {
   }
   set input [lindex [dict get $tap_inputs $pair] 1]
   dict set taps $pair [[$input getNet] getName]
+  dict set levels $pair $planned
   lappend lines [format "SRAMs %d and %d: tap at tree level %d from the root, on %s, leads %.3f and %.3f ns" \
     [expr {2 * $pair}] [expr {2 * $pair + 1}] $planned [[$input getNet] getName] {*}$leads]
+  puts [lindex $lines end]
+}
+
+# Taps that add too much skew climb
+# A tap slows every register below the tapped net. Where the taps add more
+# than the bar, the tap above the latest register climbs a level, which
+# spreads its load over more registers and takes it off the late branch,
+# until the bar holds or that tap is at the top.
+proc register_arrivals {} {
+  set registers {}
+  foreach iterm [dict get [clock_network [clock_port_net clk]] sinks] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  set latest ""
+  set first ""
+  set last ""
+  foreach iterm $registers {
+    set arrival [clock_arrival [sta::db_to_sta_pin $iterm] slow]
+    if {$first eq "" || $arrival < $first} {
+      set first $arrival
+    }
+    if {$last eq "" || $arrival > $last} {
+      set last $arrival
+      set latest $iterm
+    }
+  }
+  return [list [expr {$last - $first}] $latest]
+}
+
+if {![regexp {slow insertion \S+ to \S+ ns, mean \S+, skew (\S+);} [lindex $before_taps 0] -> skew_untapped]} {
+  error "no skew in [lindex $before_taps 0]"
+}
+for {set round 0} {$round < 2 * [dict size $taps]} {incr round} {
+  estimate_parasitics -placement
+  lassign [register_arrivals] skew latest
+  if {$skew - $skew_untapped <= $sram_tap_skew} {
+    break
+  }
+  set above [tree_ancestors [$latest getNet]]
+  set climber ""
+  foreach net $above {
+    dict for {pair name} $taps {
+      if {$climber eq "" && [$net getName] eq $name} {
+        set climber $pair
+      }
+    }
+  }
+  if {$climber eq "" || [dict get $levels $climber] <= 1} {
+    break
+  }
+  set level [expr {[dict get $levels $climber] - 1}]
+  while {$level >= 1 && ![hang_tap $climber $level]} {
+    incr level -1
+  }
+  if {$level < 1} {
+    hang_tap $climber [dict get $levels $climber]
+    break
+  }
+  dict set levels $climber $level
+  set name [[[lindex [dict get $tap_inputs $climber] 1] getNet] getName]
+  dict set taps $climber $name
+  lappend lines [format "SRAMs %d and %d: tap climbs to level %d, on %s, for %.3f ns of added skew" \
+    [expr {2 * $climber}] [expr {2 * $climber + 1}] $level $name [expr {$skew - $skew_untapped}]]
   puts [lindex $lines end]
 }
 
