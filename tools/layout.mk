@@ -189,9 +189,9 @@ layout-check: $(LAYOUT)/3_4_place_detail.def $(LAYOUT)/2_1_floorplan.def
 	$(call LAYOUT_CHECK,$<) > $(LAYOUT)/logs/check_placed.log 2>&1 || { tail -40 $(LAYOUT)/logs/check_placed.log; exit 1; }
 	@grep -E '^(PASS|FAIL|check_placed)' $(LAYOUT)/logs/check_placed.log
 
-# Check on damaged copies; under a later release's settings, whose pins
-# stand where the released abstract has them, also the north group moved
-# one pitch
+# Check on damaged copies; under a later release's settings, whose outline
+# and pins stand where the released abstract has them, also the north group
+# moved one pitch and a wider die
 NORTH_PITCH_DBU := 10000
 layout-check-damaged: $(LAYOUT)/3_4_place_detail.def $(LAYOUT)/2_1_floorplan.def
 	sed -e '/^    - g_channel\\\[4\\\]\.u_weight_memory\.u_sram /s/ ) N / ) FS /' $< > $(LAYOUT)/damaged_macro.def
@@ -204,7 +204,8 @@ layout-check-damaged: $(LAYOUT)/3_4_place_detail.def $(LAYOUT)/2_1_floorplan.def
 	  pins && match($$0, /FIXED \( [0-9]+ [0-9]+ \)/) { split(substr($$0, RSTART, RLENGTH), f, " "); \
 	    if (f[4] == top) $$0 = substr($$0, 1, RSTART - 1) "FIXED ( " f[3] + $(NORTH_PITCH_DBU) " " f[4] " )" substr($$0, RSTART + RLENGTH) } \
 	  { print }' $< $< > $(LAYOUT)/damaged_north_group.def
-	@for damaged in macro pin clock_pin unit $(if $(LAYOUT_SETTINGS),north_group); do \
+	sed -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) /DIEAREA ( 0 0 ) ( 1\1 /' $< > $(LAYOUT)/damaged_outline.def
+	@for damaged in macro pin clock_pin unit $(if $(LAYOUT_SETTINGS),north_group outline); do \
 	  if cmp -s $< $(LAYOUT)/damaged_$$damaged.def; then echo "the $$damaged damage changed nothing"; exit 1; fi; \
 	  if $(call LAYOUT_CHECK,$(LAYOUT)/damaged_$$damaged.def) > $(LAYOUT)/logs/check_damaged_$$damaged.log 2>&1; then \
 	    echo "the check passed a layout with a damaged $$damaged"; exit 1; \
