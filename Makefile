@@ -30,8 +30,11 @@ include checks/checks.mk
 include tools/gatesim.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/release_1v2.mk
+include checks/power.mk
 
-.PHONY: all ci ci-function ci-function-1v1 ci-layout cases cases-check docs-check bench signoff signoff-own signoff-early release \
+.PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-layout ci-layout-1v2 cases cases-check docs-check bench signoff \
+  signoff-layouts signoff-1v0 signoff-own signoff-early release \
   readme-picture clean
 
 all: layout
@@ -62,18 +65,34 @@ signoff-early: $(LAYOUT)/3_4_place_detail.def
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command
 # in every mode and corner, then the project's own checks of the final
 # layout; then the same for release 1.1, the ECO on that layout (see
-# tools/eco.mk). A miss listed in signoff/pending leaves the verdict open.
+# tools/eco.mk), and for release 1.2, a new layout of release 1.1's design
+# with clock gates (see tools/release_1v2.mk), one whole sign-off at a
+# time. A miss listed in signoff/pending leaves the verdict open.
 # The timing views and the LEF are built first, since the run compares them
 # with the committed ones. SIGNOFF_ARGS = --record rewrites runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc
 SIGNOFF_ARGS ?=
 FINAL := $(LAYOUT)/final
 
-signoff: gds handoff-views
+signoff:
+	@echo "signoff: layouts of releases 1.0 and 1.2 from $$(date +%T)"
+	$(MAKE) -j2 --output-sync=target signoff-layouts
+	@echo "signoff: release 1.0 from $$(date +%T)"
+	$(MAKE) signoff-1v0
+	@echo "signoff: release 1.1 from $$(date +%T)"
+	$(MAKE) eco-signoff
+	@echo "signoff: release 1.2 from $$(date +%T)"
+	$(MAKE) r12-signoff
+	@echo "signoff: done at $$(date +%T)"
+
+# Release 1.2's synthesis and layout need only committed files, so they
+# build beside release 1.0's
+signoff-layouts: gds handoff-views r12-views
+
+signoff-1v0: gds handoff-views
 	$(MAKE) supply-sources CHECKS_DEF=$(FINAL).def
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own
-	$(MAKE) eco-signoff
 
 # Release: the whole run with the release bars, where nothing may be open,
 # then the own checks and the hand-off
@@ -86,9 +105,10 @@ signoff-own:
 	$(MAKE) route-check-trunks route-check-trunks-damaged layout-check
 	$(MAKE) handoff
 
-# Landing check: the function checks beside the layout chain
+# Landing check: the function checks of each release beside the layout
+# chains of releases 1.0 and 1.2
 ci:
-	$(MAKE) -j3 --output-sync=target ci-function ci-function-1v1 ci-layout SIGNOFF_CORES=5
+	$(MAKE) -j5 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-layout ci-layout-1v2 SIGNOFF_CORES=3
 
 ci-function: cases-check docs-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_CORES)
@@ -98,6 +118,19 @@ ci-function-1v1: eco-src
 	cd $(ECO_SRC) && python3 model/make_cases.py --check
 	$(MAKE) --no-print-directory eco-unit eco-bench-on-release
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function-1v1 -j $(SIGNOFF_CORES)
+
+# Release 1.2's bench, coverage and mutants on its patched copy
+ci-function-1v2: r12-src
+	cd $(R12_SRC) && python3 model/make_cases.py --check
+	$(MAKE) --no-print-directory r12-function
+
+# Release 1.2's synthesis and layout through placement, the placed-design
+# check with its damaged copies, the proof of the placed netlist and the
+# early sign-off
+ci-layout-1v2:
+	$(MAKE) --no-print-directory r12-layout-check
+	$(MAKE) --no-print-directory r12-equivalence
+	$(MAKE) --no-print-directory r12-early
 
 ci-layout:
 	$(MAKE) layout

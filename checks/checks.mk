@@ -151,6 +151,29 @@ power-report-fails: $(CHECKS_DEF)
 	fi
 	@grep '^FAIL.*no TopMetal2 node within' $(CHECKS_OUT)/bad_power/moved.log
 
+# Trim registers against the readback multiplexer, on the sign-off's slow
+# parasitics: release 1.2's layout must read them through buffers, and
+# release 1.1's, where the multiplexer loads them, must fail
+CHECKS_SPEF ?= $(dir $(CHECKS_IR))parasitics/slow_1p08V_125C.spef
+TRIM_PATH = TRIM_DEF=$(1) TRIM_SDC=$(CHECKS_SDC) TRIM_SPEF=$(2) \
+  $(OPENROAD) -threads $(CHECKS_THREADS) -no_splash -exit checks/trim_path.tcl
+TRIM_RELEASED_DEF ?= $(BUILD)/1.1/layout/final.def
+TRIM_RELEASED_SPEF ?= $(BUILD)/signoff/alwar_scc_1v1/parasitics/slow_1p08V_125C.spef
+
+.PHONY: trim-path trim-path-fails
+
+trim-path: $(CHECKS_DEF)
+	@mkdir -p $(CHECKS_OUT)
+	@$(call TRIM_PATH,$(CHECKS_DEF),$(CHECKS_SPEF)) > $(CHECKS_OUT)/trim_path.log 2>&1; status=$$?; \
+	  grep -E '^(trim|worst|PASS|FAIL)' $(CHECKS_OUT)/trim_path.log; exit $$status
+
+trim-path-fails:
+	@mkdir -p $(CHECKS_OUT)
+	@if $(call TRIM_PATH,$(TRIM_RELEASED_DEF),$(TRIM_RELEASED_SPEF)) > $(CHECKS_OUT)/trim_path_released.log 2>&1; then \
+	  echo "the trim path check passed release 1.1's layout, whose multiplexer loads the trims"; exit 1; \
+	fi
+	@grep '^FAIL.*pins of the readback multiplexer load' $(CHECKS_OUT)/trim_path_released.log
+
 # Worst paths and exceptions of a whole sign-off run, for its run record
 PATHS_RUN ?= $(BUILD)/signoff/alwar_scc
 PATHS_NAME ?= r00

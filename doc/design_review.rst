@@ -9,7 +9,10 @@ The plan of release 1.1 (the ``NCOTRIM`` readback) raised E1 to E5 before
 its RTL was written, and a reader who had no part in the change then tried
 to break the patched design, including the scan and bist modes, which added
 E6 to E9; the project's own scan run on the first ECO layout added E10.
-Each row gives the
+The plan of release 1.2 (clock gating for power, a new layout of release
+1.1) raised P1 to P5 before its RTL was written, and a reader who had no
+part in the change then tried to break the gating, which added the G
+cases. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -344,3 +347,65 @@ record in ``runs/``.
        it. Gating the snapshot with ``test_mode`` would hide the multiplexer
        from scan as well, so it was not taken.
      - ``gate-scan`` on the release 1.1 netlist (run r09)
+   * - P1
+     - The power figure that the plan set out to cut, 97.9 mW for release
+       1.1, is the average of the whole workload run, whose first 16 us are
+       reset, weight clear and ring load. Over the frames release 1.1 draws
+       105.2 mW and release 1.0 104.67 mW, and the drop and current density
+       released for both were taken at the lower figure.
+     - moderate
+     - Release 1.2's configuration takes power over the frames (from
+       17,000 ns to the end of the run) and its goal is set there. Both
+       earlier releases are measured again over the frames, with drop and
+       current density, in copies of their configurations; the released
+       configurations stay as they are.
+     - ``checks/power.mk`` on releases 1.0 and 1.1 (run r11); release 1.2's
+       sign-off (run r12)
+   * - P2
+     - The target of 85% was set before the saving had been derived, so
+       the plan could not say whether gating reaches it or which register
+       sets carry it.
+     - moderate
+     - The specification derives the saving of each gated set from the
+       per-instance power of release 1.0 over the frames, and the layout is
+       judged after the clock tree by the project's own estimate from the
+       workload's activity, before routing, then held against the sign-off
+       figure.
+     - *Clock gating (release 1.2)* in the specification; the estimate
+       after the tree and the sign-off (run r12)
+   * - P3
+     - The kit's only integrated gate with a test input,
+       ``sg13g2_slgcp_1``, comes in one drive strength. A gate that drives
+       a set of dozens of registers itself breaks the 150 ps clock slew
+       bar and the Liberty's fanout limit of 8.
+     - serious
+     - Each gate drives at most a leaf buffer's load: the tree builder
+       hangs a buffer tree behind every gate with more than eight
+       registers, the gate's output net then falls under the trunk rule,
+       and the gate stands one or two levels above its registers, which
+       the enable's clock-gating setup check includes.
+     - the clock report's gate table and the sign-off's clock slew (run
+       r12); the trunk check
+   * - P4
+     - The first placement moves the north pin group to put ``clk`` over
+       its sinks. A new placement of a new netlist would move the pins of
+       released silicon's neighbour, and the chip would see another block.
+     - serious
+     - Under release 1.2's settings the floorplan takes the outline and the
+       pins from the committed release 1.1 abstract and nothing moves them;
+       the default keeps release 1.0's move. The placed-design check
+       compares every pin with that abstract, and the sign-off's [frozen]
+       table keeps ports, pins, pin order and outline against release
+       1.1's final DEF.
+     - ``make r12-layout-check`` (a copy with the north group moved one
+       pitch fails); the sign-off's ``frozen`` (run r12)
+   * - P5
+     - Release 1.2's layout would wait for release 1.1's ECO layout if it
+       read the pins from its final DEF, and its sign-off then for the
+       whole release 1.1 flow.
+     - minor
+     - The layout reads the committed release 1.1 abstract, so release
+       1.2's synthesis and layout need only committed files and build
+       beside release 1.0's. Only the sign-off's [frozen] comparison reads
+       release 1.1's final DEF, which ``make signoff`` builds first.
+     - ``make signoff`` from an empty build folder (run r13)

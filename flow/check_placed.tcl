@@ -88,7 +88,20 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$floorplan_area / $core_area}]
 puts [format "     floorplan utilization %.2f%%, core %.2f x %.2f um" [expr {100 * $utilization}] \
   [um [$core dx]] [um [$core dy]]]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+# A later release keeps the released outline, so its utilization is what
+# its netlist gives, and the die must be the released one instead
+if {$outline_from_lef ne ""} {
+  set stream [open $outline_from_lef]
+  set found [regexp {\n\s*SIZE ([\d.]+) BY ([\d.]+) ;} [read $stream] -> released_width released_height]
+  close $stream
+  if {!$found} {
+    lappend problems "$outline_from_lef gives no SIZE"
+  } elseif {[$die xMin] != 0 || [$die yMin] != 0 || [$die xMax] != [dbu $released_width]
+            || [$die yMax] != [dbu $released_height]} {
+    lappend problems [format "die %.2f x %.2f um, released %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+      $released_width $released_height]
+  }
+} elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
   lappend problems [format "utilization %.4f, planned %.2f within %.3f" $utilization $target_utilization $utilization_tolerance]
 }
 if {[def_die_area $::env(CHECK_FLOORPLAN_DEF)] ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
@@ -100,7 +113,7 @@ puts [format "     die %.2f x %.2f um, %.0f um2, height over width %.4f" [um [$d
 if {abs($aspect - $aspect_ratio) > 0.001} {
   lappend problems [format "die height over width %.4f, planned %.2f" $aspect $aspect_ratio]
 }
-verdict "utilization at the floorplan" $problems
+verdict [expr {$outline_from_lef eq "" ? "utilization at the floorplan" : "outline as released"}] $problems
 
 # SRAM column
 set problems {}

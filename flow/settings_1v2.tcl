@@ -5,11 +5,12 @@ set outline_from_lef [file join [file dirname $flow_dir] views 1.1 alwar_scc.lef
 set pins_from_lef $outline_from_lef
 
 # With the pins in place from the start, the first placement leaves the
-# ring, and the sequencer that reads most of its update stage, below the
-# north quarter that the ring's pins and the TAP share, where release 1.0
-# had them. Both move there as a whole, as the lanes and the middle units
-# do; left in the middle, their buses crowded the lanes' tracks.
-set north_units {ring sequencer}
+# ring, the sequencer that reads most of its update stage, and the TAP,
+# which the trim readback pulls toward the loop, below the north quarter
+# where their pins are and where release 1.0 had them. They move there as a
+# whole, as the lanes and the middle units do; left in the middle, the ring
+# and sequencer buses crowded the lanes' tracks.
+set north_units {ring sequencer tap_bist}
 
 # Datapath reset tree from the synchronizer's last stage
 set reset_tree_sources {u_reset_sync.stage\[1\]$_DFF_PN0_}
