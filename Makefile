@@ -76,6 +76,7 @@ FINAL := $(LAYOUT)/final
 
 signoff:
 	@echo "signoff: layouts of releases 1.0 and 1.2 from $$(date +%T)"
+	$(MAKE) r12-src
 	$(MAKE) -j2 --output-sync=target signoff-layouts
 	@echo "signoff: release 1.0 from $$(date +%T)"
 	$(MAKE) signoff-1v0
@@ -106,8 +107,10 @@ signoff-own:
 	$(MAKE) handoff
 
 # Landing check: the function checks of each release beside the layout
-# chains of releases 1.0 and 1.2
+# chains of releases 1.0 and 1.2. The patched copies come first, since
+# several of these build on them.
 ci:
+	$(MAKE) r12-src
 	$(MAKE) -j5 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-layout ci-layout-1v2 SIGNOFF_CORES=3
 
 ci-function: cases-check docs-check
