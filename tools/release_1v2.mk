@@ -27,7 +27,7 @@ R12_SUBMAKE = $(MAKE) --no-print-directory STAMPS=$(R12_STAMPS) \
   GATE_DIR=$(R12)/gate GATE_CHAIN_REPORT=$(R12_LAYOUT)/reports/3_2_scan_chains.rpt GATE_BENCHES=$(R12_SRC)/tests/gate
 
 .PHONY: r12-src r12-synth r12-layout r12-layout-check r12-early r12-route r12-gds r12-views r12-bench \
-  r12-function r12-own r12-handoff r12-signoff r12-equivalence
+  r12-function r12-own r12-handoff r12-signoff r12-equivalence r12-rtl-proof
 
 ifneq ($(LAYOUT),$(R12_LAYOUT))
 
@@ -80,8 +80,27 @@ r12-function: $(R12)/design.json
 r12-equivalence: r12-layout
 	@$(R12_SUBMAKE) equivalence EQ_NETLIST=$(R12_LAYOUT)/3_4_place_detail.v EQ_SCAN=1 EQ_DIR=$(R12_LAYOUT)/equivalence
 
+# Proof of release 1.2's RTL against release 1.1's, the IDCODE held equal
+# and each gate read as its registers' enable; a copy whose wrapper write
+# gate misses the weight clear's loads must fail it
+R12_PROOF = python3 tools/eqcheck/rtl_gating.py --golden $(ECO)/design.json --threads 4
+R12_NARROWED := $(R12)/narrowed
+
+r12-rtl-proof: $(R12)/design.json
+	$(R12_PROOF) --candidate $(R12)/design.json --folder $(R12)/rtl_proof
+	rm -rf $(R12_NARROWED) && mkdir -p $(R12_NARROWED)
+	cp -r $(R12_SRC) $(R12_NARROWED)/src
+	sed -i 's/\.enable    (clear_pending || wr_en)/.enable    (wr_en)/' $(R12_NARROWED)/src/rtl/weight_memory.sv
+	@if cmp -s $(R12_SRC)/rtl/weight_memory.sv $(R12_NARROWED)/src/rtl/weight_memory.sv; then \
+	  echo "the narrowed copy changed nothing"; exit 1; fi
+	python3 flow/eco_design.py $(R12_NARROWED)/src $(R12_NARROWED)/design.json
+	@if $(R12_PROOF) --candidate $(R12_NARROWED)/design.json --folder $(R12_NARROWED)/proof > $(R12_NARROWED)/proof.log 2>&1; then \
+	  echo "the proof passed a copy whose write gate misses the clear"; exit 1; fi
+	@grep -m1 "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)" $(R12_NARROWED)/proof.log
+	@echo "the proof fails on the narrowed copy, as it must"
+
 # Own checks and hand-off of the routed layout
-r12-own: r12-gds
+r12-own: r12-gds r12-rtl-proof
 	@$(R12_SUBMAKE) gate-scan gate-scan-broken-caught gate-reset-x gate-bist GATE_NETLIST=$(R12_LAYOUT)/final.v
 	@$(R12_SUBMAKE) checks checks-fail trim-path trim-path-fails
 	@$(R12_SUBMAKE) route-check-trunks route-check-trunks-damaged layout-check
