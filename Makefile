@@ -122,10 +122,12 @@ ci-function-1v1: eco-src
 	$(MAKE) --no-print-directory eco-unit eco-bench-on-release
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function-1v1 -j $(SIGNOFF_CORES)
 
-# Release 1.2's bench, coverage and mutants on its patched copy
+# Release 1.2's bench, coverage and mutants on its patched copy, and the
+# proof of its RTL against release 1.1's
 ci-function-1v2: r12-src
 	cd $(R12_SRC) && python3 model/make_cases.py --check
 	$(MAKE) --no-print-directory r12-function
+	$(MAKE) --no-print-directory r12-rtl-proof
 
 # Release 1.2's synthesis and layout through placement, the placed-design
 # check with its damaged copies, the proof of the placed netlist and the

@@ -38,7 +38,7 @@ reason = "the clock gate opens only with this load, so the else arm needs scan_e
 
 [[coverage.exclude]]
 module = "frequency_loop"
-text = ["if (rot_valid && rot_last) begin", "if (sum_valid) begin", "end else if (step_valid) begin"]
+text = ["if (rot_valid && rot_last) begin", "if (sum_valid) begin", "end else if (step_valid) begin", "end else if (trim_load) begin"]
 reason = "the clock gate opens only with this load, so the else arm needs scan_en high"
 
 [[coverage.exclude]]

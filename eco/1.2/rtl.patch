@@ -10,7 +10,15 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
  module alwar_scc
    import alwar_scc_pkg::*;
  #(
-@@ -108,6 +109,7 @@
+@@ -78,6 +79,7 @@
+   logic        bist_data;
+   logic        bist_compare;
+   logic        bist_clear_fail;
++  logic        bist_busy;
+   logic [11:0] bist_fail;
+   logic        trim_request;
+   logic [2:0]  trim_tone_select;
+@@ -108,6 +110,7 @@
      .clk             (clk),
      .rst_n_raw       (rst_n),
      .test_mode       (test_mode),
@@ -18,7 +26,22 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
      .start_request   (bist_start),
      .bist_request    (bist_request),
      .datapath_idle   (datapath_idle),
-@@ -153,6 +155,7 @@
+@@ -119,6 +122,7 @@
+     .bist_data       (bist_data),
+     .bist_compare    (bist_compare),
+     .bist_clear_fail (bist_clear_fail),
++    .bist_busy       (bist_busy),
+     .bist_fail       (bist_fail),
+     .done            (bist_done),
+     .fail            (bist_result)
+@@ -147,12 +151,14 @@
+   logic [1:0]          frame_cancel;
+   logic                clear_en;
+   logic [7:0]          clear_addr;
++  logic                clear_busy;
+ 
+   frame_sequencer #(
+     .LANES (LANES)
    ) u_frame_sequencer (
      .clk            (clk),
      .rst_n          (datapath_rst_n),
@@ -26,7 +49,17 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
      .in_valid       (in_valid),
      .capture        (capture),
      .cfg_base       (cfg[CONFIG_BITS-1:FRAME_CONFIG_BITS]),
-@@ -210,6 +213,7 @@
+@@ -177,7 +183,8 @@
+     .bist_active    (bist_active),
+     .datapath_idle  (datapath_idle),
+     .clear_en       (clear_en),
+-    .clear_addr     (clear_addr)
++    .clear_addr     (clear_addr),
++    .clear_busy     (clear_busy)
+   );
+ 
+   // Input register
+@@ -210,6 +217,7 @@
    nco_bank u_nco_bank (
      .clk          (clk),
      .rst_n        (datapath_rst_n),
@@ -34,7 +67,7 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
      .run          (nco_run),
      .base_inc     (base_inc),
      .trim         (trim),
-@@ -229,6 +233,7 @@
+@@ -229,6 +237,7 @@
    ) u_reference_buffer (
      .clk            (clk),
      .rst_n          (datapath_rst_n),
@@ -42,7 +75,7 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
      .config_in      (frame_config_t'(cfg[FRAME_CONFIG_BITS-1:0])),
      .period_start   (period_start),
      .load_bank      (load_bank),
-@@ -275,6 +280,7 @@
+@@ -275,6 +284,7 @@
      ) u_lms_lane (
        .clk           (clk),
        .rst_n         (datapath_rst_n),
@@ -50,7 +83,7 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
        .sel_valid     (sel_valid),
        .sel_channel   (sel_channel),
        .sel_tone_slot (sel_tone_slot),
-@@ -318,6 +324,7 @@
+@@ -318,6 +328,7 @@
        .clk             (clk),
        .rst_n           (datapath_rst_n),
        .test_mode       (test_mode),
@@ -58,7 +91,16 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
        .rd_en           (lane_rd_en[LANE][SLOT]),
        .rd_addr         (lane_rd_addr[LANE]),
        .rd_data         (lane_rd_data[LANE][32*SLOT +: 32]),
-@@ -343,6 +350,7 @@
+@@ -333,6 +344,8 @@
+       .bist_data       (bist_data),
+       .bist_compare    (bist_compare),
+       .bist_clear_fail (bist_clear_fail),
++      .bist_busy       (bist_busy),
++      .clear_busy      (clear_busy),
+       .bist_fail       (bist_fail[c])
+     );
+   end
+@@ -343,6 +356,7 @@
    ) u_frequency_loop (
      .clk       (clk),
      .rst_n     (datapath_rst_n),
@@ -66,7 +108,7 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
      .rot_valid (lane_rot_valid[0]),
      .rot       (rot),
      .rot_slot  (lane_rot_slot[0]),
-@@ -374,6 +382,7 @@
+@@ -374,6 +388,7 @@
      .clk         (clk),
      .rst_n       (datapath_rst_n),
      .test_mode   (test_mode),
@@ -181,7 +223,17 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
  
    input  logic                in_valid,
    output logic                capture,
-@@ -78,7 +80,16 @@
+@@ -40,7 +42,8 @@
+   output logic                datapath_idle,
+ 
+   output logic                clear_en,
+-  output logic [7:0]          clear_addr
++  output logic [7:0]          clear_addr,
++  output logic                clear_busy
+ );
+ 
+   localparam int T = 2 * LANES;
+@@ -78,7 +81,16 @@
    assign capture_parity = !frame_parity;
  
    // Weight clear after reset
@@ -199,9 +251,14 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        clear_en <= 1'b0;
        clear_addr <= '0;
-@@ -100,7 +111,16 @@
+@@ -99,8 +111,21 @@
+     end
    end
  
++  // Clear outputs away from zero, for the wrappers' clock gates. The address
++  // wraps to zero with the last word, so both rest at zero after the clear.
++  assign clear_busy = clear_en || clear_addr != '0;
++
    // Frame spacing and frames in flight
 -  always_ff @(posedge clk or negedge rst_n) begin
 +  logic spacing_clk;
@@ -217,7 +274,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        since_capture <= 6'(IN_FLIGHT);
      end else if (capture) begin
-@@ -119,7 +139,16 @@
+@@ -119,7 +144,16 @@
    assign next_timer_active = !bist_active && (timer_active || capture);
    assign next_timer_count = period_start ? '0 : timer_count + 5'd1;
  
@@ -235,7 +292,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        timer_active <= 1'b0;
        timer_count <= '0;
-@@ -134,7 +163,18 @@
+@@ -134,7 +168,18 @@
    end
  
    // Active base increments and NCO start
@@ -255,7 +312,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        run <= 1'b0;
        base_inc <= '0;
-@@ -157,7 +197,23 @@
+@@ -157,7 +202,23 @@
                           && (next_timer_count >= 5'(SAMPLE_START))
                           && (next_timer_count < 5'(SAMPLE_START + T));
  
@@ -280,7 +337,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        sample_valid <= 1'b0;
        sample_slot <= '0;
-@@ -176,7 +232,7 @@
+@@ -176,7 +237,7 @@
    // Frame parity, update and cancel flags
    // A frame off the grid is output uncancelled: its references were built
    // for the grid point, and a late frame would get the spur up to doubled.
@@ -289,7 +346,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        frame_parity <= 1'b0;
        frame_update <= '0;
-@@ -192,7 +248,16 @@
+@@ -192,7 +253,16 @@
    end
  
    // Slot counter: slot s is selected in cycle s and issues in cycle s + 1
@@ -310,13 +367,14 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
 diff -ruN a/rtl/frequency_loop.sv b/rtl/frequency_loop.sv
 --- a/rtl/frequency_loop.sv
 +++ b/rtl/frequency_loop.sv
-@@ -2,12 +2,14 @@
+@@ -2,12 +2,15 @@
  // slots and runs a PI step on the slot's NCO tone when the last channel slot
  // has arrived. The step takes three edges, loop sum, shifted terms, then the
  // integral and trim registers, and a step reads the integral that the step
 -// before it wrote, even on the same tone in the next cycle.
 +// before it wrote, even on the same tone in the next cycle. Each register
-+// group takes its clock from a gate that opens at the group's loads.
++// group takes its clock from a gate that opens at the group's loads, and each
++// tone's trim from a gate of its own.
  module frequency_loop #(
    parameter int LANES = 2
  ) (
@@ -326,7 +384,7 @@ diff -ruN a/rtl/frequency_loop.sv b/rtl/frequency_loop.sv
    input  logic                rot_valid,
    input  logic [LANES*42-1:0] rot,
    input  logic [2:0]          rot_slot,
-@@ -57,7 +59,16 @@
+@@ -57,7 +60,16 @@
  
    assign slot_sum = (rot_first ? 46'sd0 : partial_selected) + lane_sum;
  
@@ -344,7 +402,7 @@ diff -ruN a/rtl/frequency_loop.sv b/rtl/frequency_loop.sv
      for (int k = 0; k < T; k++) begin
        if (rot_valid && !rot_last && rot_slot == 3'(k)) begin
          partial[k] <= slot_sum;
-@@ -80,7 +91,16 @@
+@@ -80,7 +92,16 @@
      end
    end
  
@@ -362,7 +420,7 @@ diff -ruN a/rtl/frequency_loop.sv b/rtl/frequency_loop.sv
      if (rot_valid && rot_last) begin
        loop_sum <= slot_sum;
        sum_tone <= rot_tone;
-@@ -122,7 +142,16 @@
+@@ -122,7 +143,16 @@
      end
    end
  
@@ -380,36 +438,76 @@ diff -ruN a/rtl/frequency_loop.sv b/rtl/frequency_loop.sv
      if (sum_valid) begin
        step_tone <= sum_tone;
        proportional <= sat32(loop_sum >>> sum_kp);
-@@ -157,7 +186,16 @@
+@@ -157,20 +187,52 @@
      end
    end
  
 -  always_ff @(posedge clk or negedge rst_n) begin
-+  logic trim_clk;
++  logic integral_clk;
 +
-+  clock_gate u_trim_gate (
++  clock_gate u_integral_gate (
 +    .clk       (clk),
 +    .enable    (step_valid),
 +    .test_mode (scan_en),
-+    .gclk      (trim_clk)
++    .gclk      (integral_clk)
 +  );
 +
-+  always_ff @(posedge trim_clk or negedge rst_n) begin
++  always_ff @(posedge integral_clk or negedge rst_n) begin
      if (!rst_n) begin
        for (int t = 0; t < TONES; t++) begin
          integral[t] <= '0;
+-        trim[32*t +: 32] <= '0;
+       end
+     end else if (step_valid) begin
+       for (int t = 0; t < TONES; t++) begin
+         if (step_tone == 3'(t)) begin
+           integral[t] <= integral_next;
+-          trim[32*t +: 32] <= trim_next;
+         end
+       end
+     end
+   end
++
++  // Each tone's trim has a gate of its own, since a frame steps only the
++  // tones of its map. The integral stays on one gate, as an array with one
++  // clock.
++  for (genvar t = 0; t < TONES; t++) begin : g_tone
++    logic trim_load;
++    logic trim_clk;
++
++    assign trim_load = step_valid && step_tone == 3'(t);
++
++    clock_gate u_trim_gate (
++      .clk       (clk),
++      .enable    (trim_load),
++      .test_mode (scan_en),
++      .gclk      (trim_clk)
++    );
++
++    always_ff @(posedge trim_clk or negedge rst_n) begin
++      if (!rst_n) begin
++        trim[32*t +: 32] <= '0;
++      end else if (trim_load) begin
++        trim[32*t +: 32] <= trim_next;
++      end
++    end
++  end
+ 
+ endmodule
 diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
 --- a/rtl/lms_lane.sv
 +++ b/rtl/lms_lane.sv
-@@ -4,6 +4,7 @@
+@@ -4,6 +4,9 @@
  // error is known and every slot of the channel computes its gradient,
  // rotation and leaky weight update, which goes back to the word it was read
  // from. Slot s is selected in cycle s and issues its read in cycle s + 1.
-+// The registers that load under an enable take their clocks from gates.
++// The registers that load under an enable take their clocks from gates, and
++// so do the valid flags and the configuration copy, whose gates open only
++// where a load would change them.
  module lms_lane
    import alwar_scc_pkg::*;
  #(
-@@ -13,6 +14,7 @@
+@@ -13,6 +16,7 @@
  ) (
    input  logic                clk,
    input  logic                rst_n,
@@ -417,7 +515,79 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
  
    input  logic                sel_valid,
    input  logic [2:0]          sel_channel,
-@@ -159,8 +161,16 @@
+@@ -94,12 +98,17 @@
+ 
+   // We keep a local copy of the fields that steer the lane's adders, one cycle
+   // behind the frame copies, so that no wire across the die sits in front of
+-  // those adders. The first use is in cycle 6 of a frame.
++  // those adders. The first use is in cycle 6 of a frame. The frame copies
++  // change only at a capture, so the local copy's gate opens only where they
++  // differ from it.
+   lane_config_t lane_config [2];
++  lane_config_t lane_config_next [2];
++  logic         config_load;
++  logic         config_clk;
+ 
+-  always_ff @(posedge clk) begin
++  always_comb begin
+     for (int p = 0; p < 2; p++) begin
+-      lane_config[p] <= '{
++      lane_config_next[p] = '{
+         cancel: frame_cancel[p],
+         update: frame_update[p],
+         loop:   frame_config[p].loop,
+@@ -109,6 +118,22 @@
+     end
+   end
+ 
++  assign config_load = lane_config_next[0] != lane_config[0]
++                       || lane_config_next[1] != lane_config[1];
++
++  clock_gate u_config_gate (
++    .clk       (clk),
++    .enable    (config_load),
++    .test_mode (scan_en),
++    .gclk      (config_clk)
++  );
++
++  always_ff @(posedge config_clk) begin
++    for (int p = 0; p < 2; p++) begin
++      lane_config[p] <= lane_config_next[p];
++    end
++  end
++
+   // Slot pipeline
+   logic [WRITE_STAGE:1] slot_valid;
+   slot_token_t          token [1:WRITE_STAGE];
+@@ -123,11 +148,25 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  // In a run of frames every stage stays valid, so the gate opens only where
++  // the shift would change a stage.
++  logic [WRITE_STAGE:1] slot_valid_next;
++  logic                 valid_clk;
++
++  assign slot_valid_next = {slot_valid[WRITE_STAGE-1:1], sel_valid};
++
++  clock_gate u_valid_gate (
++    .clk       (clk),
++    .enable    (slot_valid_next != slot_valid),
++    .test_mode (scan_en),
++    .gclk      (valid_clk)
++  );
++
++  always_ff @(posedge valid_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       slot_valid <= '0;
+     end else begin
+-      slot_valid <= {slot_valid[WRITE_STAGE-1:1], sel_valid};
++      slot_valid <= slot_valid_next;
+     end
+   end
+ 
+@@ -159,8 +198,16 @@
    // Channel samples, held by channel parity: the next channel's copy lands
    // before the tone sum of this one takes its sample
    logic [27:0] sample_hold [2];
@@ -435,7 +605,7 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
      for (int j = 0; j < C; j++) begin
        if (sel_valid && sel_tone_slot == '0 && sel_channel == 3'(j)) begin
          sample_hold[j % 2] <= {sample_i[14*j +: 14], sample_q[14*j +: 14]};
-@@ -239,26 +249,50 @@
+@@ -239,26 +286,50 @@
    assign error_scaled_i = sum_next_i[29:9];
    assign error_scaled_q = sum_next_q[29:9];
  
@@ -495,7 +665,7 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
      end
    end
  
-@@ -373,7 +407,16 @@
+@@ -373,7 +444,16 @@
      end
    end
  
@@ -524,7 +694,15 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
    input  logic        start_request,
    output logic        bist_request,
    input  logic        datapath_idle,
-@@ -132,7 +133,25 @@
+@@ -18,6 +19,7 @@
+   output logic        bist_data,
+   output logic        bist_compare,
+   output logic        bist_clear_fail,
++  output logic        bist_busy,
+   input  logic [11:0] bist_fail,
+   output logic        done,
+   output logic [11:0] fail
+@@ -132,7 +134,25 @@
    assign op_data       = pair && (second ? element[0] : !element[0]);
    assign op_descending = element == 3'd3 || element == 3'd4;
  
@@ -551,7 +729,23 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
      if (!issue) begin
        element <= 3'd0;
        address <= 8'd0;
-@@ -175,7 +194,16 @@
+@@ -163,6 +183,15 @@
+   // Every March read is checked against the expected value
+   assign bist_compare = bist_read;
+ 
++  // Any wrapper input away from zero, for the wrappers' clock gates
++  assign bist_busy = bist_en
++                     || bist_read
++                     || bist_write
++                     || bist_addr != '0
++                     || bist_data
++                     || bist_compare
++                     || bist_clear_fail;
++
+   // Result
+   // The wrappers' fail flags trail the last read by four cycles, which DRAIN
+   // and RESULT cover. fail is held until the next result so that it is stable
+@@ -175,7 +204,16 @@
      end
    end
  
@@ -572,11 +766,12 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
 diff -ruN a/rtl/nco_bank.sv b/rtl/nco_bank.sv
 --- a/rtl/nco_bank.sv
 +++ b/rtl/nco_bank.sv
-@@ -3,9 +3,11 @@
+@@ -3,9 +3,12 @@
  // every cycle while run is high; the phase of sample_tone, carried forward to
  // the next grid point, goes to the CORDIC one cycle after sample_valid with
  // the slot and bank tags, and the reference leaves eight cycles after it.
-+// The accumulators and the phase sample take their clocks from gates.
++// The accumulators and the phase sample take their clocks from gates, and
++// the increments from a gate that opens only where one of them changes.
  module nco_bank (
    input  logic         clk,
    input  logic         rst_n,
@@ -584,7 +779,7 @@ diff -ruN a/rtl/nco_bank.sv b/rtl/nco_bank.sv
    input  logic         run,
    input  logic [255:0] base_inc,
    input  logic [255:0] trim,
-@@ -26,7 +28,16 @@
+@@ -26,15 +29,64 @@
    logic [31:0] inc [TONES];
  
    // Phase accumulators
@@ -602,7 +797,56 @@ diff -ruN a/rtl/nco_bank.sv b/rtl/nco_bank.sv
      if (!rst_n) begin
        for (int t = 0; t < TONES; t++) begin
          phi[t] <= '0;
-@@ -66,7 +77,16 @@
+-        inc[t] <= '0;
+       end
+     end else if (run) begin
+       for (int t = 0; t < TONES; t++) begin
+         phi[t] <= phi[t] + inc[t];
++      end
++    end
++  end
++
++  // Increments
++  // An increment changes only after a loop step or a new base, so its gate
++  // opens where base + trim differs from inc. The adder takes most of the
++  // cycle, so we check the sum without its carry chain: base + trim equals
++  // inc exactly when the carry into each bit that inc implies is the carry
++  // out of the bit below, and bit 0 takes none.
++  function automatic logic sum_differs(input logic [31:0] a, input logic [31:0] b, input logic [31:0] sum);
++    logic [31:0] carry_in;
++    logic [30:0] carry_out;
++    carry_in = a ^ b ^ sum;
++    carry_out = (a[30:0] & b[30:0]) | ((a[30:0] ^ b[30:0]) & ~sum[30:0]);
++    return carry_in != {carry_out, 1'b0};
++  endfunction
++
++  logic [TONES-1:0] inc_stale;
++  logic             increment_clk;
++
++  always_comb begin
++    for (int t = 0; t < TONES; t++) begin
++      inc_stale[t] = sum_differs(base_inc[32*t +: 32], trim[32*t +: 32], inc[t]);
++    end
++  end
++
++  clock_gate u_increment_gate (
++    .clk       (clk),
++    .enable    (run && inc_stale != '0),
++    .test_mode (scan_en),
++    .gclk      (increment_clk)
++  );
++
++  always_ff @(posedge increment_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      for (int t = 0; t < TONES; t++) begin
++        inc[t] <= '0;
++      end
++    end else if (run) begin
++      for (int t = 0; t < TONES; t++) begin
+         inc[t] <= base_inc[32*t +: 32] + trim[32*t +: 32];
+       end
+     end
+@@ -66,7 +118,16 @@
      end
    end
  
@@ -620,7 +864,7 @@ diff -ruN a/rtl/nco_bank.sv b/rtl/nco_bank.sv
      if (sample_valid) begin
        held_phase <= projected_phase[31:16];
        held_tag <= {sample_slot, sample_bank};
-@@ -78,6 +98,7 @@
+@@ -78,6 +139,7 @@
    ) u_cordic (
      .clk       (clk),
      .rst_n     (rst_n),
@@ -702,14 +946,15 @@ diff -ruN a/rtl/tap_controller.sv b/rtl/tap_controller.sv
 diff -ruN a/rtl/weight_memory.sv b/rtl/weight_memory.sv
 --- a/rtl/weight_memory.sv
 +++ b/rtl/weight_memory.sv
-@@ -1,11 +1,14 @@
+@@ -1,11 +1,15 @@
  // Weight store of one channel: a two-port SRAM with its pins registered.
  // Port A reads, port B writes, and the BIST pins of each port take the same
  // roles. A read-capture register sits next to A_DOUT, and a three-stage
 -// pipeline carries the expected BIST value to it for the compare.
 +// pipeline carries the expected BIST value to it for the compare. The
 +// address and data registers of each port take their clocks from gates that
-+// open at their loads.
++// open at their loads, and the BIST, compare and clear registers from a gate
++// that opens while any of them or their inputs is away from zero.
  module weight_memory (
    input  logic        clk,
    input  logic        rst_n,
@@ -718,7 +963,73 @@ diff -ruN a/rtl/weight_memory.sv b/rtl/weight_memory.sv
    input  logic        rd_en,
    input  logic [7:0]  rd_addr,
    output logic [31:0] rd_data,
-@@ -69,13 +72,30 @@
+@@ -21,6 +25,8 @@
+   input  logic        bist_data,
+   input  logic        bist_compare,
+   input  logic        bist_clear_fail,
++  input  logic        bist_busy,
++  input  logic        clear_busy,
+   output logic        bist_fail
+ );
+ 
+@@ -40,13 +46,43 @@
+   logic [31:0] write_port_unused;
+   logic        mismatch;
+ 
+-  // Weight clear
+-  // One sequencer register drives every wrapper down the SRAM column, which
+-  // takes most of a cycle by itself, so each wrapper registers it first.
++  // BIST and clear gate
++  // These registers load their inputs in every cycle, and outside BIST and
++  // the weight clear all of those inputs are zero. Loading zeros into zeros
++  // changes nothing, so the gate opens only while an input or a register of
++  // the group is non-zero, and each pin and compare stage follows its input
++  // exactly as on the free clock, BIST_EN's quiet cycles included. The fail
++  // flag shares the gate, since it loads only on a clear or a compare. The
++  // controller and the sequencer each send one flag for their outputs, so
++  // only one gate of logic follows the long wires down the column.
+   logic       clear_pending;
+   logic [7:0] clear_address;
++  logic       bist_load;
++  logic       bist_clk;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  assign bist_load = bist_busy
++                     || clear_busy
++                     || clear_pending
++                     || clear_address != '0
++                     || bist_enable
++                     || bist_read_enable
++                     || bist_write_enable
++                     || bist_address != '0
++                     || bist_write_data
++                     || compare_stage != '0
++                     || expect_stage != '0;
++
++  clock_gate u_bist_gate (
++    .clk       (clk),
++    .enable    (bist_load),
++    .test_mode (scan_en),
++    .gclk      (bist_clk)
++  );
++
++  // Weight clear
++  // One sequencer register drives every wrapper down the SRAM column, which
++  // takes most of a cycle by itself, so each wrapper registers it first.
++  always_ff @(posedge bist_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       clear_pending <= 1'b0;
+     end else begin
+@@ -54,7 +90,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge bist_clk) begin
+     clear_address <= clear_addr;
+   end
+ 
+@@ -69,13 +105,30 @@
      end
    end
  
@@ -751,14 +1062,29 @@ diff -ruN a/rtl/weight_memory.sv b/rtl/weight_memory.sv
      if (clear_pending) begin
        write_address <= clear_address;
        write_data    <= 32'd0;
-@@ -87,7 +107,9 @@
- 
+@@ -88,7 +141,7 @@
    // BIST pins
    // These follow the BIST controller's registers without a reset of their
--  // own, so BIST_EN and the enables keep the controller's quiet cycles.
-+  // own, so BIST_EN and the enables keep the controller's quiet cycles. They
-+  // and the compare stages stay on the free clock, so no gate can hold a pin
-+  // out of turn.
-   always_ff @(posedge clk) begin
+   // own, so BIST_EN and the enables keep the controller's quiet cycles.
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge bist_clk) begin
      bist_enable       <= bist_en;
      bist_read_enable  <= bist_read;
+     bist_write_enable <= bist_write;
+@@ -142,14 +195,14 @@
+   end
+ 
+   // BIST compare
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge bist_clk) begin
+     compare_stage <= {compare_stage[1:0], bist_compare};
+     expect_stage  <= {expect_stage[1:0], bist_data};
+   end
+ 
+   assign mismatch = compare_stage[2] && rd_data != {32{expect_stage[2]}};
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge bist_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       bist_fail <= 1'b0;
+     end else if (bist_clear_fail) begin
