@@ -46,7 +46,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", help="the earlier release's sign-off power run, with power/instances.tsv")
     parser.add_argument("--before", required=True, help="the final netlist of the layout that the run judged")
-    parser.add_argument("--after", required=True, help="the new release's netlist, with its clock gates")
+    parser.add_argument("--after", required=True, help="the new release's netlist, with its clock gates; a register "
+                        "that the earlier netlist does not have counts as new, with no power before")
     parser.add_argument("--liberty", action="append", required=True, help="Liberty of the cells and macros")
     parser.add_argument("--settings", required=True, help="the layout settings with unit_patterns")
     arguments = parser.parse_args()
@@ -81,6 +82,7 @@ def main():
 
         rows = defaultdict(lambda: [0, 0, 0.0])
         unmatched = []
+        added = []
         for gate, members in gate_sets(after, cells).items():
             fresh = [member for member in members if register_name(member) not in old_gated]
             if not fresh:
@@ -89,14 +91,18 @@ def main():
             rows[unit][0] += 1
             for member in fresh:
                 source = registers.get(register_name(member))
-                if source is None or source not in table:
-                    unmatched.append(member)
-                    continue
                 rows[unit][1] += 1
-                rows[unit][2] += table[source][1][3]
+                if source is None:
+                    added.append(member)
+                elif source not in table:
+                    unmatched.append(member)
+                else:
+                    rows[unit][2] += table[source][1][3]
         if unmatched:
-            raise CheckError(f"{len(unmatched)} newly gated registers have no twin in the earlier layout, "
+            raise CheckError(f"{len(unmatched)} newly gated registers of the earlier netlist are not in its table, "
                              f"such as {unmatched[0]}")
+        if added:
+            print(f"{len(added)} gated registers are new, with no power before: {', '.join(sorted(added)[:4])}")
         if not rows:
             raise CheckError("the new netlist gates no register that the earlier one left free")
 

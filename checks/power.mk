@@ -120,3 +120,23 @@ power-groups-fails:
 
 power-clean:
 	rm -rf $(POWER_DIR) $(foreach run,$(POWER_RUNS),$(call POWER_OUT,$(run)))
+
+# Saving of release 1.2's new gates, estimated from release 1.1's power over
+# the frames at the fast corner before release 1.2's layout; and the same on
+# a copy of that run's table without the NCO increments, which must fail
+GATING_RUN ?= $(BUILD)/signoff/power_1.1_frames_fast
+GATING_SAVINGS = python3 checks/gating_savings.py $(1) --before $(BUILD)/1.1/layout/final.v \
+  --after $(BUILD)/1.2/synth/alwar_scc.v $(POWER_LIBERTY) --settings flow/settings.tcl
+
+.PHONY: gating-savings gating-savings-fails
+
+gating-savings:
+	@$(call GATING_SAVINGS,$(GATING_RUN))
+
+gating-savings-fails:
+	@rm -rf $(POWER_DIR)/bad_gating && mkdir -p $(POWER_DIR)/bad_gating/power
+	cp $(GATING_RUN)/report.json $(POWER_DIR)/bad_gating/
+	grep -v '^u_nco_bank\.inc' $(GATING_RUN)/power/instances.tsv > $(POWER_DIR)/bad_gating/power/instances.tsv || true
+	@if $(call GATING_SAVINGS,$(POWER_DIR)/bad_gating) > $(POWER_DIR)/bad_gating/run.log 2>&1; then \
+	  echo "the saving estimate passed a table without the increments"; exit 1; fi
+	@grep '^FAIL.*not in its table' $(POWER_DIR)/bad_gating/run.log
