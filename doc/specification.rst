@@ -578,7 +578,8 @@ Three clock gates, each a kit ``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper, switch the input register (open at a capture), the output register
 (open at edge 31) and the update stage of the ring (open for one load). The
 kit's Liberty marks the cell ``dont_use``, so synthesis keeps our instances
-but adds none.
+but adds none. Release 1.2 adds 75 more at the units' enables (*Clock
+gating (release 1.2)*).
 
 Every signal that crosses between clocks goes through one of the crossings
 below. The constraints bound each crossing path to one ``clk`` period with
@@ -708,7 +709,9 @@ bist       ``clk`` 7.2727, ``ring_clk`` 40,  ``scan_en`` 0, ``test_mode`` 0,
 =========  ================================  ==================================
 
 ``test_mode`` bypasses the reset synchronizers, opens the clock gates and
-holds all four enable pins of every macro low. Scan has nine chains, eight on
+holds all four enable pins of every macro low. In release 1.2 it opens
+release 1.0's three gates, and ``scan_en`` opens the 75 that release 1.2
+adds. Scan has nine chains, eight on
 ``clk`` and one on ``ring_clk``, stitched by location in the layout so that no
 chain crosses a clock. The TAP is not scanned. The RTL ties ``scan_out`` low,
 and the chains exist only in the netlist after scan insertion.
@@ -1010,6 +1013,217 @@ leaves and ties, and sweeps 123 gates of the old capture cones. The repair
 after it adds 65 hold buffers, which the frame ports take most of, since
 their budgets follow the registers' mean clock arrival (run r09).
 
+Clock gating (release 1.2)
+--------------------------
+
+Release 1.1 draws 105.2 mW over the workload's frames at the fast corner in
+the func mode, from 17,000 ns to the end of the run (run r11). That figure,
+not the whole run's 97.9 mW, which averages in 16 us of reset, weight clear
+and ring load, sets the grid's drop and current density and the chip's
+thermal budget. Half of it is in registers: 52.4 mW in the 6,354 that no
+gate holds, most of which keep their value for many cycles behind a
+feedback multiplexer while their clock pins switch in every cycle (about
+7 uW each, against 1.7 uW for a register behind one of release 1.0's three
+gates). Release 1.2 takes that power back with clock gates. It is a new
+layout of release 1.1's design that is the same block to the chip: the same
+function and registers, ports, pins, pin order, outline and LEF pins, and
+every target of this specification. Its target is power over the frames at
+the fast corner of at most 85% of release 1.1's, 89.4 mW. The IDCODE's
+version field moves to 3 (``0x3A5C0001``), since a new layout is a new mask
+set; nothing else of the interface changes.
+
+Gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates stand in the RTL, one ``clock_gate`` wrapper at each enable of a
+unit, and each gated register keeps its ``if (enable)``. A gate opens where
+its registers load, a little more where one gate serves several loads, or,
+for the NCO increments, the lanes' configuration copy and the wrappers'
+BIST group, only where a load would change a register: a register that
+would load the value it holds loses nothing by a closed gate. So a gate
+read as an enable changes nothing, and the proof of release 1.2's RTL
+against release 1.1's pairs every register. No register is renamed; a
+gate per element of an unpacked array would have renamed its registers,
+so the partial sums and the integrals keep one gate each. The sets, their load rate in the workload's frames (edges at
+which the enable is high in 24) and what they drew in release 1.1 over the
+frames at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 9 44 11 13
+
+   * - Unit
+     - Gates
+     - Registers
+     - Sets, with their load rate in edges of 24
+     - 1.1, mW
+     - Saving, mW
+   * - frequency loop
+     - 12
+     - 856
+     - partial sums 184 at 20; loop sum 61 at 4; step 99 at 4; integral
+       256 at 4; trim 256, a gate per tone, at 1 for tones 0, 1, 3 and 6
+       and 0 for the others
+     - 6.07
+     - 4.59
+   * - NCO bank and CORDIC
+     - 4
+     - 547
+     - accumulators 256 at 24 while running; increments 256 at 4, where
+       base plus trim differs from the increment; phase sample 20 at 4;
+       CORDIC input 15 at 4
+     - 5.20
+     - 4.26
+   * - weight wrappers
+     - 36
+     - 912
+     - per channel: read address 8 at 4; write address and data 40 at 4
+       and through the weight clear; BIST pins, compare pipeline, clear
+       address and fail flag 28 where one of them or of their inputs is
+       not zero, 0 in the workload
+     - 6.29
+     - 4.64
+   * - lanes, two
+     - 12
+     - 540
+     - sample hold 112 at 6; error 67 at 6; tone sums 120 at 24;
+       write-back 173 at 24; configuration copy 44 where it changes, 0;
+       valid flags 24 at 0.02
+     - 5.52
+     - 4.57
+   * - frame sequencer
+     - 6
+     - 302
+     - period (run, base increments, frame flags) 262 at 1; clear 11 at 0;
+       sample 8 at 5; spacing 6, timer 7 and select 8 at 24
+     - 2.30
+     - 1.77
+   * - reference buffer
+     - 2
+     - 322
+     - bank configuration and frame copies 162 at 1; references 160 at 4
+     - 2.16
+     - 1.61
+   * - frame output
+     - 1
+     - 320
+     - staging at 5
+     - 1.85
+     - 1.30
+   * - BIST controller
+     - 2
+     - 24
+     - march position 12 and fail 12, 0 in the workload
+     - 0.19
+     - 0.14
+   * - all
+     - 75
+     - 3,823
+     -
+     - 29.58
+     - 22.87
+
+Release 1.0's three gates keep their sets: the input register (396
+registers, 1 in 24), the output register (384, 1 in 24) and the ring's
+update stage (297, 0 in the workload). With them 4,900 of the 7,433
+registers stand behind a gate. The two registers beyond release 1.1's 7,431
+are lane 1's configuration bits that release 1.1's synthesis dropped, since
+nothing read them; the configuration gate's compare reads them now. Six
+gates open in nearly every edge of the workload (the sequencer's spacing,
+timer and select, the lanes' tone sums and write-back, the NCO's
+accumulators) and save nothing there; they save where the block idles.
+
+A register behind a gate still draws its clock pin's power at the edges
+where the gate opens, and the buffers behind the gate switch only then. The
+gates themselves draw about 3 uW each (run r11). We estimated the saving
+before the layout from run r11's per-instance power, taking each newly
+gated register at 1.7 uW, the mean of release 1.0's gated registers
+(``checks/gating_savings.py``); sets that load in most cycles keep most of
+their power, which that mean does not see, and the buffers behind the gates
+save more. The sign-off's figures are in the README's *Targets and
+results* and in the run records.
+
+Not gated: the synchronizers and reset synchronizers, the TAP, the ring's
+shift stage on ``ring_clk``, the trim readback (its loads follow the request
+synchronizer), the wrappers' read capture next to ``A_DOUT`` (see *SRAM
+timing*: it may take no multiplexer, and a gate would change what it holds
+between reads, so the proof could no longer pair it), and the lanes' busy
+datapath, which loads in nearly every cycle.
+
+The gate cell
+~~~~~~~~~~~~~
+
+``sg13g2_slgcp_1`` is the kit's only integrated clock gate with a test
+input. The kit's Liberty marks it ``dont_use``, which synthesis keeps for
+its own choices: it keeps our instances and adds none. We tried its own
+gating on release 1.1's RTL, which gave 21 gates for 122 bits and refused
+1,302 bits as late or untimed, since the estimate misses the clock on the
+``ring_rst_n`` paths; the gates therefore come from the RTL.
+
+The cell has one drive strength. Driving the clock pins of a set directly,
+it would break the 150 ps clock slew bar beyond a few registers in a small
+box, and the Liberty's fanout limit of 8 binds it as every tree node. So
+the tree builder hangs a buffer tree behind each gate with more than eight
+registers, the gate's output net then drives buffers and falls under the
+trunk rule, and the gate stands one to three buffer levels above its
+registers: its clock arrives 0.4 to 1.0 ns before theirs at the slow
+corner (the clock report lists each gate with its registers, load, output
+slew and arrival). The clock-gating setup check at the gate, which the
+timer takes from the cell's Liberty, counts from that earlier clock, so the
+enable's budget is the period less that lead. Setup at the gate is checked
+at the slow corner and hold at the fast one, in every mode, by the flow and
+by the sign-off.
+
+Test input, scan and modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new gate's test input is ``scan_en``. In the shift mode every gated
+register therefore shifts, and at a capture (``scan_en`` low, ``test_mode``
+high) the gates work as in function: a register loads only where its
+enable, computed from the scanned state, opens its gate. ``test_mode`` keeps
+its release 1.0 roles: it opens the three gates of release 1.0, bypasses
+the reset synchronizers and holds the SRAMs' enable pins low. The layout
+hangs the gates' test inputs on the scan enable tree beside the flops'.
+
+No enable reads a synchronizer stage or a crossing's endpoint, and no gated
+register is a crossing's endpoint that the crossing table names. Where a
+register has an asynchronous reset, the reset clears it with the gate
+closed. Where it has a synchronous clear, the clear is part of its enable.
+``ring_rst_n`` and ``trst_n`` reach no new gate.
+
+BIST runs at speed through the gated wrapper registers. The write gate of
+each wrapper opens for the weight clear and every write. The BIST pins,
+the compare pipeline, the clear address and the fail flag share a gate
+that opens wherever one of them or one of their inputs is not zero: the
+BIST controller sends a busy flag, and the sequencer a clear flag, so that
+the enable stays short behind the long wires down the column. The pin
+registers, ``*_BIST_EN`` among them, therefore load exactly as in release
+1.1 in every cycle, and the macros' rule of a quiet cycle on each side of a
+``*_BIST_EN`` edge holds as it did; they still have no reset.
+
+Layout
+~~~~~~
+
+Release 1.2 is a full layout of its own netlist on release 1.0's floorplan:
+the outline, the SRAM column, the power grid and its feed points, and the
+unit regions. The outline and every pin come from release 1.1's committed
+LEF abstract, and no later stage moves a pin; the placed-design check
+compares every pin with that abstract. With the pins in place from the
+start, the first placement left the ring and the TAP near the middle (their
+registers centred near 1,736 um in trials), below the north quarter where
+their pins are, so they move there as a whole after the first placement, as
+the lanes and the middle units move to theirs, and the sequencer, which
+reads most of the ring's update stage, with them. The
+datapath reset is a planned tree from its synchronizer's bypass
+multiplexer, built like the scan enable tree (fanouts of 8, 8 and 4,
+``buf_4``, ``buf_8`` and ``buf_16``) and held from the repairs: 2,146 loads
+under 316 buffers in five levels, where release 1.0's repairs had strung 30
+buffers over 5.31 ns. The readback multiplexer reads each trim register
+through a buffer of its own beside it, so that its pins leave the trims'
+path into the NCO increments, release 1.1's worst ``clk`` path. An SRAM tap
+that adds more than 0.03 ns to the registers' skew climbs a level of the
+tree, starting with the tap above the latest register.
+
 RTL freeze
 ----------
 
@@ -1029,8 +1243,30 @@ outline at 53% starting utilization with the frozen RTL is the die of
 Runs r04 to r06 had taken the 1.6 to 1 ratio for the core, which gave a die
 of 1589.76 by 2491.02 um, 1.567 to 1.
 
+Release 1.2 is the second change. Its reason is the power over the
+workload's frames (run r11), and the gating plan gives each RTL change its
+reason (*Clock gating (release 1.2)*): the gates, the test input on
+``scan_en``, the enables of the sets that had none (the wrappers' BIST
+group, the NCO increments, the lanes' configuration copy), and the IDCODE.
+It is again a set of patches in ``eco/`` on release 1.1's copy, and a full
+layout on release 1.0's floorplan under settings of its own, whose
+defaults keep the layouts of releases 1.0 and 1.1 as they are. Its
+netlist fills the same core to 53.6%.
+
 Known limitations
 -----------------
+
+- Release 1.2's partial sums and integrals have one gate each, which opens
+  whenever any of their elements loads (20 and 4 edges in 24 in the
+  workload), since a gate per element of an unpacked array would rename the
+  registers. Six of its gates open in nearly every edge of the workload and
+  save power only where the block idles.
+- Release 1.2's coverage leaves out the else arms of its gated registers'
+  enables, which only ``scan_en`` reaches, and one arm of the BIST
+  controller that ``rst_n`` reaches in its RESULT state, which the bench
+  does not run. A mutant of the lanes' configuration compare survives: it
+  matters only when one bit of a frame copy changes alone, which the bench
+  never does.
 
 - In a four-state simulation, an ``NCOTRIM`` request made before the first
   ``rst_n``, or after ``trst_n`` alone, reads unknown trim bits, since the
