@@ -32,10 +32,11 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/release_1v2.mk
 include checks/power.mk
+include checks/estimate.mk
 
 .PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-layout ci-layout-1v2 cases cases-check docs-check bench signoff \
   signoff-layouts signoff-1v0 signoff-own signoff-early release \
-  readme-picture clean
+  readme-picture readme-picture-1v2 clean
 
 all: layout
 
@@ -148,6 +149,12 @@ readme-picture: $(LAYOUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/layout.png PICTURE_RESOLUTION=4.0 \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT)/logs/readme_picture.log 2>&1
 	@test -s doc/images/layout.png
+
+# Release 1.2's routed layout, committed beside it
+readme-picture-1v2: $(R12_LAYOUT)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/layout_1v2.png PICTURE_RESOLUTION=4.0 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(R12_LAYOUT)/logs/readme_picture.log 2>&1
+	@test -s doc/images/layout_1v2.png
 
 clean:
 	rm -rf $(BUILD)/*
