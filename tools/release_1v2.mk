@@ -27,7 +27,7 @@ R12_SUBMAKE = $(MAKE) --no-print-directory STAMPS=$(R12_STAMPS) \
   GATE_DIR=$(R12)/gate GATE_CHAIN_REPORT=$(R12_LAYOUT)/reports/3_2_scan_chains.rpt GATE_BENCHES=$(R12_SRC)/tests/gate
 
 .PHONY: r12-src r12-synth r12-layout r12-layout-check r12-early r12-route r12-gds r12-views r12-bench \
-  r12-function r12-own r12-handoff r12-signoff r12-equivalence r12-rtl-proof
+  r12-function r12-own r12-handoff r12-signoff r12-equivalence r12-rtl-proof r12-estimate
 
 ifneq ($(LAYOUT),$(R12_LAYOUT))
 
@@ -79,6 +79,13 @@ r12-function: $(R12)/design.json
 # Proof of the placed netlist against release 1.2's RTL
 r12-equivalence: r12-layout
 	@$(R12_SUBMAKE) equivalence EQ_NETLIST=$(R12_LAYOUT)/3_4_place_detail.v EQ_SCAN=1 EQ_DIR=$(R12_LAYOUT)/equivalence
+
+# The project's own power estimate after the clock tree, from a netlist
+# run of the workload over the frames, to judge the gating before routing
+r12-estimate: r12-synth
+	@$(R12_SUBMAKE) $(R12_LAYOUT)/4_3_cts_repair.odb
+	$(MAKE) --no-print-directory power-estimate LAYOUT=$(R12_LAYOUT) ESTIMATE_SOURCE=$(R12_SRC) \
+	  ESTIMATE_OUT=$(R12_LAYOUT)/estimate
 
 # Proof of release 1.2's RTL against release 1.1's, the IDCODE held equal
 # and each gate read as its registers' enable; a copy whose wrapper write
