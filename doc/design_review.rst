@@ -11,8 +11,9 @@ to break the patched design, including the scan and bist modes, which added
 E6 to E9; the project's own scan run on the first ECO layout added E10.
 The plan of release 1.2 (clock gating for power, a new layout of release
 1.1) raised P1 to P5 before its RTL was written, and a reader who had no
-part in the change then tried to break the gating, which added the G
-cases. Each row gives the
+part in the change then tried to break the gating (scan shift and capture,
+BIST entry and exit, resets, four states, crossings, timing), which added
+G1 to G4. The cases that held are listed after the table. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -409,3 +410,68 @@ record in ``runs/``.
        beside release 1.0's. Only the sign-off's [frozen] comparison reads
        release 1.1's final DEF, which ``make signoff`` builds first.
      - ``make signoff`` from an empty build folder (run r13)
+   * - G1
+     - In a two-state simulation of the RTL that starts with ``rst_n``
+       already low, the registers with an asynchronous clear behind a new
+       gate see no falling edge of the reset and clear only at a clock
+       edge, which a closed gate does not give: trims, NCO phases and the
+       frame timer kept their random start values after 12 reset edges, and
+       frames came out wrong (Verilator, random start, 20 of 88 runs; the
+       release 1.1 RTL passed all 88).
+     - moderate
+     - None in the design: the flops' clear acts on the level in silicon,
+       and the only gate-side cure, opening the gates on ``rst_n``, would
+       make an enable read the reset synchronizer. The bench and the
+       sign-off's runs start from zeros, and a simulation that starts from
+       random values must give ``rst_n`` a falling edge. Known limitation.
+     - probe of the review (not in the project's runs); the sign-off's
+       ``bench`` and ``gatesim``
+   * - G2
+     - Three gates' enables read registers that have no reset: the BIST
+       controller's march position, the wrappers' BIST group (any of its
+       registers not zero) and the lanes' configuration copy (where it
+       differs from the frame copies). From unknown values at power-up
+       these gates never open in a four-state netlist simulation, so the
+       registers stay unknown: the gate-level BIST run read
+       ``xxxxxxxxxxxxxx0`` and saw no ``done``, and the reset run of the
+       order ``trst_n``, ``ring_rst_n``, ``rst_n`` failed.
+     - serious
+     - The march position goes back to the free clock. The sequencer's
+       clear flag, which the wrappers' BIST gate reads, now also holds from
+       the reset to the end of the weight clear, and the lanes'
+       configuration gate reads it too, so those registers load known
+       values then, as they did on the free clock.
+     - ``gate-bist`` and ``gate-reset-x`` on release 1.2's netlist (run
+       r12)
+   * - G3
+     - The specification said that ``test_mode`` opens the clock gates.
+       Release 1.2's new gates open with ``scan_en`` only, so at a capture
+       they follow their enables, and patterns written from the document
+       would expect loads that do not happen.
+     - minor
+     - The specification's modes and release 1.2 section, the interface's
+       ``scan_en`` row and the integration notes' scan protocol say which
+       input opens which gates.
+     - documents of release 1.2
+   * - G4
+     - The step of ``scan_en`` between shift and capture is timed in no
+       sign-off mode, since every mode holds it by case analysis, and the
+       constraints' comment said the shift mode gave it a budget. At the
+       new gates' test inputs the layout leaves it at least 4.08 ns of
+       setup and 0.525 ns of hold.
+     - minor
+     - The comment is corrected in release 1.2's constraints; the
+       integration notes keep half a shift period around the step.
+     - probe of the review on the placed layout
+
+What held in that review of release 1.2: every gate's enable against its
+registers' if-conditions (lockstep runs of release 1.2's RTL against release
+1.1's, on the bench and on 8 seeds of 2 million random cycles with BIST
+starts, resets, ring updates and ``scan_en`` toggling, found no difference,
+and a copy with two narrowed enables was caught); ``rst_n`` at 17 points
+from ENTER_QUIET to RESULT with the SRAM model's ``*_BIST_EN`` assertions
+silent; the gate-level scan and reset runs; the sign-off's crossings,
+design, structure and bench checks; four-state RTL, where no signal became
+known later than in release 1.1 but for G2; clock-gating setup of at least
+1.399 ns and hold of at least 0.301 ns, with no gate driving a register
+directly.

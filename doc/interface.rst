@@ -131,7 +131,8 @@ Ports
      - in
      - 1
      -
-     - scan shift enable, 0 in the field
+     - scan shift enable, 0 in the field; in release 1.2 it also opens the
+       74 clock gates that release 1.2 adds, which ``test_mode`` does not
    * - ``test_mode``
      - in
      - 1
@@ -404,7 +405,8 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
    * - ``IDCODE``
      - 0001
      - 32 bits
-     - ``0x1A5C0001`` in release 1.0, ``0x2A5C0001`` in release 1.1
+     - ``0x1A5C0001`` in release 1.0, ``0x2A5C0001`` in release 1.1,
+       ``0x3A5C0001`` in release 1.2
    * - ``MBIST``
      - 1000
      - 15 bits

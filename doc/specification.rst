@@ -578,7 +578,7 @@ Three clock gates, each a kit ``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper, switch the input register (open at a capture), the output register
 (open at edge 31) and the update stage of the ring (open for one load). The
 kit's Liberty marks the cell ``dont_use``, so synthesis keeps our instances
-but adds none. Release 1.2 adds 75 more at the units' enables (*Clock
+but adds none. Release 1.2 adds 74 more at the units' enables (*Clock
 gating (release 1.2)*).
 
 Every signal that crosses between clocks goes through one of the crossings
@@ -710,7 +710,7 @@ bist       ``clk`` 7.2727, ``ring_clk`` 40,  ``scan_en`` 0, ``test_mode`` 0,
 
 ``test_mode`` bypasses the reset synchronizers, opens the clock gates and
 holds all four enable pins of every macro low. In release 1.2 it opens
-release 1.0's three gates, and ``scan_en`` opens the 75 that release 1.2
+release 1.0's three gates, and ``scan_en`` opens the 74 that release 1.2
 adds. Scan has nine chains, eight on
 ``clk`` and one on ``ring_clk``, stitched by location in the layout so that no
 chain crosses a clock. The TAP is not scanned. The RTL ties ``scan_out`` low,
@@ -1080,15 +1080,17 @@ frames at the fast corner:
      - per channel: read address 8 at 4; write address and data 40 at 4
        and through the weight clear; BIST pins, compare pipeline, clear
        address and fail flag 28 where one of them or of their inputs is
-       not zero, 0 in the workload
+       not zero, and from the reset to the weight clear's end, 0 in the
+       frames
      - 6.29
      - 4.64
    * - lanes, two
      - 12
      - 540
      - sample hold 112 at 6; error 67 at 6; tone sums 120 at 24;
-       write-back 173 at 24; configuration copy 44 where it changes, 0;
-       valid flags 24 at 0.02
+       write-back 173 at 24; configuration copy 44 where it changes, and
+       from the reset to the weight clear's end, 0 in the frames; valid
+       flags 24 at 0.02
      - 5.52
      - 4.57
    * - frame sequencer
@@ -1111,21 +1113,21 @@ frames at the fast corner:
      - 1.85
      - 1.30
    * - BIST controller
-     - 2
-     - 24
-     - march position 12 and fail 12, 0 in the workload
-     - 0.19
-     - 0.14
+     - 1
+     - 12
+     - fail flags 12, 0 in the workload
+     - 0.09
+     - 0.07
    * - all
-     - 75
-     - 3,823
+     - 74
+     - 3,811
      -
-     - 29.58
-     - 22.87
+     - 29.49
+     - 22.80
 
 Release 1.0's three gates keep their sets: the input register (396
 registers, 1 in 24), the output register (384, 1 in 24) and the ring's
-update stage (297, 0 in the workload). With them 4,900 of the 7,433
+update stage (297, 0 in the workload). With them 4,888 of the 7,433
 registers stand behind a gate. The two registers beyond release 1.1's 7,431
 are lane 1's configuration bits that release 1.1's synthesis dropped, since
 nothing read them; the configuration gate's compare reads them now. Six
@@ -1145,7 +1147,9 @@ results* and in the run records.
 
 Not gated: the synchronizers and reset synchronizers, the TAP, the ring's
 shift stage on ``ring_clk``, the trim readback (its loads follow the request
-synchronizer), the wrappers' read capture next to ``A_DOUT`` (see *SRAM
+synchronizer), the BIST controller's march position, which has no reset, so
+that a gate whose enable read it would never open on unknown values in a
+four-state simulation (design review, G2), the wrappers' read capture next to ``A_DOUT`` (see *SRAM
 timing*: it may take no multiplexer, and a gate would change what it holds
 between reads, so the proof could no longer pair it), and the lanes' busy
 datapath, which loads in nearly every cycle.
@@ -1196,9 +1200,12 @@ each wrapper opens for the weight clear and every write. The BIST pins,
 the compare pipeline, the clear address and the fail flag share a gate
 that opens wherever one of them or one of their inputs is not zero: the
 BIST controller sends a busy flag, and the sequencer a clear flag, so that
-the enable stays short behind the long wires down the column. The pin
-registers, ``*_BIST_EN`` among them, therefore load exactly as in release
-1.1 in every cycle, and the macros' rule of a quiet cycle on each side of a
+the enable stays short behind the long wires down the column. The
+sequencer's flag also holds from the reset to the end of the weight clear,
+so that these registers, which have no reset, load known values then, as
+they did on the free clock; the lanes' configuration gate reads it for the
+same reason. The pin registers, ``*_BIST_EN`` among them, therefore load
+exactly as in release 1.1 in every cycle, and the macros' rule of a quiet cycle on each side of a
 ``*_BIST_EN`` edge holds as it did; they still have no reset.
 
 Layout
@@ -1261,6 +1268,11 @@ Known limitations
   workload), since a gate per element of an unpacked array would rename the
   registers. Six of its gates open in nearly every edge of the workload and
   save power only where the block idles.
+- A two-state simulation of release 1.2's RTL that starts with ``rst_n``
+  already low gives the registers behind a closed gate no falling edge of
+  the reset, so they keep their start values until their gate opens. The
+  flops' clear acts on the level in silicon; a simulation from random
+  values must give ``rst_n`` a falling edge (design review, G1).
 - Release 1.2's coverage leaves out the else arms of its gated registers'
   enables, which only ``scan_en`` reaches, and one arm of the BIST
   controller that ``rst_n`` reaches in its RESULT state, which the bench

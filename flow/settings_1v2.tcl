@@ -4,12 +4,11 @@
 set outline_from_lef [file join [file dirname $flow_dir] views 1.1 alwar_scc.lef]
 set pins_from_lef $outline_from_lef
 
-# With the pins in place from the start, the first placement leaves the
-# ring, the sequencer that reads most of its update stage, and the TAP,
-# which the trim readback pulls toward the loop, below the north quarter
-# where their pins are and where release 1.0 had them. They move there as a
-# whole, as the lanes and the middle units do; left in the middle, the ring
-# and sequencer buses crowded the lanes' tracks.
+# With the pins in place from the start, the first placement left the ring
+# and the TAP near the middle, below the north quarter where their pins are
+# and where the placed-design check wants them. They move there as a whole,
+# as the lanes and the middle units do, and the sequencer, which reads most
+# of the ring's update stage, with them, where release 1.0 had it.
 set north_units {ring sequencer tap_bist}
 
 # Datapath reset tree from the synchronizer's last stage

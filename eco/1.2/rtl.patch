@@ -83,7 +83,15 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
        .sel_valid     (sel_valid),
        .sel_channel   (sel_channel),
        .sel_tone_slot (sel_tone_slot),
-@@ -318,6 +328,7 @@
+@@ -286,6 +296,7 @@
+       .frame_config  (frame_config),
+       .frame_update  (frame_update),
+       .frame_cancel  (frame_cancel),
++      .clear_busy    (clear_busy),
+       .product_ref   (product_ref),
+       .gradient_ref  (gradient_ref),
+       .rd_en         (lane_rd_en[l]),
+@@ -318,6 +329,7 @@
        .clk             (clk),
        .rst_n           (datapath_rst_n),
        .test_mode       (test_mode),
@@ -91,7 +99,7 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
        .rd_en           (lane_rd_en[LANE][SLOT]),
        .rd_addr         (lane_rd_addr[LANE]),
        .rd_data         (lane_rd_data[LANE][32*SLOT +: 32]),
-@@ -333,6 +344,8 @@
+@@ -333,6 +345,8 @@
        .bist_data       (bist_data),
        .bist_compare    (bist_compare),
        .bist_clear_fail (bist_clear_fail),
@@ -100,7 +108,7 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
        .bist_fail       (bist_fail[c])
      );
    end
-@@ -343,6 +356,7 @@
+@@ -343,6 +357,7 @@
    ) u_frequency_loop (
      .clk       (clk),
      .rst_n     (datapath_rst_n),
@@ -108,7 +116,7 @@ diff -ruN a/rtl/alwar_scc.sv b/rtl/alwar_scc.sv
      .rot_valid (lane_rot_valid[0]),
      .rot       (rot),
      .rot_slot  (lane_rot_slot[0]),
-@@ -374,6 +388,7 @@
+@@ -374,6 +389,7 @@
      .clk         (clk),
      .rst_n       (datapath_rst_n),
      .test_mode   (test_mode),
@@ -251,13 +259,16 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        clear_en <= 1'b0;
        clear_addr <= '0;
-@@ -99,8 +111,21 @@
+@@ -99,8 +111,24 @@
      end
    end
  
-+  // Clear outputs away from zero, for the wrappers' clock gates. The address
-+  // wraps to zero with the last word, so both rest at zero after the clear.
-+  assign clear_busy = clear_en || clear_addr != '0;
++  // Clear outputs away from zero, for the wrappers' and lanes' clock gates.
++  // The address wraps to zero with the last word, so both rest at zero after
++  // the clear. The flag also holds from the reset to the clear's end, so
++  // that registers without a reset behind those gates load known values
++  // then, as they did on the free clock.
++  assign clear_busy = clear_en || clear_addr != '0 || !init_done;
 +
    // Frame spacing and frames in flight
 -  always_ff @(posedge clk or negedge rst_n) begin
@@ -274,7 +285,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        since_capture <= 6'(IN_FLIGHT);
      end else if (capture) begin
-@@ -119,7 +144,16 @@
+@@ -119,7 +147,16 @@
    assign next_timer_active = !bist_active && (timer_active || capture);
    assign next_timer_count = period_start ? '0 : timer_count + 5'd1;
  
@@ -292,7 +303,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        timer_active <= 1'b0;
        timer_count <= '0;
-@@ -134,7 +168,18 @@
+@@ -134,7 +171,18 @@
    end
  
    // Active base increments and NCO start
@@ -312,7 +323,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        run <= 1'b0;
        base_inc <= '0;
-@@ -157,7 +202,23 @@
+@@ -157,7 +205,23 @@
                           && (next_timer_count >= 5'(SAMPLE_START))
                           && (next_timer_count < 5'(SAMPLE_START + T));
  
@@ -337,7 +348,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        sample_valid <= 1'b0;
        sample_slot <= '0;
-@@ -176,7 +237,7 @@
+@@ -176,7 +240,7 @@
    // Frame parity, update and cancel flags
    // A frame off the grid is output uncancelled: its references were built
    // for the grid point, and a late frame would get the spur up to doubled.
@@ -346,7 +357,7 @@ diff -ruN a/rtl/frame_sequencer.sv b/rtl/frame_sequencer.sv
      if (!rst_n) begin
        frame_parity <= 1'b0;
        frame_update <= '0;
-@@ -192,7 +253,16 @@
+@@ -192,7 +256,16 @@
    end
  
    // Slot counter: slot s is selected in cycle s and issues in cycle s + 1
@@ -515,14 +526,23 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
  
    input  logic                sel_valid,
    input  logic [2:0]          sel_channel,
-@@ -94,12 +98,17 @@
+@@ -27,6 +31,7 @@
+   input  frame_config_t [1:0] frame_config,
+   input  logic [1:0]          frame_update,
+   input  logic [1:0]          frame_cancel,
++  input  logic                clear_busy,
+   input  logic [19:0]         product_ref,
+   input  logic [19:0]         gradient_ref,
+ 
+@@ -94,12 +99,18 @@
  
    // We keep a local copy of the fields that steer the lane's adders, one cycle
    // behind the frame copies, so that no wire across the die sits in front of
 -  // those adders. The first use is in cycle 6 of a frame.
 +  // those adders. The first use is in cycle 6 of a frame. The frame copies
 +  // change only at a capture, so the local copy's gate opens only where they
-+  // differ from it.
++  // differ from it, and from the reset to the end of the weight clear, since
++  // the copy has no reset.
    lane_config_t lane_config [2];
 +  lane_config_t lane_config_next [2];
 +  logic         config_load;
@@ -536,7 +556,7 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
          cancel: frame_cancel[p],
          update: frame_update[p],
          loop:   frame_config[p].loop,
-@@ -109,6 +118,22 @@
+@@ -109,6 +120,22 @@
      end
    end
  
@@ -545,7 +565,7 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
 +
 +  clock_gate u_config_gate (
 +    .clk       (clk),
-+    .enable    (config_load),
++    .enable    (config_load || clear_busy),
 +    .test_mode (scan_en),
 +    .gclk      (config_clk)
 +  );
@@ -559,7 +579,7 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
    // Slot pipeline
    logic [WRITE_STAGE:1] slot_valid;
    slot_token_t          token [1:WRITE_STAGE];
-@@ -123,11 +148,25 @@
+@@ -123,11 +150,25 @@
      end
    end
  
@@ -587,7 +607,7 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
      end
    end
  
-@@ -159,8 +198,16 @@
+@@ -159,8 +200,16 @@
    // Channel samples, held by channel parity: the next channel's copy lands
    // before the tone sum of this one takes its sample
    logic [27:0] sample_hold [2];
@@ -605,7 +625,7 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
      for (int j = 0; j < C; j++) begin
        if (sel_valid && sel_tone_slot == '0 && sel_channel == 3'(j)) begin
          sample_hold[j % 2] <= {sample_i[14*j +: 14], sample_q[14*j +: 14]};
-@@ -239,26 +286,50 @@
+@@ -239,26 +288,50 @@
    assign error_scaled_i = sum_next_i[29:9];
    assign error_scaled_q = sum_next_q[29:9];
  
@@ -665,7 +685,7 @@ diff -ruN a/rtl/lms_lane.sv b/rtl/lms_lane.sv
      end
    end
  
-@@ -373,7 +444,16 @@
+@@ -373,7 +446,16 @@
      end
    end
  
@@ -702,34 +722,17 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
    input  logic [11:0] bist_fail,
    output logic        done,
    output logic [11:0] fail
-@@ -132,7 +134,25 @@
+@@ -132,6 +134,9 @@
    assign op_data       = pair && (second ? element[0] : !element[0]);
    assign op_descending = element == 3'd3 || element == 3'd4;
  
--  always_ff @(posedge clk) begin
-+  // The gate opens in the states that lead to RUN, and while the position
-+  // is not yet back at zero. We leave run_allowed out of its enable, so the
-+  // reset synchronizer drives no gate.
-+  logic march_load;
-+  logic march_clk;
-+
-+  assign march_load = state inside {ENTER_ENABLE, RUN}
-+                      || element != 3'd0
-+                      || address != 8'd0
-+                      || second;
-+
-+  clock_gate u_march_gate (
-+    .clk       (clk),
-+    .enable    (march_load),
-+    .test_mode (scan_en),
-+    .gclk      (march_clk)
-+  );
-+
-+  always_ff @(posedge march_clk) begin
++  // The position has no reset, so it stays on the free clock: a gate whose
++  // enable read the position would never open on an unknown one in a
++  // four-state simulation.
+   always_ff @(posedge clk) begin
      if (!issue) begin
        element <= 3'd0;
-       address <= 8'd0;
-@@ -163,6 +183,15 @@
+@@ -163,6 +168,15 @@
    // Every March read is checked against the expected value
    assign bist_compare = bist_read;
  
@@ -745,7 +748,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
    // Result
    // The wrappers' fail flags trail the last read by four cycles, which DRAIN
    // and RESULT cover. fail is held until the next result so that it is stable
-@@ -175,7 +204,16 @@
+@@ -175,7 +189,16 @@
      end
    end
  
