@@ -83,9 +83,7 @@ r12-equivalence: r12-layout
 # The project's own power estimate after the clock tree, from a netlist
 # run of the workload over the frames, to judge the gating before routing
 r12-estimate: r12-synth
-	@$(R12_SUBMAKE) $(R12_LAYOUT)/4_3_cts_repair.odb
-	$(MAKE) --no-print-directory power-estimate LAYOUT=$(R12_LAYOUT) ESTIMATE_SOURCE=$(R12_SRC) \
-	  ESTIMATE_OUT=$(R12_LAYOUT)/estimate
+	@$(R12_SUBMAKE) power-estimate ESTIMATE_SOURCE=$(R12_SRC) ESTIMATE_OUT=$(R12_LAYOUT)/estimate
 
 # Proof of release 1.2's RTL against release 1.1's, the IDCODE held equal
 # and each gate read as its registers' enable; a copy whose wrapper write
