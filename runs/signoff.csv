@@ -31,3 +31,19 @@ alwar_scc_1v1,setup_slack_ns,0.715932
 alwar_scc_1v1,synth_cells,49982
 alwar_scc_1v1,timed_endpoints,54592
 alwar_scc_1v1,wire_length_um,3.99165e+06
+alwar_scc_1v2,bench_frame_interval_cycles,24
+alwar_scc_1v2,bench_latency_cycles,31
+alwar_scc_1v2,bench_tones_per_channel,4
+alwar_scc_1v2,cell_area_um2,1.03544e+06
+alwar_scc_1v2,core_area_um2,3.6017e+06
+alwar_scc_1v2,die_area_um2,3.96598e+06
+alwar_scc_1v2,excepted_endpoints,7344
+alwar_scc_1v2,exceptions,20
+alwar_scc_1v2,hold_slack_ns,0.110905
+alwar_scc_1v2,max_delays_ns,227.818
+alwar_scc_1v2,period_ns,7.2727
+alwar_scc_1v2,power_mw,85.3616
+alwar_scc_1v2,setup_slack_ns,0.828942
+alwar_scc_1v2,synth_cells,51607
+alwar_scc_1v2,timed_endpoints,54826
+alwar_scc_1v2,wire_length_um,4.1548e+06
