@@ -24,7 +24,9 @@ POWER_IR ?= $(call POWER_OUT,$(POWER_DENSITY_RUN))/ir
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LIBERTY := --liberty $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --liberty $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-POWER_WINDOW = python3 checks/power_window.py $(1) --window $(2) --corner $(3) --out $(4)
+# Release 1.2's own configuration already counts the frames
+POWER_WINDOWED := $(if $(filter 1.2,$(POWER_RELEASE)),--windowed)
+POWER_WINDOW = python3 checks/power_window.py $(1) --window $(2) --corner $(3) --out $(4) $(POWER_WINDOWED)
 # The sub-makes read the makefile that this one was started with
 POWER_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 POWER_GROUPS = python3 checks/power_groups.py $(1) --netlist $(2) $(POWER_LIBERTY) --settings flow/settings.tcl

@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--from-ns", type=int, default=FRAMES_FROM_NS,
                         help="start of the frames window (ns)")
     parser.add_argument("--out", required=True, help="the copy's path")
+    parser.add_argument("--windowed", action="store_true",
+                        help="the configuration's own power run is the frames from --from-ns; the copy replaces it")
     arguments = parser.parse_args()
 
     try:
@@ -115,7 +117,19 @@ def main():
         if power is None:
             raise CheckError(f"{source} has no [power] table")
         window = [key for key in WINDOW_KEYS if key in power]
-        if window:
+        if arguments.windowed:
+            # Only the frames window of the configuration's own run is taken
+            # out; any other is still an error
+            if window != ["from_ns"] or power["from_ns"] != arguments.from_ns:
+                raise CheckError(f"{source} has no power window of the frames from {arguments.from_ns} ns alone")
+            lines = text.splitlines()
+            headers, _ = table_lines(lines)
+            start = headers["power"][0] + 1
+            end = min([n for numbers in headers.values() for n in numbers if n >= start] + [len(lines)])
+            del lines[key_line(lines, start, end, "from_ns")]
+            text = "\n".join(lines) + "\n"
+            original = tomllib.loads(text)
+        elif window:
             raise CheckError(f"{source} already has a power window: {', '.join(window)}")
 
         # Included files add up, so a window or corner there could not be replaced

@@ -612,6 +612,60 @@ views are in ``views/1.1/`` and its hand-off in ``build/1.1/handoff/``
 (``make signoff`` builds both releases). The timing views and the sign-off
 figures of release 1.1 come from run |eco_run|.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function with clock gates at the units'
+enables, laid out anew on the same footprint to take back power. For the
+chip it is the same block: the outline, every pin with its layer, place and
+order, the supply pins, the port budgets and the constraints' exceptions
+are those of release 1.1, and the LEF abstract in ``views/1.2/`` has the
+same pins (the placed-design check compares every pin with release 1.1's
+abstract, and the sign-off's frozen check compares ports, pins, their
+order and the outline with release 1.1's final DEF). The IDCODE's version
+field is 3, so the chip reads ``0x3A5C0001``. ``NCOTRIM`` and every other
+instruction work as in release 1.1.
+
+Power for the chip's budget, of the workload run at the func mode, with
+the frames counted from 17,000 ns to the end of the run (runs r11 and r12):
+
+==========  ===================  ==============  =================
+Release     Window               Fast, 1.32 V    Typical, 1.20 V
+==========  ===================  ==============  =================
+1.1         whole run            97.9 mW         80.2 mW
+1.1         frames               105.2 mW        86.2 mW
+1.2         whole run            77.1 mW         63.2 mW
+1.2         frames               85.4 mW         70.0 mW
+==========  ===================  ==============  =================
+
+Over the frames at the fast corner release 1.2 drops 0.36% (4.69 mV) of
+the supply inside the block, and its worst grid item carries 80% of the
+current-density bar (run r12).
+
+The grid's drop and current density are set at the frames' power at the
+fast corner, the highest of these figures; the supply pins and their
+currents' shares are those of release 1.0 (`Supply pins`_).
+
+What changes for scan:
+
+- The 74 new gates take their test input from ``scan_en``, and
+  ``test_mode`` opens only release 1.0's three gates. While ``scan_en`` is
+  high every chain shifts as before. At a capture, with ``scan_en`` low and
+  ``test_mode`` high, a register behind a new gate loads only where its
+  enable, computed from the scanned state, opens the gate, so the pattern
+  generator must model the gates (``sg13g2_slgcp_1``, test input ``SCE``
+  on ``scan_en``).
+- The chains hold the same registers in a new order, stitched by location
+  in the new layout: 884 flops on chains 0 to 6, 885 on chain 7, both on
+  ``clk``, and 300 on chain 8, on ``ring_clk``.
+- No sign-off mode times the step of ``scan_en`` between shift and
+  capture; keep half a shift period between it and the next rising edge of
+  either clock, as before.
+
+The release's views are in ``views/1.2/`` and its hand-off in
+``build/1.2/handoff/``; its timing views and sign-off figures come from run
+r12.
+
 Hand-off views
 --------------
 
