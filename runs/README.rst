@@ -19,6 +19,9 @@ r07     f6139e0  sign-off pass   +0.757 ns   0          +0.101 ns   0         0 
 r08     2d9a2ab  release 1.0     +0.757 ns   0          +0.101 ns   0         0      2,153,343 um2
 r09     7a55534  sign-off pass   +0.716 ns   0          +0.101 ns   0         0      2,160,855 um2
 r10     77eadc3  release 1.1     +0.716 ns   0          +0.101 ns   0         0      2,160,855 um2
+r11     8ce8d79  power windows   n/a         n/a        n/a         n/a       n/a    n/a
+r12     0babb58  sign-off pass   +0.829 ns   0          +0.111 ns   0         0      2,190,641 um2
+r13     ddede0c  release 1.2     +0.829 ns   0          +0.111 ns   0         0      2,190,641 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -37,3 +40,11 @@ ECO on its database before fill; its row gives release 1.1's figures
 (``r09_release_1v1.rst``, with ``r09_paths.rst``).
 r10 is release 1.1: both layouts rebuilt from a clean checkout and signed
 off with the release bars (``r10_release_1v1.rst``).
+r11 measured releases 1.0 and 1.1 again over the workload's frames, by
+group, with drop and current density (``r11_power_windows.rst``). r12 is
+release 1.2, release 1.1's design with clock gates on a new layout of the
+same footprint, signed off with ``--record`` (``r12_release_1v2.rst``, with
+``r12_paths.rst``); its row gives release 1.2's figures.
+r13 is release 1.2: the three layouts rebuilt from a clean checkout, release
+1.0's and 1.1's as r10's and release 1.2's as r12's, and signed off with the
+release bars (``r13_release_1v2.rst``).
