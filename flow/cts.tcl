@@ -49,9 +49,11 @@ trunk_wire_rc
 # Trees
 set lifted [lift_fences]
 estimate_parasitics -placement
+hold_spares 0
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none \
   -buf_list [dict keys $tree_buffers] -root_buf $root_buffer {*}$tree_builder_options
 report_cts -out_file [report_file 4_1_cts_tree.rpt]
+hold_spares 1
 
 set lines [list [format "tree buffers %s, root %s; trunk wire %.3g kohm/um, %.3g pF/um" \
   [dict keys $tree_buffers] $root_buffer {*}$::trunk_rc]]

@@ -1103,3 +1103,117 @@ proc read_tree_constraints {} {
   read_constraints $::env(LAYOUT_SDC)
   set_propagated_clock [all_clocks]
 }
+
+# Rows inside a box, cut to it
+proc box_rows {x1 y1 x2 y2} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set low [expr {max([$box xMin], $origin_x + int(ceil(double($x1 - $origin_x) / $site)) * $site)}]
+    set high [expr {min([$box xMax], $origin_x + int(floor(double($x2 - $origin_x) / $site)) * $site)}]
+    lappend rows [dict create row $row y $origin_y height [$box dy] low $low high $high \
+      site $site origin $origin_x taken {}]
+  }
+  return $rows
+}
+
+# Nearest free spot of a row to the wanted centre, as a left edge, or
+# nothing. A gap that fits the cell starts at the wanted place or ends at a
+# neighbour, so those are the only candidates.
+proc row_spot {row width want_x} {
+  set site [dict get $row site]
+  set origin [dict get $row origin]
+  set first [expr {$origin + round(double($want_x - $width / 2 - $origin) / $site) * $site}]
+  set candidates [list $first]
+  foreach taken [dict get $row taken] {
+    lassign $taken x1 x2
+    lappend candidates [expr {$x1 - $width}] $x2
+  }
+  set best ""
+  set best_cost 0
+  foreach x $candidates {
+    if {$x < [dict get $row low] || $x + $width > [dict get $row high]} {
+      continue
+    }
+    set free 1
+    foreach taken [dict get $row taken] {
+      lassign $taken x1 x2
+      if {$x < $x2 && $x + $width > $x1} {
+        set free 0
+        break
+      }
+    }
+    set cost [expr {abs($x + $width / 2 - $want_x)}]
+    if {$free && ($best eq "" || $cost < $best_cost)} {
+      set best $x
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Nearest free spot to the wanted centre over the rows, taken for a width,
+# as the row's index and the left edge
+proc nearest_spot {rows_name width want_x want_y what} {
+  upvar $rows_name rows
+  set best ""
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    set row [lindex $rows $index]
+    set x [row_spot $row $width $want_x]
+    if {$x eq ""} {
+      continue
+    }
+    set cost [expr {abs($x + $width / 2 - $want_x) + abs([dict get $row y] + [dict get $row height] / 2 - $want_y)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $index $x]
+    }
+  }
+  if {$best eq ""} {
+    error "no free row for $what"
+  }
+  lassign $best cost index x
+  set row [lindex $rows $index]
+  dict lappend row taken [list $x [expr {$x + $width}]]
+  lset rows $index $row
+  return [list $index $x $cost]
+}
+
+# Fixes a cell on the free spot nearest to the wanted centre
+proc fix_beside {rows_name inst want_x want_y} {
+  upvar $rows_name rows
+  lassign [nearest_spot rows [[$inst getMaster] getWidth] $want_x $want_y [$inst getName]] index x cost
+  set row [lindex $rows $index]
+  $inst setOrient [[dict get $row row] getOrient]
+  $inst setLocation $x [dict get $row y]
+  $inst setPlacementStatus FIRM
+  return $cost
+}
+
+# Spare cells stay dont_touch but for the steps that join their clock,
+# reset and scan pins to the trees and chains
+proc hold_spares {state} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch $state
+    }
+  }
+}
+
+# Mouths of the SRAM channels: the first stretch of each channel from the
+# west, where every wire of a pair's wrappers leaves
+proc channel_mouth_boxes {} {
+  set channels [sram_channels]
+  set boxes {}
+  for {set pair 0} {$pair < 6} {incr pair} {
+    set upper [[dict get $channels [expr {2 * $pair}]] getBBox]
+    set lower [[dict get $channels [expr {2 * $pair + 1}]] getBBox]
+    set x1 [expr {[$upper xMin] - [dbu $::macro_halo]}]
+    lappend boxes [list $x1 [$lower yMax] [expr {$x1 + [dbu $::channel_mouth]}] [$upper yMin]]
+  }
+  return $boxes
+}

@@ -21,92 +21,11 @@ proc signal_inputs {inst} {
   return $inputs
 }
 
-# Rows inside a box, cut to it
-proc box_rows {x1 y1 x2 y2} {
-  set rows {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
-      continue
-    }
-    set site [[$row getSite] getWidth]
-    lassign [$row getOrigin] origin_x origin_y
-    set low [expr {max([$box xMin], $origin_x + int(ceil(double($x1 - $origin_x) / $site)) * $site)}]
-    set high [expr {min([$box xMax], $origin_x + int(floor(double($x2 - $origin_x) / $site)) * $site)}]
-    lappend rows [dict create row $row y $origin_y height [$box dy] low $low high $high \
-      site $site origin $origin_x taken {}]
-  }
-  return $rows
-}
-
 proc channel_rows {region} {
   set fence [lindex [$region getBoundaries] 0]
   return [box_rows [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]
 }
 
-# Nearest free spot of a row to the wanted centre, as a left edge, or
-# nothing. A gap that fits the cell starts at the wanted place or ends at a
-# neighbour, so those are the only candidates.
-proc row_spot {row width want_x} {
-  set site [dict get $row site]
-  set origin [dict get $row origin]
-  set first [expr {$origin + round(double($want_x - $width / 2 - $origin) / $site) * $site}]
-  set candidates [list $first]
-  foreach taken [dict get $row taken] {
-    lassign $taken x1 x2
-    lappend candidates [expr {$x1 - $width}] $x2
-  }
-  set best ""
-  set best_cost 0
-  foreach x $candidates {
-    if {$x < [dict get $row low] || $x + $width > [dict get $row high]} {
-      continue
-    }
-    set free 1
-    foreach taken [dict get $row taken] {
-      lassign $taken x1 x2
-      if {$x < $x2 && $x + $width > $x1} {
-        set free 0
-        break
-      }
-    }
-    set cost [expr {abs($x + $width / 2 - $want_x)}]
-    if {$free && ($best eq "" || $cost < $best_cost)} {
-      set best $x
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
-# Fixes a cell on the free spot nearest to the wanted centre
-proc fix_beside {rows_name inst want_x want_y} {
-  upvar $rows_name rows
-  set width [[$inst getMaster] getWidth]
-  set best ""
-  for {set index 0} {$index < [llength $rows]} {incr index} {
-    set row [lindex $rows $index]
-    set x [row_spot $row $width $want_x]
-    if {$x eq ""} {
-      continue
-    }
-    set cost [expr {abs($x + $width / 2 - $want_x) + abs([dict get $row y] + [dict get $row height] / 2 - $want_y)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $index $x]
-    }
-  }
-  if {$best eq ""} {
-    error "no free row for [$inst getName]"
-  }
-  lassign $best cost index x
-  set row [lindex $rows $index]
-  $inst setOrient [[dict get $row row] getOrient]
-  $inst setLocation $x [dict get $row y]
-  $inst setPlacementStatus FIRM
-  dict lappend row taken [list $x [expr {$x + $width}]]
-  lset rows $index $row
-  return $cost
-}
 
 # Cells that belong at the pins
 # The read-capture register is the flop whose D an A_DOUT pin drives. The

@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] helpers.tcl]
 open_stage 2_7_pin_registers
 set block [ord::get_db_block]
 
+# Spare clusters and banks, fixed before the placement
+set spares [expr {$spare_cluster_pitch > 0}]
+if {$spares} {
+  source [file join [file dirname [info script]] spares.tcl]
+  lassign [place_spares] spare_table spare_lines
+}
+
 # Timing is left out here, since the scan chains and the enable tree change
 # the netlist next
 global_placement -density $place_density
@@ -41,6 +48,12 @@ dict for {label target} $targets {
   }
   lappend lines [format "%s: %d cells moved %+.0f um to a centre at y %.0f um" $label [llength $cells] \
     [um $shift] [um $target]]
+}
+
+# Version cells beside their capture registers, and the spare table
+if {$spares} {
+  lappend spare_table {*}[place_version_cells]
+  lappend lines {*}[write_spare_table $spare_table $spare_lines]
 }
 
 # North pins

@@ -3,9 +3,24 @@ source [file join [file dirname [info script]] helpers.tcl]
 
 open_stage 3_2_scan_stitch
 
+# Channel mouths thinned where a release asks for it, so that their rails,
+# which have no vias up there, feed fewer cells. The blockages go after the
+# placement, since the legalizer refuses fixed cells under them.
+set mouth_blockages {}
+if {$mouth_density > 0} {
+  foreach box [channel_mouth_boxes] {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$box]
+    $blockage setMaxDensity [expr {100.0 * $mouth_density}]
+    lappend mouth_blockages $blockage
+  }
+}
+
 # The placer sizes and buffers as it weighs nets by timing, and keeps those
 # repairs: the netlist from synthesis leaves long and wide nets unbuffered
 global_placement -incremental -timing_driven -density $place_density
+foreach blockage $mouth_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Scan enable tree
 # The placer draws each tree buffer towards the few pins of the net that

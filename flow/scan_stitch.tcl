@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] helpers.tcl]
 open_stage 3_1_place_first
 set block [ord::get_db_block]
 set db [ord::get_db]
+hold_spares 0
 set clocks [registers_by_clock]
 
 # Scan flops of each chain clock
@@ -471,6 +472,7 @@ foreach {drivers cone_ends} $isolated_loads {
   lappend isolation_lines $line
 }
 
+hold_spares 1
 connect_supplies
 
 # Chain report

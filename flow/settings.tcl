@@ -182,6 +182,36 @@ set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_buffer_prefix reset_tree_buffer_
 set isolated_loads {}
 set isolation_buffer sg13g2_buf_1
-if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
-  source $::env(LAYOUT_SETTINGS)
+
+# Spare cells, none by default
+# A release that plans them sets the cluster and bank pitches; the cells,
+# their ties and the loads of each tie stay as below.
+set spare_cluster_pitch 0
+set spare_cluster_reach 100.0
+set spare_cluster_cells {
+  inv sg13g2_inv_1 buf sg13g2_buf_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
+  aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1
+}
+set spare_cluster_ties {tielo_a sg13g2_tielo L_LO tielo_b sg13g2_tielo L_LO tiehi sg13g2_tiehi L_HI}
+set spare_cluster_loads {
+  tielo_a {inv/A buf/A nor2/A nor2/B oai21/A1 oai21/A2 oai21/B1}
+  tielo_b {xor2/A xor2/B mux2/A0 mux2/A1 mux2/S}
+  tiehi {nand2/A nand2/B aoi21/A1 aoi21/A2 aoi21/B1}
+}
+set spare_bank_pitch 0
+set spare_bank_reach 0
+set spare_bank_flops 8
+set spare_bank_flop sg13g2_sdfrbpq_1
+set spare_banks_per_site 2
+set spare_sample_step 20.0
+set spare_edge_clearance 80.0
+set spare_area_share 3.0
+set version_cell_name {}
+set version_capture_pattern {}
+set mouth_density 0
+
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  foreach release_settings $::env(LAYOUT_SETTINGS) {
+    source $release_settings
+  }
 }

@@ -196,6 +196,7 @@ proc register_arrivals {} {
 if {![regexp {slow insertion \S+ to \S+ ns, mean \S+, skew (\S+);} [lindex $before_taps 0] -> skew_untapped]} {
   error "no skew in [lindex $before_taps 0]"
 }
+set planned_levels $levels
 for {set round 0} {$round < 2 * [dict size $taps]} {incr round} {
   estimate_parasitics -placement
   lassign [register_arrivals] skew latest
@@ -228,6 +229,47 @@ for {set round 0} {$round < 2 * [dict size $taps]} {incr round} {
   lappend lines [format "SRAMs %d and %d: tap climbs to level %d, on %s, for %.3f ns of added skew" \
     [expr {2 * $climber}] [expr {2 * $climber + 1}] $level $name [expr {$skew - $skew_untapped}]]
   puts [lindex $lines end]
+}
+
+# Search where the climb fails
+# Climbing can take a tap onto a net whose registers then run late. Where
+# the taps still add more than the bar, each pair in turn takes the level,
+# from the root down to the one it planned, that leaves the least skew,
+# until a round changes nothing.
+estimate_parasitics -placement
+lassign [register_arrivals] best_skew
+if {$best_skew - $skew_untapped > $sram_tap_skew} {
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    dict for {pair planned} $planned_levels {
+      set current [dict get $levels $pair]
+      set best_level $current
+      for {set level 1} {$level <= $planned} {incr level} {
+        if {$level == $current || ![hang_tap $pair $level]} {
+          continue
+        }
+        estimate_parasitics -placement
+        lassign [register_arrivals] skew
+        if {$skew < $best_skew - 0.001} {
+          set best_skew $skew
+          set best_level $level
+        }
+      }
+      hang_tap $pair $best_level
+      if {$best_level != $current} {
+        set changed 1
+        dict set levels $pair $best_level
+        set name [[[lindex [dict get $tap_inputs $pair] 1] getNet] getName]
+        dict set taps $pair $name
+        lappend lines [format "SRAMs %d and %d: tap moves to level %d, on %s, for %.3f ns of added skew" \
+          [expr {2 * $pair}] [expr {2 * $pair + 1}] $best_level $name [expr {$best_skew - $skew_untapped}]]
+        puts [lindex $lines end]
+      }
+    }
+    if {!$changed || $best_skew - $skew_untapped <= $sram_tap_skew} {
+      break
+    }
+  }
 }
 
 # Legal places

@@ -1,0 +1,31 @@
+# Layout settings of release 1.3, after flow/settings_1v2.tcl
+
+# Spare gate clusters
+# A square grid whose half diagonal is 100 um puts every point of the cell
+# area within 100 um of a cluster; the grid is spread evenly over the core.
+set spare_cluster_pitch [expr {100.0 * sqrt(2.0)}]
+
+# Spare flop banks
+# Two banks of eight flops make a site, which holds one 16-bit register;
+# every point of the cell area lies within 600 um of a site, which keeps
+# the spare area under 3% of the standard cells.
+set spare_bank_reach 600.0
+set spare_bank_pitch [expr {$spare_bank_reach * sqrt(2.0)}]
+
+# Version field
+# The tie pairs of the IDCODE's version bits, beside the capture register
+# of each bit
+set version_cell_name {u_tap_controller.g_version\[%d\].u_version_bit.%s}
+set version_capture_pattern {u_tap_controller.dr_shift\\\[%d\\\]*}
+
+# Channel mouths at most this dense at global placement: release 1.2's
+# worst Metal1 rail fed the dense logic at a mouth, where the rails have no
+# vias up for 200 um
+set mouth_density 0.45
+
+# Global routing reserve
+# The rail via stacks of the strap at x = 805 um take a third of the upright
+# tracks in the corridor west of the SRAM column, where the channels' read
+# data run north to the lanes; with the spares in place the global routes
+# went one or two tracks over there. The upright layers keep back less.
+set global_route_adjustment {Metal2 0.25 Metal3 0.3 Metal4 0.15 Metal5 0.2}
