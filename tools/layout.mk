@@ -12,12 +12,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 LAYOUT_HOOKS := tools/layout_hooks.tcl
-# A later release's settings, sourced after flow/settings.tcl; none keeps
-# release 1.0's layout
+# A later release's settings files, sourced in turn after flow/settings.tcl;
+# none keeps release 1.0's layout
 LAYOUT_SETTINGS ?=
 LAYOUT_COMMON := flow/settings.tcl flow/helpers.tcl $(LAYOUT_HOOKS) $(LAYOUT_SETTINGS)
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+  LAYOUT_SETTINGS="$(LAYOUT_SETTINGS)"
 
 # One laypnr step
 define layout_step
@@ -28,13 +28,14 @@ endef
 
 # Content stamps of the scripts, made by the including Makefile's content_rule
 $(eval $(call content_rule,flow_common,$(LAYOUT_COMMON)))
-$(eval $(call content_rule,constraints,$(wildcard constraints/*.sdc)))
+# The constraints of the release that is laid out, beside its flow file
+$(eval $(call content_rule,constraints,$(wildcard $(dir $(LAYOUT_SDC))*.sdc)))
 $(eval $(call content_rule,flow_floorplan,flow/floorplan.tcl))
 $(eval $(call content_rule,flow_macros,flow/macros.tcl))
 $(eval $(call content_rule,flow_pin_registers,flow/pin_registers.tcl))
 $(eval $(call content_rule,flow_pins,flow/pins.tcl flow/pin_order.txt))
 $(eval $(call content_rule,flow_place_detail,flow/place_detail.tcl))
-$(eval $(call content_rule,flow_place_first,flow/place_first.tcl))
+$(eval $(call content_rule,flow_place_first,flow/place_first.tcl flow/spares.tcl))
 $(eval $(call content_rule,flow_place_global,flow/place_global.tcl))
 $(eval $(call content_rule,flow_power,flow/power.tcl))
 $(eval $(call content_rule,flow_scan_stitch,flow/scan_stitch.tcl))
@@ -183,7 +184,7 @@ $(LAYOUT)/%.def: $(LAYOUT)/%.odb
 
 # Placed-design check
 LAYOUT_CHECK = CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(LAYOUT)/2_1_floorplan.def LAYOUT_SDC=$(LAYOUT_SDC) \
-  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_placed.tcl
+  LAYOUT_SETTINGS="$(LAYOUT_SETTINGS)" $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_placed.tcl
 
 layout-check: $(LAYOUT)/3_4_place_detail.def $(LAYOUT)/2_1_floorplan.def
 	$(call LAYOUT_CHECK,$<) > $(LAYOUT)/logs/check_placed.log 2>&1 || { tail -40 $(LAYOUT)/logs/check_placed.log; exit 1; }

@@ -23,7 +23,8 @@ EQ_WALL_S ?= 3600
 
 .PHONY: synth equivalence synth-settings
 
-$(eval $(call content_rule,synth_inputs,tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)))
+# The constraints of the release that is built, beside its flow file
+$(eval $(call content_rule,synth_inputs,tools/synth.tcl $(RTL_FILES) $(wildcard $(dir $(SYNTH_SDC))*.sdc)))
 
 synth: $(SYNTH_NETLIST)
 
