@@ -31,6 +31,7 @@ include tools/gatesim.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/release_1v2.mk
+include tools/release_1v3.mk
 include checks/power.mk
 include checks/estimate.mk
 
