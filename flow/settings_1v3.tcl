@@ -6,11 +6,14 @@
 set spare_cluster_pitch [expr {100.0 * sqrt(2.0)}]
 
 # Spare flop banks
-# Two banks of eight flops make a site, which holds one 16-bit register;
-# every point of the cell area lies within 600 um of a site, which keeps
-# the spare area under 3% of the standard cells.
-set spare_bank_reach 600.0
-set spare_bank_pitch [expr {$spare_bank_reach * sqrt(2.0)}]
+# Two banks of eight flops make a site, which holds one 16-bit register.
+# The sites stand in a line along the SRAM column's west edge: a bank in a
+# channel took the room of the wrapper logic there, which then overflowed
+# the global routes. Every point of the cell area, the channels' east ends
+# too, lies within 850 um of a site, and the spares stay under 3% of the
+# standard cells.
+set spare_bank_reach 850.0
+set spare_bank_pitch 750.0
 
 # Version field
 # The tie pairs of the IDCODE's version bits, beside the capture register
@@ -28,4 +31,8 @@ set mouth_density 0.45
 # tracks in the corridor west of the SRAM column, where the channels' read
 # data run north to the lanes; with the spares in place the global routes
 # went one or two tracks over there. The upright layers keep back less.
-set global_route_adjustment {Metal2 0.25 Metal3 0.3 Metal4 0.15 Metal5 0.2}
+set global_route_adjustment {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.2}
+
+# Metal-only trial: the moved register stands at most this far from the
+# bank that takes it, along x and y
+set trial_reach 200.0

@@ -103,10 +103,11 @@ proc edge_clearance {x y keep_outs} {
 
 # Grid points at no more than the pitch over the core, less those on an
 # SRAM; then, while a sample of the cell area lies beyond the reach, a
-# point at the farthest one
-proc spare_points {pitch reach samples} {
+# point at the farthest one. A kind that stays out of the SRAM column takes
+# one line of points along its west edge instead of the grid.
+proc spare_points {pitch reach samples {west_only 0}} {
   set core [[ord::get_db_block] getCoreArea]
-  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+  set columns [expr {$west_only ? 1 : int(ceil(double([$core dx]) / $pitch))}]
   set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
   set step_x [expr {double([$core dx]) / $columns}]
   set step_y [expr {double([$core dy]) / $lines}]
@@ -116,20 +117,39 @@ proc spare_points {pitch reach samples} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {round([$core xMin] + ($column + 0.5) * $step_x)}]
       set y [expr {round([$core yMin] + ($line + 0.5) * $step_y)}]
-      if {![in_boxes $x $y $keep_outs]} {
+      if {$west_only} {
+        lappend points [list [west_of_column [$core xMax] $keep_outs] $y]
+      } elseif {![in_boxes $x $y $keep_outs]} {
         lappend points [list [edge_clearance $x $y $keep_outs] $y]
       }
     }
   }
+  set points [lsort -unique $points]
   set grid [llength $points]
   while {1} {
     lassign [farthest_sample $samples $points] distance x y
     if {$distance <= $reach} {
       break
     }
-    lappend points [list [edge_clearance $x $y $keep_outs] [channel_middle $x $y $keep_outs]]
+    if {$west_only} {
+      set point [list [west_of_column $x $keep_outs] $y]
+    } else {
+      set point [list [edge_clearance $x $y $keep_outs] [channel_middle $x $y $keep_outs]]
+    }
+    if {[lindex [farthest_sample [list [list $x $y]] [list $point]] 0] > $reach} {
+      error [format "no point within %.0f um of the cell area at (%.1f, %.1f) um" [um $reach] [um $x] [um $y]]
+    }
+    lappend points $point
   }
   return [list $points $grid]
+}
+
+# The west edge of the SRAM column, less the clearance, for a point that
+# lies east of it
+proc west_of_column {x keep_outs} {
+  set west [lindex [lsort -integer [lmap box $keep_outs {lindex $box 0}]] 0]
+  set limit [expr {$west - [dbu $::spare_edge_clearance]}]
+  return [expr {min($x, $limit)}]
 }
 
 # Rows of the core with every fixed cell and SRAM keep-out taken
@@ -192,8 +212,14 @@ proc new_cell {master name} {
   return [odb::dbInst_create $block $cell $name]
 }
 
+# A net takes a name of its own: a netlist reader refuses a net and a cell
+# of one name
 proc new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    error "the name $name is taken"
+  }
+  return [odb::dbNet_create $block $name]
 }
 
 proc tie_pins {net pins} {
@@ -266,7 +292,7 @@ proc place_spares {} {
     }
     fix_strip rows $cells $x $y $prefix
     foreach {tie master pin} $::spare_cluster_ties {
-      set net [new_net ${prefix}_$tie]
+      set net [new_net ${prefix}_${tie}_net]
       [[$block findInst ${prefix}_$tie] findITerm $pin] connect $net
       tie_pins $net [lmap load [dict get $::spare_cluster_loads $tie] {string cat ${prefix}_ $load}]
     }
@@ -296,7 +322,7 @@ proc place_spares {} {
     set scan_net [new_net scan_en]
     [$block findBTerm scan_en] connect $scan_net
   }
-  lassign [spare_points [dbu $::spare_bank_pitch] [dbu $::spare_bank_reach] $samples] sites bank_grid
+  lassign [spare_points [dbu $::spare_bank_pitch] [dbu $::spare_bank_reach] $samples 1] sites bank_grid
   lassign [farthest_sample $samples $sites] bank_reach bank_x bank_y
   set bank 0
   set row_height [dict get [lindex $rows 0] height]
@@ -325,10 +351,10 @@ proc place_spares {} {
       [$gate findITerm GCLK] connect $gclk
       [$gate findITerm CLK] connect $clock_net
       [$gate findITerm SCE] connect $scan_net
-      set net_a [new_net ${prefix}_tielo_a]
+      set net_a [new_net ${prefix}_tielo_a_net]
       [$low_a findITerm L_LO] connect $net_a
       [$gate findITerm GATE] connect $net_a
-      set net_b [new_net ${prefix}_tielo_b]
+      set net_b [new_net ${prefix}_tielo_b_net]
       [$low_b findITerm L_LO] connect $net_b
       set count 0
       foreach flop $flops {
@@ -351,7 +377,7 @@ proc place_spares {} {
       incr bank
     }
   }
-  lappend lines [format "flop banks: %d of %d flops, %d to a site at %d sites (%d on a grid of at most %.1f um),\
+  lappend lines [format "flop banks: %d of %d flops, %d to a site at %d sites (%d at most %.1f um apart along the SRAM column's west edge),\
     every sample of the cell area within %.1f um of a site (farthest at (%.1f, %.1f) um)" $bank $::spare_bank_flops \
     $::spare_banks_per_site [llength $sites] $bank_grid $::spare_bank_pitch [um $bank_reach] [um $bank_x] [um $bank_y]]
   return [list $table $lines]
@@ -398,8 +424,13 @@ proc write_spare_table {table lines} {
   }
   close $file
 
-  # Area against the cells of the netlist
+  # Area against the standard cells of the netlist, each scan flop counted
+  # as the plain flop that synthesis wrote
   set block [ord::get_db_block]
+  set plain {}
+  foreach {plain_name scan_name} $::scan_twins {
+    dict set plain $scan_name [[ord::get_db] findMaster $plain_name]
+  }
   set spare_area 0
   set cell_area 0
   foreach inst [$block getInsts] {
@@ -407,12 +438,14 @@ proc write_spare_table {table lines} {
     if {[$master isBlock]} {
       continue
     }
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[string match spare_* [$inst getName]]} {
-      set spare_area [expr {$spare_area + $area}]
-    } else {
-      set cell_area [expr {$cell_area + $area}]
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+      continue
     }
+    if {[dict exists $plain [$master getName]]} {
+      set master [dict get $plain [$master getName]]
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
   set square [expr {double([dbu 1]) * [dbu 1]}]
   set macro_area 0
@@ -421,11 +454,14 @@ proc write_spare_table {table lines} {
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy]}]
-  lappend lines [format "spare area %.0f um2, %.2f%% of the %.0f um2 of standard cells beside them" \
+  lappend lines [format "spare area %.0f um2, %.2f%% of the netlist's %.0f um2 of standard cells" \
     [expr {$spare_area / $square}] [expr {100.0 * $spare_area / $cell_area}] [expr {$cell_area / $square}]]
   lappend lines [format "utilization with the spares %.2f%%, without them %.2f%% (cells and SRAMs over the core)" \
     [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}] \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  foreach line $lines {
+    puts $line
+  }
   if {100.0 * $spare_area / $cell_area > $::spare_area_share} {
     error "spares take more than $::spare_area_share% of the standard-cell area"
   }

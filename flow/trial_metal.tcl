@@ -1,0 +1,294 @@
+# Metal-only change on a copy of release 1.3's routed database: the version
+# from 4 to 5, and one register bit with its next-state gate moved onto a
+# bank flop and a cluster gate nearby. No cell is added, removed, moved or
+# resized; only connections and their wires change.
+source [file join [file dirname [info script]] helpers.tcl]
+
+open_stage 7_0_start 1
+set block [ord::get_db_block]
+set_routing_layers -signal $route_layer_low-$route_layer_high -clock $clock_trunk_low-$clock_trunk_high
+rule_clock_trunks
+foreach {layer adjustment} $global_route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# The released cells, their places and the pins of every net
+set released {}
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set lines {}
+
+proc find {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name"
+  }
+  return $inst
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Version 5
+# Bit 0's capture logic leaves the tie-low for the tie-high beside it.
+set high [find [format $version_cell_name 0 u_high]]
+set low [find [format $version_cell_name 0 u_low]]
+set low_net [[$low findITerm L_LO] getNet]
+set high_iterm [$high findITerm L_HI]
+set high_net [$high_iterm getNet]
+if {$high_net eq "NULL"} {
+  set high_net [odb::dbNet_create $block "[$high getName]_net"]
+  $high_iterm connect $high_net
+}
+set readers [lmap iterm [$low_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $readers] != 1} {
+  error "version bit 0's tie-low has [llength $readers] readers"
+}
+foreach iterm $readers {
+  move_pin $iterm $high_net
+}
+lappend lines "version: bit 0's capture logic [[[lindex $readers 0] getInst] getName] moved from the tie-low to the tie-high"
+
+# The moved bit
+# A register of the free clk tree on the datapath reset, loaded every cycle
+# by one gate of a cluster's kinds whose output it alone reads, whose inputs
+# leave room under the fanout limit, and which stands near a bank and a
+# cluster, is taken: the nearest such one.
+set kinds {
+  sg13g2_inv_1 inv sg13g2_buf_1 buf sg13g2_nand2_1 nand2 sg13g2_nor2_1 nor2 sg13g2_a21oi_1 aoi21
+  sg13g2_o21ai_1 oai21 sg13g2_xor2_1 xor2 sg13g2_mux2_1 mux2
+}
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc on_free_tree {register} {
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    if {[is_clock_gate $driver]} {
+      return 0
+    }
+    set net [[signal_input $driver] getNet]
+  }
+  return 0
+}
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_bank_(\d+)_flop_(\d+)$} [$inst getName] -> bank flop]} {
+    dict lappend banks $bank $inst
+  }
+}
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_cluster_(\d+)_([a-z0-9]+)$} [$inst getName] -> cluster role]} {
+    dict set clusters $cluster $role $inst
+  }
+}
+
+set best ""
+foreach register [$block getInsts] {
+  set name [$register getName]
+  if {[[$register getMaster] getName] ne $spare_bank_flop || [string match spare_* $name]
+      || ![string match {*$_DFF_PN0_} $name]} {
+    continue
+  }
+  set reset_driver [driver_inst [[$register findITerm RESET_B] getNet]]
+  if {$reset_driver eq "" || ![string match "${reset_buffer_prefix}*" [$reset_driver getName]]} {
+    continue
+  }
+  set gate [driver_inst [[$register findITerm D] getNet]]
+  if {$gate eq "" || ![dict exists $kinds [[$gate getMaster] getName]]} {
+    continue
+  }
+  if {[load_count [[output_iterm $gate] getNet]] != 1} {
+    continue
+  }
+  set roomy 1
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [load_count $net] >= $fanout_limit || [llength [$net getBTerms]] > 0
+          || [string match *tie* [[driver_inst $net] getMaster] getName]]} {
+        set roomy 0
+      }
+    }
+  }
+  if {!$roomy || ![on_free_tree $register]} {
+    continue
+  }
+  set functional 0
+  foreach iterm [[[$register findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      incr functional
+    }
+  }
+  if {$functional == 0 || $functional >= $fanout_limit} {
+    continue
+  }
+  lassign [inst_center $register] rx ry
+  dict for {bank flops} $banks {
+    set flop [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] 0]
+    lassign [inst_center $flop] fx fy
+    set to_bank [expr {abs($rx - $fx) + abs($ry - $fy)}]
+    if {$to_bank > [dbu $trial_reach]} {
+      continue
+    }
+    set role [dict get $kinds [[$gate getMaster] getName]]
+    dict for {cluster members} $clusters {
+      lassign [inst_center [dict get $members $role]] cx cy
+      set cost [expr {$to_bank + abs($cx - $fx) + abs($cy - $fy) + abs($cx - $rx) + abs($cy - $ry)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $register $gate $bank $flop $cluster $role]
+      }
+    }
+  }
+}
+if {$best eq ""} {
+  error "no register of the free clock tree lies within $trial_reach um of a bank"
+}
+lassign $best cost register gate bank flop cluster role
+set spare [dict get $clusters $cluster $role]
+set bank_gate [find spare_bank_${bank}_gate]
+set tie_high [dict get $clusters $cluster tiehi]
+lappend lines [format "moved bit: %s with its next-state gate %s (%s) onto %s and %s, bank %d's gate enabled from %s" \
+  [$register getName] [$gate getName] [[$gate getMaster] getName] [$flop getName] [$spare getName] $bank [$tie_high getName]]
+
+# Spare gate inputs from the old gate's input nets, pin for pin
+foreach iterm [$gate getITerms] {
+  if {[$iterm isInputSignal]} {
+    move_pin [$spare findITerm [[$iterm getMTerm] getName]] [$iterm getNet]
+  }
+}
+set spare_output [output_iterm $spare]
+set next_net [$spare_output getNet]
+if {$next_net eq "NULL"} {
+  set next_net [odb::dbNet_create $block "[$spare getName]_net"]
+  $spare_output connect $next_net
+}
+move_pin [$flop findITerm D] $next_net
+
+# The bank's gate opens every cycle; its clock pin stays on its leaf
+move_pin [$bank_gate findITerm GATE] [[output_iterm $tie_high] getNet]
+
+# The register's readers move to the bank flop; the register itself stays
+# on its chain
+set flop_q [[$flop findITerm Q] getNet]
+set moved 0
+foreach iterm [[[$register findITerm Q] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+    move_pin $iterm $flop_q
+    incr moved
+  }
+}
+lappend lines "moved bit: $moved readers now on [$flop getName]/Q"
+foreach net [list $next_net $flop_q [[output_iterm $tie_high] getNet]] {
+  if {[load_count $net] > $fanout_limit} {
+    error "[$net getName] now drives [load_count $net] pins, over the fanout limit"
+  }
+}
+
+# Nothing but connections changed
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $released $name]} {
+    error "a cell was added: $name"
+  }
+  if {[dict get $released $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    error "$name was moved or resized"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $released]} {
+  error "a cell was removed"
+}
+
+# Routing of the touched nets
+set touched {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]]
+      || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+    lappend touched $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+set violations [file normalize [report_file 8_1_route_drc.rpt]]
+detailed_route -bottom_routing_layer $route_layer_low -top_routing_layer $route_layer_high \
+  -output_drc $violations -verbose 1
+lappend lines "nets rerouted: [llength $touched] ([join [lsort [lmap net $touched {$net getName}]] {, }])"
+
+# Layers of the touched nets' new wires
+set layers {}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [[$shape getTechLayer] getName]
+    dict incr layers $layer
+  }
+}
+lappend lines "layers of the rerouted wires: [lsort [dict keys $layers]]"
+lappend lines {*}[routed_figures 8_1_metal]
+
+write_db [layout_file final odb]
+write_def [layout_file final def]
+write_verilog [layout_file final v]
+
+# Slack of the moved bit at both corners, on extracted wires
+extract_routed 8_1_metal
+foreach corner {slow fast} {
+  foreach {side pin} [list max [$flop getName]/D min [$flop getName]/D] {
+    set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
+    if {$path eq ""} {
+      error "no path to $pin"
+    }
+    lappend lines [format "moved bit: %s %s slack into %s %.3f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+      $pin [get_property $path slack]]
+  }
+  set path [lindex [find_timing_paths -from [$flop getName]/CLK -path_delay max -corner $corner] 0]
+  lappend lines [format "moved bit: %s setup slack from %s %.3f ns" $corner [$flop getName] [get_property $path slack]]
+}
+lappend lines {*}[report_stage_timing 8_1_metal]
+write_summary 8_1_metal $lines
