@@ -35,9 +35,9 @@ include tools/release_1v3.mk
 include checks/power.mk
 include checks/estimate.mk
 
-.PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-layout ci-layout-1v2 cases cases-check docs-check bench signoff \
-  signoff-layouts signoff-1v0 signoff-own signoff-early release \
-  readme-picture readme-picture-1v2 clean
+.PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-layout ci-layout-1v2 ci-layout-1v3 \
+  cases cases-check docs-check bench signoff signoff-layouts signoff-1v0 signoff-own signoff-early release \
+  readme-picture readme-picture-1v2 readme-picture-1v3 clean
 
 all: layout
 
@@ -67,9 +67,11 @@ signoff-early: $(LAYOUT)/3_4_place_detail.def
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command
 # in every mode and corner, then the project's own checks of the final
 # layout; then the same for release 1.1, the ECO on that layout (see
-# tools/eco.mk), and for release 1.2, a new layout of release 1.1's design
-# with clock gates (see tools/release_1v2.mk), one whole sign-off at a
-# time. A miss listed in signoff/pending leaves the verdict open.
+# tools/eco.mk), for release 1.2, a new layout of release 1.1's design with
+# clock gates (see tools/release_1v2.mk), and for release 1.3, release
+# 1.2's design with spare cells and the version in metal (see
+# tools/release_1v3.mk), one whole sign-off at a time. A miss listed in
+# signoff/pending leaves the verdict open.
 # The timing views and the LEF are built first, since the run compares them
 # with the committed ones. SIGNOFF_ARGS = --record rewrites runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc
@@ -77,20 +79,22 @@ SIGNOFF_ARGS ?=
 FINAL := $(LAYOUT)/final
 
 signoff:
-	@echo "signoff: layouts of releases 1.0 and 1.2 from $$(date +%T)"
-	$(MAKE) r12-src
-	$(MAKE) -j2 --output-sync=target signoff-layouts
+	@echo "signoff: layouts of releases 1.0, 1.2 and 1.3 from $$(date +%T)"
+	$(MAKE) r13-src
+	$(MAKE) -j3 --output-sync=target signoff-layouts
 	@echo "signoff: release 1.0 from $$(date +%T)"
 	$(MAKE) signoff-1v0
 	@echo "signoff: release 1.1 from $$(date +%T)"
 	$(MAKE) eco-signoff
 	@echo "signoff: release 1.2 from $$(date +%T)"
 	$(MAKE) r12-signoff
+	@echo "signoff: release 1.3 from $$(date +%T)"
+	$(MAKE) r13-signoff
 	@echo "signoff: done at $$(date +%T)"
 
-# Release 1.2's synthesis and layout need only committed files, so they
-# build beside release 1.0's
-signoff-layouts: gds handoff-views r12-views
+# Releases 1.2 and 1.3 need only committed files for their synthesis and
+# layout, so they build beside release 1.0's
+signoff-layouts: gds handoff-views r12-views r13-views
 
 signoff-1v0: gds handoff-views
 	$(MAKE) supply-sources CHECKS_DEF=$(FINAL).def
@@ -112,8 +116,9 @@ signoff-own:
 # chains of releases 1.0 and 1.2. The patched copies come first, since
 # several of these build on them.
 ci:
-	$(MAKE) r12-src
-	$(MAKE) -j5 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-layout ci-layout-1v2 SIGNOFF_CORES=3
+	$(MAKE) r13-src
+	$(MAKE) -j7 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-layout \
+	  ci-layout-1v2 ci-layout-1v3 SIGNOFF_CORES=2
 
 ci-function: cases-check docs-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_CORES)
@@ -130,6 +135,23 @@ ci-function-1v2: r12-src
 	cd $(R12_SRC) && python3 model/make_cases.py --check
 	$(MAKE) --no-print-directory r12-function
 	$(MAKE) --no-print-directory r12-rtl-proof
+
+# Release 1.3's bench, coverage and mutants on its patched copy, and the
+# unit bench of the lanes' configuration compare with its mutant
+ci-function-1v3: r13-src
+	cd $(R13_SRC) && python3 model/make_cases.py --check
+	$(MAKE) --no-print-directory r13-function
+	$(MAKE) --no-print-directory r13-unit
+
+# Release 1.3's synthesis and layout through placement, the placed-design
+# check with its damaged copies and the spare count with its missing
+# cluster, the version swap that the IDCODE check must catch, the proof of
+# the placed netlist and the early sign-off
+ci-layout-1v3:
+	$(MAKE) --no-print-directory r13-layout-check
+	$(MAKE) --no-print-directory r13-version-swap
+	$(MAKE) --no-print-directory r13-equivalence
+	$(MAKE) --no-print-directory r13-early
 
 # Release 1.2's synthesis and layout through placement, the placed-design
 # check with its damaged copies, the proof of the placed netlist and the
@@ -156,6 +178,12 @@ readme-picture-1v2: $(R12_LAYOUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/layout_1v2.png PICTURE_RESOLUTION=4.0 \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(R12_LAYOUT)/logs/readme_picture.log 2>&1
 	@test -s doc/images/layout_1v2.png
+
+# Release 1.3's routed layout, committed beside it
+readme-picture-1v3: $(R13_LAYOUT)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/layout_1v3.png PICTURE_RESOLUTION=4.0 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(R13_LAYOUT)/logs/readme_picture.log 2>&1
+	@test -s doc/images/layout_1v3.png
 
 clean:
 	rm -rf $(BUILD)/*
