@@ -110,7 +110,7 @@ foreach flop $flops {
   lappend from [get_pins [$flop getName]/CLK]
 }
 set failures 0
-foreach {corner side label} {slow max setup fast min hold} {
+foreach {corner side label} {slow max setup slow min hold fast max setup fast min hold} {
   foreach {way pins} [list into $into from $from] {
     set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
       -endpoint_path_count 1 {*}[expr {$way eq "into" ? [list -to $pins] : [list -from $pins]}]]

@@ -278,6 +278,7 @@ puts [format "\nclock gates (%s): %d" $clock_gate_master [llength $gates]]
 puts [format "  %-58s %9s %7s %9s %9s %9s %9s" gate registers buffers "load pF" "slew ns" "slow ns" "fast ns"]
 set worst_slew 0.0
 set gated 0
+set banks 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
   set name [string map {\\ {}} [$inst getName]]
   set output [$inst findITerm GCLK]
@@ -288,6 +289,17 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set network [clock_network [$output getNet]]
   set pin [get_pins $name/GCLK]
   set slew [get_property $pin slew_max]
+
+  # A spare bank's gate is shut in this mode: its enable is the bank's
+  # tie-low, so the timer holds its output at 0 and it has no arrival
+  set enable [net_driver [[$inst findITerm GATE] getNet]]
+  if {[sta::pin_sim_logic_value $pin] eq "0" && [string match spare_bank_* $name] && $enable ne ""
+      && [[$enable getMaster] getName] eq "sg13g2_tielo"} {
+    incr banks
+    puts [format "  %-58s %9d %7d %9.4f %9s   shut: enable on %s" $name [llength [dict get $network sinks]] \
+      [llength [dict get $network cells]] [net_load [get_nets -of_objects $pin]] - [$enable getName]]
+    continue
+  }
   set arrivals {}
   foreach corner {slow fast} {
     set arrival [late_rise_arrival $pin $corner]
@@ -303,7 +315,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts [format "  %-58s %9d %7d %9.4f %9.3f %9.3f %9.3f" $name $count [llength [dict get $network cells]] \
     [net_load [get_nets -of_objects $pin]] $slew {*}$arrivals]
 }
-puts [format "  %d register clock pins behind %d gates; worst gate output slew %.3f ns" $gated [llength $gates] $worst_slew]
+puts [format "  %d register clock pins behind %d gates; worst gate output slew %.3f ns; %d spare bank gates shut" \
+  $gated [expr {[llength $gates] - $banks}] $worst_slew $banks]
 
 if {[llength $short] > 0} {
   puts [format "\nFAIL clock_report: %d of %d SRAMs are clocked less than %.2f ns before their wrapper registers at %s" \

@@ -8,6 +8,12 @@ import sys
 from collections import defaultdict
 
 OUTPUTS = {"Q", "X", "Y", "GCLK", "L_LO", "L_HI"}
+# Inputs that a spare's tie must hold, by master
+TIED_INPUTS = {
+    "sg13g2_inv_1": ["A"], "sg13g2_buf_1": ["A"], "sg13g2_nand2_1": ["A", "B"], "sg13g2_nor2_1": ["A", "B"],
+    "sg13g2_a21oi_1": ["A1", "A2", "B1"], "sg13g2_o21ai_1": ["A1", "A2", "B1"], "sg13g2_xor2_1": ["A", "B"],
+    "sg13g2_mux2_1": ["A0", "A1", "S"], "sg13g2_sdfrbpq_1": ["D"], "sg13g2_slgcp_1": ["GATE"],
+}
 SUPPLIES = {"VDD", "VSS"}
 TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 FANOUT_LIMIT = 8
@@ -65,13 +71,13 @@ def read_def(path):
             if section == "components" and line.lstrip().startswith("-"):
                 match = COMPONENT.match(line)
                 if match:
-                    name, master, _, x, y, orient = match.groups()
-                    components[name] = (master, int(x) / units, int(y) / units, orient)
+                    name, master, status, x, y, orient = match.groups()
+                    components[name] = (master, int(x) / units, int(y) / units, orient, status)
                 else:
                     match = UNPLACED.match(line)
                     if not match:
                         raise CheckError(f"{path}: unread component line: {line.strip()}")
-                    components[match.group(1)] = (match.group(2), None, None, None)
+                    components[match.group(1)] = (match.group(2), None, None, None, None)
             elif section == "nets":
                 stripped = line.strip()
                 if stripped.startswith("- "):
@@ -117,9 +123,11 @@ def table_check(table, components):
         if found is None:
             problems.append(f"{row['kind']} {row['group']}: {row['name']} is missing")
             continue
-        master, x, y, orient = found
+        master, x, y, orient, status = found
         if master != row["master"]:
             problems.append(f"{row['name']} is {master}, planned {row['master']}")
+        if status != "FIXED":
+            problems.append(f"{row['name']} is {status}, not fixed")
         if x is None or abs(x - row["x"]) > 0.005 or abs(y - row["y"]) > 0.005 or orient != row["orient"]:
             problems.append(f"{row['name']} at ({x}, {y}) {orient}, planned ({row['x']:.2f}, {row['y']:.2f}) "
                             f"{row['orient']}")
@@ -137,7 +145,7 @@ def main():
     parser.add_argument("--routed", action="store_true", help="also the connections of the routed layout")
     parser.add_argument("--capture", default=r"u_tap_controller.dr_shift\[{bit}\]",
                         help="name start of the IDCODE capture register of a bit")
-    parser.add_argument("--capture-reach", type=float, default=30.0,
+    parser.add_argument("--capture-reach", type=float, default=15.0,
                         help="most distance in um from a version pair to the logic that reads it")
     args = parser.parse_args()
     try:
@@ -210,10 +218,10 @@ def routed_checks(checks, table, components, nets, args):
         for name in names:
             master = components[name][0]
             if kind == "cluster" and master not in TIE_OUTPUTS:
-                inputs = [pin for pin in inst_pins[name] if pin not in OUTPUTS | SUPPLIES]
-                if not inputs:
-                    tied.append(f"{name} has no input connected")
-                for pin in inputs:
+                if master not in TIED_INPUTS:
+                    tied.append(f"{name} is a {master}, which no cluster holds")
+                    continue
+                for pin in TIED_INPUTS[master]:
                     net, driver = driver_of(name, pin)
                     if driver is None or driver[0] not in own or components[driver[0]][0] not in TIE_OUTPUTS:
                         tied.append(f"{name}/{pin} is on {net}, not a tie of its cluster")
@@ -308,7 +316,7 @@ def routed_checks(checks, table, components, nets, args):
         readers = [inst for inst, _ in loads[net]]
         distance = min(math.hypot(components[inst][1] - places[0][1], components[inst][2] - places[0][2])
                        for inst in readers)
-        _, x, y, _ = components[registers[0]]
+        _, x, y, _, _ = components[registers[0]]
         print(f"     version bit {bit}: pair at ({places[0][1]:.2f}, {places[0][2]:.2f}) um, {distance:.1f} um "
               f"from its capture logic ({', '.join(readers)}), "
               f"{math.hypot(x - places[0][1], y - places[0][2]):.1f} um from {registers[0]}")

@@ -76,6 +76,7 @@ repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 set held [master_counts]
 unset_dont_touch $tree
 unset_dont_touch $tree_nets
+hold_spares 1
 
 # Legal places
 set joined [lay_fences $lifted]

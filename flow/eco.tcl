@@ -49,6 +49,7 @@ repair_timing -setup -skip_last_gasp {*}$repair_timing_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 unset_dont_touch $tree
 unset_dont_touch $tree_nets
+hold_spares 1
 set joined [lay_fences $lifted]
 set gathered [gather_new_cells $earlier]
 detailed_placement

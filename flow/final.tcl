@@ -3,6 +3,18 @@ source [file join [file dirname [info script]] helpers.tcl]
 
 open_stage 5_4_fill 1
 
+# Spare and version cells still dont_touch, as the first placement left them
+set loose {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {([string match spare_* [$inst getName]] || [string match *.u_version_bit.u_* [$inst getName]])
+      && ![$inst isDoNotTouch]} {
+    lappend loose [$inst getName]
+  }
+}
+if {[llength $loose] > 0} {
+  error "[llength $loose] spare or version cells lost dont_touch, such as [lindex $loose 0]"
+}
+
 # Final views
 # The database and the DEF are written before extraction, which drops the
 # router's patches. Sign-off reads the DEF.

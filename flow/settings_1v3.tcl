@@ -33,6 +33,8 @@ set mouth_density 0.45
 # went one or two tracks over there. The upright layers keep back less.
 set global_route_adjustment {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.2}
 
-# Metal-only trial: the moved register stands at most this far from the
-# bank that takes it, along x and y
+# Metal-only trial: the bank that takes a register, which the trial's
+# constraints leave out of the banks at rest, and the most distance along x
+# and y from the register to it
+set trial_bank 6
 set trial_reach 200.0

@@ -307,9 +307,48 @@ proc place_spares {} {
     incr index
   }
   set clusters $index
+
+  # Reach of the placed clusters, from each sample to the nearest cell of a
+  # cluster
+  set boxes {}
+  for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+    set box ""
+    foreach inst [$block getInsts] {
+      if {[string match "spare_cluster_${cluster}_*" [$inst getName]]} {
+        set cell [$inst getBBox]
+        if {$box eq ""} {
+          set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        } else {
+          lassign $box x1 y1 x2 y2
+          set box [list [expr {min($x1, [$cell xMin])}] [expr {min($y1, [$cell yMin])}] \
+            [expr {max($x2, [$cell xMax])}] [expr {max($y2, [$cell yMax])}]]
+        }
+      }
+    }
+    lappend boxes $box
+  }
+  set placed_reach 0
+  foreach sample $samples {
+    lassign $sample x y
+    set nearest ""
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set dx [expr {max(0, max($x1 - $x, $x - $x2))}]
+      set dy [expr {max(0, max($y1 - $y, $y - $y2))}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set placed_reach [expr {max($placed_reach, $nearest)}]
+  }
+  if {[um $placed_reach] > $::spare_cluster_reach} {
+    error [format "a sample of the cell area lies %.1f um from the nearest placed cluster" [um $placed_reach]]
+  }
   lappend lines [format "gate clusters: %d, %d on a grid of at most %.1f um and %d where the grid left a sample\
-    beyond %.0f um; every sample of the cell area within %.1f um (farthest at (%.1f, %.1f) um)" $clusters $grid \
-    $::spare_cluster_pitch [expr {$clusters - $grid}] $::spare_cluster_reach [um $reach] [um $reach_x] [um $reach_y]]
+    beyond %.0f um; every sample of the cell area within %.1f um of a cluster's point (farthest at (%.1f, %.1f) um)\
+    and within %.1f um of a placed cluster's cells" $clusters $grid $::spare_cluster_pitch [expr {$clusters - $grid}] \
+    $::spare_cluster_reach [um $reach] [um $reach_x] [um $reach_y] [um $placed_reach]]
 
   # Flop banks
   # A bank's flops take their clock from a gate of their own, whose enable

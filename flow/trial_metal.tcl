@@ -59,6 +59,15 @@ proc load_count {net} {
   return $count
 }
 
+# The spare and version cells stay dont_touch but while their pins move
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+
 # Version 5
 # Bit 0's capture logic leaves the tie-low for the tie-high beside it.
 set high [find [format $version_cell_name 0 u_high]]
@@ -80,10 +89,10 @@ foreach iterm $readers {
 lappend lines "version: bit 0's capture logic [[[lindex $readers 0] getInst] getName] moved from the tie-low to the tie-high"
 
 # The moved bit
-# A register of the free clk tree on the datapath reset, loaded every cycle
-# by one gate of a cluster's kinds whose output it alone reads, whose inputs
-# leave room under the fanout limit, and which stands near a bank and a
-# cluster, is taken: the nearest such one.
+# A scan flop on the datapath reset, as the bank flops are, whose next state
+# is one gate of a cluster's kinds that only it reads, whose inputs leave
+# room under the fanout limit, and which stands near a bank and a cluster,
+# is taken: the nearest such one.
 set kinds {
   sg13g2_inv_1 inv sg13g2_buf_1 buf sg13g2_nand2_1 nand2 sg13g2_nor2_1 nor2 sg13g2_a21oi_1 aoi21
   sg13g2_o21ai_1 oai21 sg13g2_xor2_1 xor2 sg13g2_mux2_1 mux2
@@ -96,24 +105,32 @@ proc driver_inst {net} {
   }
   return ""
 }
-proc on_free_tree {register} {
+# The cell that clocks a register: the clk port's tree, or a clock gate
+# behind it. A register behind a gate is taken only where the gate's test
+# input is scan_en's, as a bank gate's is, so the bank gate can share its
+# enable.
+proc clock_source {register} {
   set net [[$register findITerm CLK] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [driver_inst $net]
     if {$driver eq ""} {
-      return [expr {[llength [$net getBTerms]] > 0}]
+      return [expr {[llength [$net getBTerms]] > 0 ? "free" : ""}]
     }
     if {[is_clock_gate $driver]} {
-      return 0
+      set test [driver_inst [[$driver findITerm SCE] getNet]]
+      if {$test eq "" || ![string match "${::scan_buffer_prefix}*" [$test getName]]} {
+        return ""
+      }
+      return $driver
     }
     set net [[signal_input $driver] getNet]
   }
-  return 0
+  return ""
 }
 
 set banks {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_bank_(\d+)_flop_(\d+)$} [$inst getName] -> bank flop]} {
+  if {[regexp {^spare_bank_(\d+)_flop_(\d+)$} [$inst getName] -> bank flop] && $bank == $trial_bank} {
     dict lappend banks $bank $inst
   }
 }
@@ -127,8 +144,7 @@ foreach inst [$block getInsts] {
 set best ""
 foreach register [$block getInsts] {
   set name [$register getName]
-  if {[[$register getMaster] getName] ne $spare_bank_flop || [string match spare_* $name]
-      || ![string match {*$_DFF_PN0_} $name]} {
+  if {![string match sg13g2_sdfrbpq_* [[$register getMaster] getName]] || [string match spare_* $name]} {
     continue
   }
   set reset_driver [driver_inst [[$register findITerm RESET_B] getNet]]
@@ -147,12 +163,16 @@ foreach register [$block getInsts] {
     if {[$iterm isInputSignal]} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [load_count $net] >= $fanout_limit || [llength [$net getBTerms]] > 0
-          || [string match *tie* [[driver_inst $net] getMaster] getName]]} {
+          || [driver_inst $net] eq "" || [string match *tie* [[[driver_inst $net] getMaster] getName]]} {
         set roomy 0
       }
     }
   }
-  if {!$roomy || ![on_free_tree $register]} {
+  set source [clock_source $register]
+  if {!$roomy || $source eq ""} {
+    continue
+  }
+  if {$source ne "free" && [load_count [[$source findITerm GATE] getNet]] >= $fanout_limit} {
     continue
   }
   set functional 0
@@ -177,20 +197,25 @@ foreach register [$block getInsts] {
       lassign [inst_center [dict get $members $role]] cx cy
       set cost [expr {$to_bank + abs($cx - $fx) + abs($cy - $fy) + abs($cx - $rx) + abs($cy - $ry)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $register $gate $bank $flop $cluster $role]
+        set best [list $cost $register $gate $bank $flop $cluster $role $source]
       }
     }
   }
 }
 if {$best eq ""} {
-  error "no register of the free clock tree lies within $trial_reach um of a bank"
+  error "no register lies within $trial_reach um of bank $trial_bank"
 }
-lassign $best cost register gate bank flop cluster role
+lassign $best cost register gate bank flop cluster role source
 set spare [dict get $clusters $cluster $role]
 set bank_gate [find spare_bank_${bank}_gate]
-set tie_high [dict get $clusters $cluster tiehi]
-lappend lines [format "moved bit: %s with its next-state gate %s (%s) onto %s and %s, bank %d's gate enabled from %s" \
-  [$register getName] [$gate getName] [[$gate getMaster] getName] [$flop getName] [$spare getName] $bank [$tie_high getName]]
+if {$source eq "free"} {
+  set enable_net [[output_iterm [dict get $clusters $cluster tiehi]] getNet]
+} else {
+  set enable_net [[$source findITerm GATE] getNet]
+}
+lappend lines [format "moved bit: %s with its next-state gate %s (%s) onto %s and %s; bank %d's gate enabled from %s" \
+  [$register getName] [$gate getName] [[$gate getMaster] getName] [$flop getName] [$spare getName] $bank \
+  [expr {$source eq "free" ? "the cluster's tie-hi" : "the enable of [$source getName]"}]]
 
 # Spare gate inputs from the old gate's input nets, pin for pin
 foreach iterm [$gate getITerms] {
@@ -206,8 +231,9 @@ if {$next_net eq "NULL"} {
 }
 move_pin [$flop findITerm D] $next_net
 
-# The bank's gate opens every cycle; its clock pin stays on its leaf
-move_pin [$bank_gate findITerm GATE] [[output_iterm $tie_high] getNet]
+# The bank's gate opens where the register's clock runs; its clock pin
+# stays on its leaf
+move_pin [$bank_gate findITerm GATE] $enable_net
 
 # The register's readers move to the bank flop; the register itself stays
 # on its chain
@@ -220,10 +246,14 @@ foreach iterm [[[$register findITerm Q] getNet] getITerms] {
   }
 }
 lappend lines "moved bit: $moved readers now on [$flop getName]/Q"
-foreach net [list $next_net $flop_q [[output_iterm $tie_high] getNet]] {
+foreach net [list $next_net $flop_q $enable_net] {
   if {[load_count $net] > $fanout_limit} {
     error "[$net getName] now drives [load_count $net] pins, over the fanout limit"
   }
+}
+
+foreach inst $held {
+  $inst setDoNotTouch 1
 }
 
 # Nothing but connections changed
@@ -257,19 +287,11 @@ detailed_route -bottom_routing_layer $route_layer_low -top_routing_layer $route_
   -output_drc $violations -verbose 1
 lappend lines "nets rerouted: [llength $touched] ([join [lsort [lmap net $touched {$net getName}]] {, }])"
 
-# Layers of the touched nets' new wires
-set layers {}
+set stream [open [report_file 8_1_rerouted.txt] w]
 foreach net $touched {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    dict incr layers $layer
-  }
+  puts $stream [$net getName]
 }
-lappend lines "layers of the rerouted wires: [lsort [dict keys $layers]]"
+close $stream
 lappend lines {*}[routed_figures 8_1_metal]
 
 write_db [layout_file final odb]
