@@ -13,7 +13,9 @@ The plan of release 1.2 (clock gating for power, a new layout of release
 1.1) raised P1 to P5 before its RTL was written, and a reader who had no
 part in the change then tried to break the gating (scan shift and capture,
 BIST entry and exit, resets, four states, crossings, timing), which added
-G1 to G4. The cases that held are listed after the table. Each row gives the
+G1 to G4. The plan of release 1.3 (spare cells and the version in metal,
+the production base) raised S1 to S4, and a reader who had no part in the
+change then tried to break the base, which added the cases from V1 on. The cases that held are listed after the table. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -463,6 +465,62 @@ record in ``runs/``.
      - The comment is corrected in release 1.2's constraints; the
        integration notes keep half a shift period around the step.
      - probe of the review on the placed layout
+
+   * - S1
+     - Spare flops whose clock pin is tied are unclocked registers: the
+       flow's constraint-gap check stops the layout on them, and the
+       sign-off rejects them.
+     - serious
+     - Each bank of eight flops sits behind a clock gate of its own, whose
+       enable is the bank's tie-low and whose test input is ``scan_en``,
+       and the gate's clock pin is a planned load of a ``clk`` leaf, so
+       the flops are loads of the tree. In function their clock is off;
+       in the shift mode they shift. The sign-off's timer still takes such
+       a gate for constant 0 in every mode, which leaves the scan inputs
+       behind the bank flops untimed: a tool item in ``signoff/pending``,
+       with ``checks/bank_timing.tcl`` in its place.
+     - ``make r13-layout`` (the constraint-gap check of every stage);
+       ``make r13-bank-timing`` and the sign-off's ``constrained`` (run
+       r14)
+   * - S2
+     - Nothing keeps the version ties side by side: synthesis may fold the
+       version into constants or drop the unread tie, and the placer may
+       set the two cells of a pair far apart, so a version change would
+       need a new cell or a long wire.
+     - serious
+     - Each bit's tie-high and tie-low stand in a ``version_bit`` wrapper,
+       marked ``dont_touch`` in the RTL, so synthesis keeps both and the
+       capture logic reads the wrapper's net. The first placement fixes each
+       pair side by side with its capture register beside it. The routed
+       spare check fails a pair that stands apart, that has not exactly one
+       cell read, or whose capture logic is more than 30 um away.
+     - ``make r13-spares``; ``make r13-version-swap`` (a netlist copy with
+       bit 2's pair swapped fails the IDCODE check); the trial's version 5
+       by one connection (run r15)
+   * - S3
+     - Taking a spare flop into function adds a load to the clock, reset or
+       scan enable tree after it is built, where a leaf at the fanout
+       limit of 8 breaks the fanout bar and the tree's balance.
+     - serious
+     - The bank flops are planned loads of all three trees and of the
+       chains from the start: their clock through the bank gate on a
+       leaf, their resets on the datapath reset tree, their ``SCE`` on the
+       scan enable tree. A metal-only change moves only ``D``, ``Q`` and
+       the bank gate's enable, none of which is a tree, and the trial
+       checks each net it loads against the fanout limit.
+     - ``make r13-spares`` (banks on their leaves and trees); the trial's
+       sign-off, ``electrical`` and ``clocks`` (run r15)
+   * - S4
+     - The spare rules cannot all hold at one pitch: 100 um from every
+       point takes about 140 sites, and a bank of flops at each would take
+       about 10% of the standard-cell area, over the 3% bar.
+     - moderate
+     - Two rules: gate clusters on a grid of at most 141.4 um (100 um
+       reach, 153 clusters), and banks for a 16-bit register in sites
+       within 850 um of every point (4 sites, 8 banks). The spares take
+       2.52% of the netlist's standard cells; the first placement stops if
+       they take more than 3%.
+     - the first placement's spare lines and the spare table (run r14)
 
 What held in that review of release 1.2: every gate's enable against its
 registers' if-conditions (lockstep runs of release 1.2's RTL against release
