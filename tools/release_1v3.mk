@@ -11,7 +11,7 @@ R13 := $(BUILD)/1.3
 R13_SRC := $(R13)/src
 R13_LAYOUT := $(R13)/layout
 R13_STAMPS := $(R13)/stamps
-R13_PATCHES := eco/1.3/rtl.patch eco/1.3/idcode.patch eco/1.3/unit.patch
+R13_PATCHES := eco/1.3/rtl.patch eco/1.3/idcode.patch eco/1.3/unit.patch eco/1.3/constraints.patch
 R13_CONFIG := signoff/alwar_scc_1v3.toml
 R13_SETTINGS := flow/settings_1v2.tcl flow/settings_1v3.tcl
 R13_SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc_1v3
@@ -95,7 +95,7 @@ r13-unit: $(R13)/design.json
 	$(call r13_unit_build,$(R13_SRC)/rtl/lms_lane.sv,$(R13_UNIT)/obj)
 	@$(R13_UNIT)/obj/Vlane_config_tb > $(R13_UNIT)/run.log 2>&1; \
 	  verdict=$$(grep -x -E 'PASS|FAIL' $(R13_UNIT)/run.log | tail -1); \
-	  echo "unit: $$(grep '^unit:' $(R13_UNIT)/run.log) $${verdict:-no verdict}"; \
+	  echo "lane configuration bench: $$(grep -o "[0-9]* checks.*" $(R13_UNIT)/run.log | head -1) $${verdict:-no verdict}"; \
 	  [ "$$verdict" = PASS ] || { grep FAIL $(R13_UNIT)/run.log | head -5; exit 1; }
 	@mkdir -p $(R13_UNIT)/mutant
 	sed -e "123s/!= lane_config\[0\]\$$/!= (lane_config[0] | 11'd1)/" $(R13_SRC)/rtl/lms_lane.sv > $(R13_UNIT)/mutant/lms_lane.sv
@@ -105,7 +105,7 @@ r13-unit: $(R13)/design.json
 	@$(R13_UNIT)/mutant_obj/Vlane_config_tb > $(R13_UNIT)/mutant.log 2>&1; \
 	  verdict=$$(grep -x -E 'PASS|FAIL' $(R13_UNIT)/mutant.log | tail -1); \
 	  if [ "$$verdict" != FAIL ]; then echo "the unit bench passed the compare mutant"; exit 1; fi; \
-	  echo "compare mutant: $$(grep '^unit:' $(R13_UNIT)/mutant.log) FAIL, as it must"
+	  echo "compare mutant: $$(grep -o "[0-9]* checks.*" $(R13_UNIT)/mutant.log | head -1) FAIL, as it must"
 
 # Spare table
 # The table is written by flow/spares.tcl in the first placement; the
@@ -226,7 +226,7 @@ r13-signoff: r13-views
 R13T := $(R13)/trial
 R13T_SRC := $(R13T)/src
 R13T_LAYOUT := $(R13T)/layout
-R13T_PATCHES := eco/1.3/trial/rtl.patch eco/1.3/trial/idcode.patch
+R13T_PATCHES := eco/1.3/trial/rtl.patch eco/1.3/trial/idcode.patch eco/1.3/trial/constraints.patch
 R13T_CONFIG := signoff/alwar_scc_1v3_trial.toml
 R13T_SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc_1v3_trial
 R13T_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(R13T)/design.json'))['files']))")
@@ -257,10 +257,12 @@ $(R13T_LAYOUT)/7_0_start.odb: $(R13_LAYOUT)/final.odb
 	cp $< $@
 	cd $(R13_LAYOUT) && md5sum final.odb final.def > $(abspath $(R13T_LAYOUT))/reports/7_0_start_checksums.txt
 
-$(R13T_LAYOUT)/final.def: $(R13T_LAYOUT)/7_0_start.odb $(call content_stamp,r13_trial_metal)
+$(R13T_LAYOUT)/final.def: $(R13T_LAYOUT)/7_0_start.odb $(R13T)/design.json $(call content_stamp,r13_trial_metal)
 	$(R13T_ENV) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(R13T_LAYOUT)/logs/8_1_metal.log \
 	  flow/trial_metal.tcl > /dev/null || { tail -30 $(R13T_LAYOUT)/logs/8_1_metal.log; exit 1; }
-	@grep -E '^(version|moved bit|nets rerouted|layers|router markers|setup|hold)' $(R13T_LAYOUT)/reports/8_1_metal.rpt
+	@grep -E '^(version|moved bit|nets rerouted|router markers|setup|hold)' $(R13T_LAYOUT)/reports/8_1_metal.rpt
+	python3 flow/net_layers.py --def $@ --start $(R13_LAYOUT)/final.def --nets $(R13T_LAYOUT)/reports/8_1_rerouted.txt \
+	  | tee $(R13T_LAYOUT)/reports/8_1_layers.txt
 
 r13-trial-layout: $(R13T_LAYOUT)/final.def
 
