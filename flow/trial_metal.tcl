@@ -309,8 +309,13 @@ foreach corner {slow fast} {
     lappend lines [format "moved bit: %s %s slack into %s %.3f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
       $pin [get_property $path slack]]
   }
-  set path [lindex [find_timing_paths -from [$flop getName]/CLK -path_delay max -corner $corner] 0]
-  lappend lines [format "moved bit: %s setup slack from %s %.3f ns" $corner [$flop getName] [get_property $path slack]]
+  foreach {side label} {max setup min hold} {
+    set path [lindex [find_timing_paths -from [$flop getName]/CLK -path_delay $side -corner $corner] 0]
+    if {$path eq ""} {
+      error "no path from [$flop getName]"
+    }
+    lappend lines [format "moved bit: %s %s slack from %s %.3f ns" $corner $label [$flop getName] [get_property $path slack]]
+  }
 }
 lappend lines {*}[report_stage_timing 8_1_metal]
 write_summary 8_1_metal $lines
