@@ -522,6 +522,114 @@ record in ``runs/``.
        they take more than 3%.
      - the first placement's spare lines and the spare table (run r14)
 
+   * - V1
+     - The bank gates lost ``dont_touch`` from the repairs behind the tree
+       onward: the repairs hold the clock network and then free it, the
+       bank gates with it, so the final database that a metal-only change
+       starts from left them unprotected. Nothing was changed.
+     - moderate
+     - The repairs set the spares' ``dont_touch`` again after freeing the
+       tree, the bank cells get it when they are made, and the final stage
+       stops on a spare or version cell without it.
+     - ``make r13-layout`` and ``make r13-gds`` (the final stage's check)
+   * - V2
+     - The routed spare check passed a copy with a spare input taken off
+       its tie, and one with a spare no longer fixed: it read only the
+       inputs that a net named, and any placement status.
+     - moderate
+     - The check holds each master's inputs to its own tie, whether a net
+       names them or not, and every spare fixed; both copies join the
+       damaged ones that must fail.
+     - ``make r13-spares``
+   * - V3
+     - The version pairs' capture logic stood 4.8 to 10.4 um from its pair,
+       against a check bar of 30 um, and the capture gates are neither
+       fixed nor ``dont_touch``, so a repair could move them.
+     - minor
+     - The bar is 15 um. The capture gates stay movable: the capture
+       register is fixed beside the pair, which holds the gate close.
+     - ``make r13-spares``
+   * - V4
+     - The gate-level scan run compares only the bits that pass through a
+       whole chain, and checks the captured state for unknowns alone, so it
+       would not see a bank flop that loaded its tied input at a capture.
+     - minor
+     - Open. A probe of the review held the banks still across a capture
+       (the 64 bank flops kept their shifted values); it is not in the
+       project's runs.
+     - probe of the review
+   * - V5
+     - The bank timing check timed setup only at the slow corner and hold
+       only at the fast one, though the bank paths' hold at the slow
+       corner is a check of its own.
+     - minor
+     - The check times both at both corners.
+     - ``make r13-bank-timing``
+   * - V6
+     - Release 1.3 routes with less reserve on the upright layers than
+       release 1.2 (Metal2 0.2 and Metal4 0.1, from 0.3 and 0.2), which
+       leaves less room for the detailed router and for a later change, and
+       the document did not say so. Trials on a copy of the placed and
+       treed database overflowed by one to two tracks at release 1.2's
+       reserve with and without the spares, so the spares are not what
+       fills the routes.
+     - minor
+     - The specification records the reserve and the thinned channel
+       mouths. The detailed router closed with no marker (run r14).
+     - global route and detailed route of run r14
+   * - V7
+     - Six clusters added in channel mouths stand up to 100 um along the
+       Metal1 rail from the nearest rail via, since the first 160 um of a
+       channel has none; a spare taken into use there draws its current
+       through that rail, where release 1.2's worst rail was.
+     - minor
+     - Open; the specification says that a change using a mouth cluster
+       must pass the grid's current-density check again.
+     - probe of the review
+   * - V8
+     - The 100 um reach of the clusters was measured from their planned
+       points on 20 um samples. On 2 um samples every point lies within
+       93.0 um of a placed cluster's cells, but up to 114 um from the
+       nearest cell of a given kind (an inverter).
+     - minor
+     - The first placement also measures the reach to the placed clusters'
+       cells and stops above 100 um (88.6 um on its samples); the
+       specification says which distance the rule bounds.
+     - the first placement's spare lines (run r14)
+   * - V9
+     - The document's draft said that a bank hangs its two rows on two leaf
+       buffers and that a bank flop's clock passes two buffers; the tree
+       builder put the west and east halves on a buffer each, a flop's clock
+       passes one, and the gate's clock pin hangs on a tree net that also
+       drives buffers. The trial's distance was out of date.
+     - minor
+     - Corrected in the specification.
+     - documents of release 1.3
+   * - V10
+     - The rule for which registers a bank flop may take let a change move
+       a register whose missing reset is deliberate (the wrappers' BIST pin
+       registers, the march position) onto a bank flop that ``rst_n``
+       clears, or a register behind one of release 1.0's ``test_mode``
+       gates; and it did not say that each bank serves one enable.
+     - moderate
+     - The specification names the registers that a bank may take and
+       those it may not; the trial's script takes only registers on the
+       datapath reset behind the free tree or a ``scan_en`` gate.
+     - the trial's selection (run r15)
+
+What held in the review of release 1.3: every spare input on its own tie
+and every supply pin on VDD or VSS (2,673 tied inputs); every spare cell
+as the table has it in all twelve stage databases from the first placement
+to the final one, and the ECO's change list naming none; the version ties
+kept by synthesis and read, the gate-level IDCODE ``0x4A5C0001``; scan
+shift through the banks (the gate-level scan run, and a probe counting
+1,000 gated edges in 1,000 shifts and none at the capture); the bank
+flops' resets on the datapath reset tree, clearing within 1 ns when
+``rst_n`` falls in the shift mode; BIST through the TAP, with no spare net
+at an SRAM pin; the spares' power (21.7 uW, the bank gates' clock pins
+nearly all of it); routing room, where the spares did not cause the
+overflows of the trials; and the trial's base layers, byte for byte.
+
 What held in that review of release 1.2: every gate's enable against its
 registers' if-conditions (lockstep runs of release 1.2's RTL against release
 1.1's, on the bench and on 8 seeds of 2 million random cycles with BIST

@@ -406,7 +406,7 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
      - 0001
      - 32 bits
      - ``0x1A5C0001`` in release 1.0, ``0x2A5C0001`` in release 1.1,
-       ``0x3A5C0001`` in release 1.2
+       ``0x3A5C0001`` in release 1.2, ``0x4A5C0001`` in release 1.3
    * - ``MBIST``
      - 1000
      - 15 bits
@@ -427,7 +427,10 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
 In release 1.0 code 1001 is one of the other codes and acts as ``BYPASS``.
 The identification code has the layout of the standard: version in bits
 31:28, part number ``0xA5C0`` in bits 27:12, manufacturer field 0 and a 1 in
-bit 0. Release 1.1 raises the version from 1 to 2.
+bit 0. Release 1.1 raises the version from 1 to 2. From release 1.3 on the
+version field is drawn in metal: each bit comes from a pair of tie cells,
+so that a metal-only change can raise it (specification, *Spare cells and
+the metal-programmable version (release 1.3)*).
 
 Every data register shifts toward bit 0, with ``tdi`` entering its top bit
 and ``tdo`` showing bit 0.

@@ -1231,6 +1231,199 @@ path into the NCO increments, release 1.1's worst ``clk`` path. An SRAM tap
 that adds more than 0.03 ns to the registers' skew climbs a level of the
 tree, starting with the tap above the latest register.
 
+Spare cells and the metal-programmable version (release 1.3)
+------------------------------------------------------------
+
+Releases 1.0 to 1.2 hold no spare cells, so a fix after masks would cost
+every mask layer. Release 1.3 is the production base: release 1.2's design
+with spare cells where a later fix can land and an IDCODE version field
+drawn in metal, laid out anew on the same footprint, so that the next
+release can be a change of metal and via masks alone. Its content is not
+known yet, so the spares follow the rules below and not a particular
+change. Release 1.3 keeps release 1.2's function, ports, pins, pin order
+and outline, every target of this specification and release 1.2's power
+goal (at most 89.4 mW over the frames at the fast corner). Its IDCODE is
+``0x4A5C0001``.
+
+Gate clusters
+~~~~~~~~~~~~~
+
+A cluster holds one each of ``sg13g2_inv_1``, ``sg13g2_buf_1``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1`` (AND-OR),
+``sg13g2_o21ai_1`` (OR-AND), ``sg13g2_xor2_1`` and ``sg13g2_mux2_1``, side
+by side in one row, 26.4 um wide and 99.8 um2 with its ties. Every spare
+input is tied through the cluster's own tie cells, never to a rail, and
+every output is open. The Liberty limits each output to a fanout of 8, so
+the 17 inputs take three ties: a first ``sg13g2_tielo`` holds the inverter,
+the buffer, the NOR2 and the OR-AND (7 inputs), a second the XOR2 and the
+MUX2 (5), and an ``sg13g2_tiehi`` the NAND2 and the AND-OR (5).
+
+Every point of the standard-cell area lies within 100 um of a cluster. A
+square grid whose half diagonal is 100 um does that, so the grid's pitch is
+at most 141.4 um: 11 columns and 18 lines spread evenly over the 1484.16 by
+2426.76 um core, 134.9 by 134.8 um apart. Grid points on an SRAM or its
+halo are dropped, a point less than 80 um west of the SRAM column moves to
+80 um (the wires between the lanes and the channels run north there, and
+a cluster in their way overflowed the global routes), and where a sample
+of the cell area (20 um apart) still lies beyond 100 um, a cluster goes to
+the farthest one, in the middle of its channel where that lies between two
+SRAMs. Release 1.3 has 153 clusters, 128 on the grid and 25 added. Every
+sample lies within 99.4 um of a cluster's planned point, and within 88.6
+um of the nearest cell of a placed cluster; the first placement stops if
+either exceeds 100 um.
+
+Flop banks
+~~~~~~~~~~
+
+A bank holds eight ``sg13g2_sdfrbpq_1``, the scan flop with an asynchronous
+reset that 6,862 of release 1.2's 7,433 registers use. Two banks make a
+site, which holds one 16-bit register, and every point of the standard-cell
+area, the channels' east ends included, lies within 850 um of a site. The
+sites stand in one line along the SRAM column's west edge, 750 um apart at
+most: a trial with banks inside the channels took the room of the wrapper
+logic there, which overflowed the global routes. Four sites hold the reach
+(every sample within 827.8 um), so release 1.3 has 8 banks and 64 spare
+flops. Within 850 um a spare flop reaches any register's logic, but a
+connection of that length has no buffer in a metal-only change and costs
+about a nanosecond at the slow corner. The trial on this base (*Metal-only
+change*) took a flop 33 um from the register it replaced.
+
+Each bank sits behind a clock gate of its own, ``sg13g2_slgcp_1``, whose
+enable is the bank's first tie-low and whose test input is ``scan_en``. A
+flop with a tied clock is an unclocked register, which the flow's
+constraint-gap check and the sign-off reject; behind the gate the bank is
+an ordinary load of the clock tree. The gate's clock pin is a planned load
+of the ``clk`` tree under the fanout limit (on a net of the tree builder's
+that also drives buffers), and behind the gate the builder hangs the
+bank's eight flops on two buffers of their own. The
+flops' resets are loads of the planned datapath reset tree, their ``SCE``
+pins loads of the scan enable tree, and the gate's test input joins that
+tree beside the other gates'. The scan stitch takes the bank flops into the
+chains by location, so the eight ``clk`` chains hold 892 or 893 flops each.
+Only ``D`` is tied: flops 0 to 3 and the gate's enable on the first
+tie-low (5 loads), flops 4 to 7 on the second (4 loads). In function the
+banks' clocks are off; in the shift mode ``scan_en`` opens the gates and
+the chains shift through the banks; at a capture they load nothing.
+
+The sign-off's timer takes a gate whose enable is a tie-low for constant
+0 even where ``scan_en`` holds its test input at 1, so it times no path
+into or out of a bank, and the scan inputs behind the bank flops count as
+unconstrained in every mode. That item is pending as a tool item, and
+``checks/bank_timing.tcl`` stands in: in each mode every untimed endpoint
+is an input of a bank flop or a scan input behind one, and in the shift
+mode, with the gates' enables taken off their ties, the paths into and out
+of the banks meet setup and hold at both corners.
+
+Area, placement and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The func and bist constraints hold the bank flops' outputs at 0 by case
+analysis, since their gates are shut there and the reset cleared them; the
+scan inputs behind them then carry that constant and no path is lost.
+
+The spares take 19,695 um2: 15,268 um2 of clusters and 4,427 um2 of banks,
+2.52% of the netlist's 780,437 um2 of standard cells, under the 3% bar. The
+release 1.3 netlist fills the unchanged core to 53.74% at the floorplan,
+and to 54.29% with the spares, beside this specification's 53%.
+
+``flow/spares.tcl`` places the clusters and banks in the first placement,
+before global placement, fixed (``FIRM``) and ``dont_touch``, and writes
+the spare table, whose committed copy is ``flow/spares_1v3.tsv`` (cluster or
+bank, cell, master, place, orientation). Their names start with
+``spare_cluster_`` or ``spare_bank_``. No later step moves, resizes or
+removes one: the placers and the legalizer keep fixed cells, the repairs
+keep ``dont_touch`` cells, and the fill goes round them. Only the scan
+stitch and the tree builder, which must join the banks' clock, reset and
+scan pins, lift ``dont_touch`` from the spares for their own step and set
+it again. The placed-design check holds the placed layout to the committed
+table (every cell by cluster, bank and place), and after routing a check
+holds the final layout to it again and traces every connection: inputs on
+their own ties, outputs open, bank gates on a ``clk`` leaf, each gate's
+tree reaching its bank's eight flops and nothing else, resets and ``SCE``
+on their trees, each bank flop on a chain, and the version pairs. Each
+check fails on a damaged copy (a cluster missing; a spare removed; a spare
+resized).
+
+Layout
+~~~~~~
+
+Release 1.3 is a full layout of its own netlist under release 1.2's
+settings and ``flow/settings_1v3.tcl``, whose defaults keep releases 1.0
+to 1.2 as they are: the same floorplan, outline and pins. Four settings
+differ. The spares are placed as above. The global placement holds the
+channel mouths to 45% density, so that their rails, which have no vias up
+for the first 160 um of a channel, feed fewer cells (release 1.2's worst
+Metal1 rail, 80% of the current-density bar over the frames, stood at the
+end of such a stretch, at (1002.45, 1470.42) um). The global router keeps
+back less of the upright layers (Metal2 0.2 and Metal4 0.1 of their
+tracks, against 0.3 and 0.2): with the spares fixed, release 1.2's reserve
+left one or two tracks over near the column's west edge, where the rail
+via stacks take a third of the upright tracks, and trials without the
+spares overflowed there too. Where the SRAM taps' climb leaves them over
+their skew bar, a search takes for each pair the tree level that gives the
+least skew. It acted in a trial layout; in release 1.3's own the taps stand
+at their planned levels, 4 to 6 below the root, add 0.025 ns to the
+registers' skew and lead their wrapper registers by 0.504 to 0.661 ns at
+the slow corner.
+
+A change that uses one of the six clusters in a channel mouth draws its
+current through up to 100 um of Metal1 rail, and must pass the grid's
+current-density check again.
+
+Version field
+~~~~~~~~~~~~~
+
+The IDCODE's version field (bits 31 to 28) comes from four
+``version_bit`` wrappers in the TAP controller, one a bit. Each holds an
+``sg13g2_tiehi`` and an ``sg13g2_tielo`` marked ``dont_touch`` in the RTL,
+so synthesis keeps both and the capture logic reads the wrapper's output
+net, never a folded constant; the parameter ``VALUE`` picks which of the
+two drives it. The version is 4: bit 2 on its tie-high, bits 0, 1 and 3 on
+their tie-lows. The first placement fixes each pair side by side and the
+capture register of its bit beside it, so the capture logic stays close:
+4.8 to 10.4 um from its pair in release 1.3, against the routed spare
+check's bar of 15 um. A version change is one metal connection a bit: the
+capture logic's input moves from one cell of the pair to the other.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A metal-only change on release 1.3 uses Metal1 to Metal5 and Via1 to
+Via4. The supply grid's TopMetal1, TopMetal2 and their vias stay, as do
+every cell, its place and the fill. A change:
+
+- takes a spare gate into function by moving its inputs from the cluster's
+  ties to the nets that it must read (each of which must stay within the
+  fanout of 8) and connecting its output;
+- takes a bank flop by moving its ``D`` from the bank's tie to the new
+  next-state logic and its readers to its ``Q``, and by moving the bank
+  gate's enable from the tie-low to the enable of the register it
+  replaces, or to a cluster's tie-high for a free-running register. The
+  bank gate's clock pin, the flops' resets and ``SCE`` and their chain
+  links stay where they are, so no tree gets a new load, and the chains
+  keep their lengths;
+- moves the version: one capture-logic connection a bit from the tie-low
+  to the tie-high or back, and the RTL's ``VERSION`` with the benches'
+  IDCODE checks in the same change.
+
+No buffer can be added, so a new connection's setup and hold rest on its
+length: the router routes the touched nets in the same run, and the change
+is timed at both corners and signed off as a whole before masks. A bank
+flop's clock passes its gate and two leaf buffers, as a gated register's
+does. A bank flop can take over only a register of the ``clk`` domain that
+resets to 0 on the datapath reset, as the bank flops do, or that has no
+reset and may be cleared then; not a register of ``ring_clk`` or ``tck``,
+not one of the wrappers' BIST pin registers, which must never see
+``rst_n``, and not one behind release 1.0's three gates, whose test input
+is ``test_mode`` where a bank gate's is ``scan_en``. A bank whose gate
+opens leaves the banks at rest in the func and bist constraints, whose case
+analysis holds the idle bank flops at 0.
+
+Power
+~~~~~
+
+(figures of run r14)
+
 RTL freeze
 ----------
 
@@ -1260,6 +1453,16 @@ layout on release 1.0's floorplan under settings of its own, whose
 defaults keep the layouts of releases 1.0 and 1.1 as they are. Its
 netlist fills the same core to 53.6%.
 
+Release 1.3 is the third change. Its reason is the production base: a
+fix after masks needs spare cells and a version that metal alone can
+change (*Spare cells and the metal-programmable version (release 1.3)*).
+The RTL change is the version field's wrapper; the unit bench of the lanes'
+configuration compare and the case analysis of the idle banks in the func
+and bist constraints come with it, as patches in ``eco/1.3/`` on release
+1.2's copy, and the layout is a full one under settings whose defaults
+keep the earlier layouts. Its netlist fills the core to 53.74%, and to
+54.29% with the spares.
+
 Known limitations
 -----------------
 
@@ -1276,9 +1479,16 @@ Known limitations
 - Release 1.2's coverage leaves out the else arms of its gated registers'
   enables, which only ``scan_en`` reaches, and one arm of the BIST
   controller that ``rst_n`` reaches in its RESULT state, which the bench
-  does not run. A mutant of the lanes' configuration compare survives: it
-  matters only when one bit of a frame copy changes alone, which the bench
-  never does.
+  does not run. A mutant of the lanes' configuration compare survives the
+  sign-off's draw: it matters only when one bit of a frame copy changes
+  alone, which the locked bench never does; release 1.3's unit bench of
+  the lane kills it.
+- The sign-off's timer takes a clock gate whose enable is a constant 0 for
+  shut even where its test input is held at 1, so in the shift mode it
+  times no path into or out of release 1.3's spare banks; the project's
+  bank timing check stands in (*Flop banks*).
+- A gate-level scan run checks the captured state only for unknowns, so it
+  would not see a bank flop that loads at a capture; a probe saw none.
 
 - In a four-state simulation, an ``NCOTRIM`` request made before the first
   ``rst_n``, or after ``trst_n`` alone, reads unknown trim bits, since the
