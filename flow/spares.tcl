@@ -408,9 +408,7 @@ proc place_spares {} {
         if {$group ne ""} {
           $group addInst $inst
         }
-        if {[string match *tielo* [$inst getName]]} {
-          $inst setDoNotTouch 1
-        }
+        $inst setDoNotTouch 1
         lappend table [table_line bank $bank $inst]
       }
       incr bank
