@@ -28,7 +28,7 @@ R13_SUBMAKE = $(MAKE) --no-print-directory STAMPS=$(R13_STAMPS) \
   GATE_DIR=$(R13)/gate GATE_CHAIN_REPORT=$(R13_LAYOUT)/reports/3_2_scan_chains.rpt GATE_BENCHES=$(R13_SRC)/tests/gate
 
 .PHONY: r13-src r13-synth r13-layout r13-layout-check r13-early r13-route r13-gds r13-views r13-bench \
-  r13-function r13-own r13-handoff r13-signoff r13-equivalence r13-unit r13-spare-table r13-spares r13-spares-placed r13-bank-timing r13-bank-timing-fails \
+  r13-function r13-own r13-handoff r13-signoff r13-equivalence r13-unit r13-spare-table r13-spares r13-spares-placed r13-bank-timing r13-bank-timing-fails r13-cluster-room \
   r13-version-swap r13-trial-src r13-trial-synth r13-trial-layout r13-trial-gds r13-trial-signoff
 
 ifneq ($(LAYOUT),$(R13_LAYOUT))
@@ -130,15 +130,19 @@ r13-spares-placed: r13-layout
 	@grep -A2 '^FAIL' $(R13_LAYOUT)/logs/check_spares_cluster.log
 
 # Spares of the routed layout: places, ties, open outputs, banks on their
-# leaves, trees and chains, version pairs; copies with one spare taken out
-# and one resized must fail
+# leaves, trees and chains, version pairs; copies with one spare taken out,
+# one resized, one input left floating and one spare no longer fixed must
+# fail
 r13-spares: r13-gds
 	$(R13_SPARES) --def $(R13_LAYOUT)/final.def --routed
 	sed -e '/^    - spare_cluster_3_nand2 sg13g2_/d' -e 's/( spare_cluster_3_nand2 [A-Z0-9_]* )//g' \
 	  $(R13_LAYOUT)/final.def > $(R13_LAYOUT)/damaged_spare_removed.def
 	sed -e 's/^\(    - spare_cluster_3_nand2 \)sg13g2_nand2_1 /\1sg13g2_nand2_2 /' \
 	  $(R13_LAYOUT)/final.def > $(R13_LAYOUT)/damaged_spare_resized.def
-	@for damaged in removed resized; do \
+	sed -e 's/( spare_cluster_5_nand2 B )//' $(R13_LAYOUT)/final.def > $(R13_LAYOUT)/damaged_spare_floating.def
+	sed -e 's/^\(    - spare_cluster_9_nand2 sg13g2_nand2_1 + \)FIXED/\1PLACED/' \
+	  $(R13_LAYOUT)/final.def > $(R13_LAYOUT)/damaged_spare_unfixed.def
+	@for damaged in removed resized floating unfixed; do \
 	  if cmp -s $(R13_LAYOUT)/final.def $(R13_LAYOUT)/damaged_spare_$$damaged.def; then \
 	    echo "the $$damaged damage changed nothing"; exit 1; fi; \
 	  if $(R13_SPARES) --def $(R13_LAYOUT)/damaged_spare_$$damaged.def --routed > $(R13_LAYOUT)/logs/check_spares_$$damaged.log 2>&1; then \
@@ -164,6 +168,17 @@ r13-version-swap: r13-layout
 	@grep -m1 'IDCODE read 0a5c0001, expected 4a5c0001' $(R13_SWAP)/reset_x.log \
 	  || { echo "the run failed, but not on the IDCODE"; grep -i fail $(R13_SWAP)/reset_x.log | head -5; exit 1; }
 	@echo "the swapped version pair fails the IDCODE check, as it must"
+
+# Routing room at the clusters, from the routed wires round each; the
+# placed layout, which has no wires, must fail it
+R13_ROOM = python3 checks/cluster_room.py --table $(R13_SPARE_TABLE) --def $(1)
+
+r13-cluster-room: $(R13_LAYOUT)/final.def
+	@mkdir -p $(R13)/checks
+	@$(call R13_ROOM,$<) > $(R13)/checks/cluster_room.log 2>&1; status=$$?; cat $(R13)/checks/cluster_room.log; exit $$status
+	@if $(call R13_ROOM,$(R13_LAYOUT)/3_4_place_detail.def) > $(R13)/checks/cluster_room_placed.log 2>&1; then \
+	  echo "the room check passed a layout without wires"; exit 1; fi
+	@cat $(R13)/checks/cluster_room_placed.log
 
 # Scan paths through the spare banks, which the sign-off's timer leaves
 # untimed (signoff/pending): in each mode every untimed endpoint must be a
@@ -205,7 +220,7 @@ r13-own: r13-gds
 	@$(R13_SUBMAKE) gate-scan gate-scan-broken-caught gate-reset-x gate-bist GATE_NETLIST=$(R13_LAYOUT)/final.v
 	@$(R13_SUBMAKE) checks checks-fail trim-path trim-path-fails
 	@$(R13_SUBMAKE) route-check-trunks route-check-trunks-damaged layout-check
-	@$(MAKE) --no-print-directory r13-spares r13-spares-placed r13-bank-timing r13-bank-timing-fails
+	@$(MAKE) --no-print-directory r13-spares r13-spares-placed r13-bank-timing r13-bank-timing-fails r13-cluster-room
 	@$(MAKE) --no-print-directory r13-version-swap R13_SWAP_NETLIST=$(R13_LAYOUT)/final.v
 
 r13-handoff: r13-gds
