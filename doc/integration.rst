@@ -666,6 +666,83 @@ The release's views are in ``views/1.2/`` and its hand-off in
 ``build/1.2/handoff/``; its timing views and sign-off figures come from run
 r12.
 
+Release 1.3
+-----------
+
+Release 1.3 is the production base: release 1.2's function with spare
+cells and the IDCODE's version field drawn in metal, laid out anew on the
+same footprint, so that a later fix can be a change of metal and via masks
+alone. For the chip it is the same block as releases 1.1 and 1.2: the
+outline, every pin with its layer, place and order, the supply pins, the
+port budgets and the constraints' exceptions stay, the LEF abstract in
+``views/1.3/`` has the same pins, and the sign-off's frozen check compares
+ports, pins, their order and the outline with release 1.2's final DEF. The
+IDCODE is ``0x4A5C0001``.
+
+Spare cells
+~~~~~~~~~~~
+
+- 153 gate clusters, each an inverter, a buffer, a NAND2, a NOR2, an
+  AND-OR (``a21oi``), an OR-AND (``o21ai``), an XOR2 and a MUX2 with two
+  tie-lows and a tie-high of its own, every point of the cell area within
+  100 um of one;
+- 8 flop banks of eight scan flops (``sg13g2_sdfrbpq_1``) behind a clock
+  gate of their own, in four sites of two banks along the SRAM column's
+  west edge, every point within 850 um of a site;
+- 19,695 um2 in all, 2.52% of the standard cells; the names start with
+  ``spare_cluster_`` and ``spare_bank_``, and ``flow/spares_1v3.tsv`` lists
+  every cell with its place.
+
+The banks' gates are shut in function (enable on a tie-low) and open in the
+shift mode (test input on ``scan_en``): the 64 bank flops shift in the
+``clk`` chains, which now hold 892 flops each on chains 0 to 6 and 893 on
+chain 7 (chain 8, on ``ring_clk``, keeps its 300). At a capture the banks
+load nothing; a pattern generator must model their gates like the others.
+The bank flops reset to 0 with ``rst_n``. Nothing of the spares reaches a
+port, an SRAM pin or the BIST paths.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later release on this base changes Metal1 to Metal5 and Via1 to Via4
+only; TopMetal1, TopMetal2 and their vias, which carry the supply grid,
+every cell and the fill stay. The procedure:
+
+1. Write the RTL change and synthesize it; the synthesized netlist is the
+   sign-off's synthesis file, against which the layout's netlist is
+   proved.
+2. On a copy of release 1.3's routed database, take spare gates into the
+   new logic by moving their inputs from their cluster's ties, and a bank
+   flop by moving its ``D`` from its tie and its readers to its ``Q``; set
+   the bank gate's enable from the enable of the register it takes over,
+   or from a cluster's tie-high. Leave the bank gate's clock pin, the
+   flops' resets and scan pins and the chain links as they are.
+3. Move the version: one connection a bit, from one cell of its pair to the
+   other, with the RTL's ``VERSION`` and the benches' IDCODE checks.
+4. Route the touched nets incrementally, time both corners (no buffer can
+   be added), and sign off with the frozen check on base layers, ports,
+   pins, pin order and outline against release 1.3's final DEF, its wires
+   limited to Metal1 to Metal5 and Via1 to Via4.
+5. Take the changed bank out of the banks at rest in the func and bist
+   constraints (their case analysis holds idle bank flops at 0).
+
+A bank flop may take over only a ``clk`` register that resets to 0 on the
+datapath reset or has none that matters; not a ``ring_clk`` or ``tck``
+register, not the wrappers' BIST pin registers, which must never see
+``rst_n``, and not one behind release 1.0's three ``test_mode`` gates. The
+other flops of a taken bank then clock with its enable and load their tied
+0. The specification's *Spare cells and the metal-programmable version
+(release 1.3)* gives the rules, the layers and the limits.
+
+The trial on a copy of the base (run r15) raised the version to 5 and moved
+one register bit of the reference buffer with its next-state inverter onto
+a flop of bank 6, 33 um away, and a cluster's inverter this way: nine nets
+rerouted, two neighbours' wires moved, no cell added, removed or moved.
+
+The release's views are in ``views/1.3/`` and its hand-off in
+``build/1.3/handoff/``; its timing views and sign-off figures come from run
+r14.
+
 Hand-off views
 --------------
 
