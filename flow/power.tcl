@@ -32,7 +32,9 @@ pdngen
 # Every wire between a pair's wrappers and the lanes leaves the channel at
 # its west end, and the via stacks from the straps down to the rails take
 # a share of each row's tracks there. The stacks at the mouths go; those
-# rails draw their current from the straps on either side.
+# rails draw their current from the straps on either side. A later release
+# keeps the one column of stacks nearest each mouth's middle, which halves
+# the rails' stretch without vias.
 set channels [sram_channels]
 set mouth_boxes {}
 for {set pair 0} {$pair < 6} {incr pair} {
@@ -56,6 +58,9 @@ foreach net_name {VDD VSS} {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       foreach mouth $mouth_boxes {
         lassign $mouth x1 y1 x2 y2
+        if {$mouth_middle_vias && abs($x - ($x1 + $x2) / 2) < [dbu $tm1_pitch] / 2} {
+          continue
+        }
         if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
           odb::dbSBox_destroy $box
           incr removed

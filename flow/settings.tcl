@@ -209,6 +209,7 @@ set spare_area_share 3.0
 set version_cell_name {}
 set version_capture_pattern {}
 set mouth_density 0
+set mouth_middle_vias 0
 
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   foreach release_settings $::env(LAYOUT_SETTINGS) {

@@ -21,10 +21,13 @@ set spare_bank_pitch 750.0
 set version_cell_name {u_tap_controller.g_version\[%d\].u_version_bit.%s}
 set version_capture_pattern {u_tap_controller.dr_shift\\\[%d\\\]*}
 
-# Channel mouths at most this dense at global placement: release 1.2's
-# worst Metal1 rail fed the dense logic at a mouth, where the rails have no
-# vias up for 200 um
+# Channel mouths
+# Release 1.2's worst Metal1 rail fed the dense logic at a mouth, where the
+# rails have no vias up for 200 um. The mouths are held to 45% density at
+# global placement, and keep their middle column of rail vias, so that no
+# rail runs more than 100 um without a via.
 set mouth_density 0.45
+set mouth_middle_vias 1
 
 # Global routing reserve
 # The rail via stacks of the strap at x = 805 um take a third of the upright
