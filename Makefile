@@ -14,11 +14,12 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 # stage reruns after an edit and not after a checkout that only moved dates.
 STAMPS := $(BUILD)/stamps
 content_stamp = $(STAMPS)/$(1).md5
+# Makes side by side may refresh one stamp at once, so each writes a file
+# of its own and moves it into place.
 define content_rule
 $(STAMPS)/$(1).md5: FORCE
 	@mkdir -p $(STAMPS)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; md5sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
