@@ -215,10 +215,13 @@ r13-bank-timing-fails: $(R13_LAYOUT)/final.def
 r13-equivalence: r13-layout
 	@$(R13_SUBMAKE) equivalence EQ_NETLIST=$(R13_LAYOUT)/3_4_place_detail.v EQ_SCAN=1 EQ_DIR=$(R13_LAYOUT)/equivalence
 
-# Own checks and hand-off of the routed layout
+# Own checks and hand-off of the routed layout. The trim path's failing
+# case reads release 1.1's layout, which holds no spares for the idle
+# banks' case analysis, so it takes release 1.2's constraints.
 r13-own: r13-gds
 	@$(R13_SUBMAKE) gate-scan gate-scan-broken-caught gate-reset-x gate-bist GATE_NETLIST=$(R13_LAYOUT)/final.v
-	@$(R13_SUBMAKE) checks checks-fail trim-path trim-path-fails
+	@$(R13_SUBMAKE) checks checks-fail trim-path
+	@$(R13_SUBMAKE) trim-path-fails CHECKS_SDC=$(R12_SRC)/constraints/func.sdc
 	@$(R13_SUBMAKE) route-check-trunks route-check-trunks-damaged layout-check
 	@$(MAKE) --no-print-directory r13-spares r13-spares-placed r13-bank-timing r13-bank-timing-fails r13-cluster-room
 	@$(MAKE) --no-print-directory r13-version-swap R13_SWAP_NETLIST=$(R13_LAYOUT)/final.v
