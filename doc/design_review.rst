@@ -583,9 +583,11 @@ record in ``runs/``.
        channel has none; a spare taken into use there draws its current
        through that rail, where release 1.2's worst rail was.
      - minor
-     - Open; the specification says that a change using a mouth cluster
-       must pass the grid's current-density check again.
-     - probe of the review
+     - The mouths now keep their middle column of rail vias (for the worst
+       rail's sake, see the specification's release 1.3 layout), so a mouth
+       cluster is at most about 50 um of rail from a via; a change that
+       uses one must pass the grid's current-density check again.
+     - the current density check of run r14
    * - V8
      - The 100 um reach of the clusters was measured from their planned
        points on 20 um samples. On 2 um samples every point lies within

@@ -1349,25 +1349,35 @@ Layout
 
 Release 1.3 is a full layout of its own netlist under release 1.2's
 settings and ``flow/settings_1v3.tcl``, whose defaults keep releases 1.0
-to 1.2 as they are: the same floorplan, outline and pins. Four settings
-differ. The spares are placed as above. The global placement holds the
-channel mouths to 45% density, so that their rails, which have no vias up
-for the first 160 um of a channel, feed fewer cells (release 1.2's worst
-Metal1 rail, 80% of the current-density bar over the frames, stood at the
-end of such a stretch, at (1002.45, 1470.42) um). The global router keeps
-back less of the upright layers (Metal2 0.2 and Metal4 0.1 of their
-tracks, against 0.3 and 0.2): with the spares fixed, release 1.2's reserve
-left one or two tracks over near the column's west edge, where the rail
-via stacks take a third of the upright tracks, and trials without the
-spares overflowed there too. Where the SRAM taps' climb leaves them over
-their skew bar, a search takes for each pair the tree level that gives the
-least skew. It acted in a trial layout; in release 1.3's own the taps stand
-at their planned levels, 4 to 6 below the root, add 0.025 ns to the
-registers' skew and lead their wrapper registers by 0.504 to 0.661 ns at
-the slow corner.
+to 1.2 as they are: the same floorplan, outline and pins. Besides the
+spares, two settings differ.
+
+- Channel mouths. Release 1.2's worst Metal1 rail, 80% of the
+  current-density bar over the frames at the fast corner, stood at
+  (1002.45, 1470.42) um, at the first rail via past a channel mouth, where
+  the rails ran 200 um without a via (the stacks leave the first 160 um of
+  every channel to the wires). The first full layout of release 1.3 put
+  its worst rail at the same kind of place, (1004.61, 676.62) um in the
+  mouth of SRAMs 8 and 9, at 85%, although the global placement held the
+  mouths to 45% density. Release 1.3 keeps the middle column of rail via
+  stacks in each mouth, which halves that stretch, and still thins the
+  mouths; its worst rail then falls to 55% of the bar (run r14), with no
+  global-route overflow.
+- Global routing reserve. The router keeps back less of the upright layers
+  (Metal2 0.2 and Metal4 0.1 of their tracks, against 0.3 and 0.2): with
+  the spares fixed, release 1.2's reserve left one or two tracks over near
+  the column's west edge, where the rail via stacks take a third of the
+  upright tracks, and trials without the spares overflowed there too.
+
+Where the SRAM taps' climb leaves them over their skew bar, a search now
+takes for each pair the tree level that gives the least skew. It acted in a
+trial layout; in release 1.3's own every pair's tap stands at its planned
+level, 3 below the root, the taps take the registers' skew from 0.213 to
+0.208 ns on the tree's estimates, and the SRAMs lead their wrapper
+registers by 0.476 to 0.680 ns at the slow corner after routing.
 
 A change that uses one of the six clusters in a channel mouth draws its
-current through up to 100 um of Metal1 rail, and must pass the grid's
+current through up to 50 um of Metal1 rail, and must pass the grid's
 current-density check again.
 
 Version field
@@ -1381,7 +1391,7 @@ net, never a folded constant; the parameter ``VALUE`` picks which of the
 two drives it. The version is 4: bit 2 on its tie-high, bits 0, 1 and 3 on
 their tie-lows. The first placement fixes each pair side by side and the
 capture register of its bit beside it, so the capture logic stays close:
-4.8 to 10.4 um from its pair in release 1.3, against the routed spare
+3.8 to 11.8 um from its pair in release 1.3, against the routed spare
 check's bar of 15 um. A version change is one metal connection a bit: the
 capture logic's input moves from one cell of the pair to the other.
 
