@@ -59,6 +59,9 @@ r13-layout-check: r13-layout
 	@$(R13_SUBMAKE) layout-check layout-check-damaged
 	@$(MAKE) --no-print-directory r13-spares-placed
 
+# The early run fails on constrained in the shift mode, on the spare banks'
+# untimed scan inputs: signoff/pending holds that tool item open in the
+# whole run, but an early run takes no pending row and no --only
 r13-early: r13-layout
 	signoff run $(R13_CONFIG) --early $(R13_LAYOUT)/3_4_place_detail.def --out $(BUILD)/signoff/early_1v3 -j $(SIGNOFF_CORES)
 
