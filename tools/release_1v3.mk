@@ -207,7 +207,7 @@ r13-bank-timing-fails: $(R13_LAYOUT)/final.def
 	@mkdir -p $(R13)/checks
 	sed -e 's/( $(R13_CUT_SCAN) SCD )//' $< > $(R13)/checks/cut_scan.def
 	@if cmp -s $< $(R13)/checks/cut_scan.def; then echo "the cut changed nothing"; exit 1; fi
-	@if $(call R13_BANK_TIMING,$(R13)/checks/cut_scan.def,func) > $(R13)/checks/bank_timing_cut.log 2>&1; then \
+	@if $(call R13_BANK_TIMING,$(R13)/checks/cut_scan.def,shift) > $(R13)/checks/bank_timing_cut.log 2>&1; then \
 	  echo "the bank timing check passed a cut scan input"; exit 1; fi
 	@grep '^FAIL' $(R13)/checks/bank_timing_cut.log
 	@if BANK_HOLD_MARGIN=2.0 $(call R13_BANK_TIMING,$<,shift) > $(R13)/checks/bank_timing_margin.log 2>&1; then \
