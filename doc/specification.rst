@@ -1436,12 +1436,12 @@ In function only the bank gates' clock pins switch: their enables are
 tied low, so their outputs, the 16 buffers behind them and the 64 bank
 flops keep still, and the clusters' inputs are tied. Over the workload's
 frames at the fast corner (run r14) the bank gates draw 18.98 uW, the bank
-flops 2.21 uW, the buffers behind the gates 0.012 uW and the clusters
-0.47 uW, all leakage but the gates': 21.7 uW of release 1.3's 87.11 mW.
+flops 2.22 uW, the buffers behind the gates 0.012 uW and the clusters
+0.47 uW, all leakage but the gates': 21.7 uW of release 1.3's 85.60 mW.
 The gates' clock pins add eight loads to the ``clk`` tree, within its
-figure. Release 1.3 as a whole draws 1.75 mW more than release 1.2's
-85.36 mW over the frames, from its own layout (clock tree, repair and
-hold buffers), and stays under the goal of 89.4 mW.
+figure. Release 1.3 as a whole draws 0.23 mW more than release 1.2's
+85.36 mW over the frames, from its own layout, and stays under the goal of
+89.4 mW.
 
 RTL freeze
 ----------
