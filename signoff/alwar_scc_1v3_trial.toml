@@ -14,13 +14,15 @@ synth = "build/1.3/trial/synth/alwar_scc.v"
 def = "build/1.3/trial/layout/final.def"
 gds = "build/1.3/trial/layout/final.gds"
 
-# Every cell in its place, fill too, and the wires of the metal and via
-# layers that a metal-only change may use, as the specification names them
+# Every cell in its place, fill too, ports, pins and outline, and every
+# layer that a metal-only change leaves alone, as the specification names
+# them: the supply grid's TopMetal1, TopMetal2 and their vias. The change
+# may use Metal1 to Metal5 and Via1 to Via4.
 [frozen]
 start = "build/1.3/layout/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "a metal-only change on release 1.3: base layers, ports, pins and outline as released, new wires only on Metal1 to Metal5 and Via1 to Via4"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on release 1.3: base layers, ports, pins, outline and the supply grid's layers as released; new wires only on Metal1 to Metal5 and Via1 to Via4"
 
 # Gated registers keep their enable, and their gate opens only where that
 # enable holds, so the enable's else arm is reached only while scan_en holds
