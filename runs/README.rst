@@ -22,6 +22,7 @@ r10     77eadc3  release 1.1     +0.716 ns   0          +0.101 ns   0         0 
 r11     8ce8d79  power windows   n/a         n/a        n/a         n/a       n/a    n/a
 r12     0babb58  sign-off pass   +0.829 ns   0          +0.111 ns   0         0      2,190,641 um2
 r13     ddede0c  release 1.2     +0.829 ns   0          +0.111 ns   0         0      2,190,641 um2
+r14     76ae637  sign-off open   +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -48,3 +49,8 @@ same footprint, signed off with ``--record`` (``r12_release_1v2.rst``, with
 r13 is release 1.2: the three layouts rebuilt from a clean checkout, release
 1.0's and 1.1's as r10's and release 1.2's as r12's, and signed off with the
 release bars (``r13_release_1v2.rst``).
+r14 is release 1.3, release 1.2's design with spare cells and the version
+field in metal on a new layout of the same footprint, signed off with
+``--record``: open on one tool item, the spare banks' shift timing, for
+which the project's bank timing check stands in (``r14_release_1v3.rst``,
+with ``r14_paths.rst``); its row gives release 1.3's figures.
