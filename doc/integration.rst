@@ -682,9 +682,8 @@ IDCODE is ``0x4A5C0001``.
 Over the workload's frames at the fast corner, the func mode, release 1.3
 draws 85.60 mW (run r14; release 1.2 85.36 mW), drops 0.37% (4.83 mV) of
 the supply inside the block, and its worst grid item, a Metal1 rail,
-carries 55% of the current-density bar. The other windows and the typical
-corner were not measured for release 1.3; release 1.2's figures above stand
-in for them within the 0.3% that the two differ by over the frames.
+carries 55% of the current-density bar. The whole run and the typical
+corner were not measured for release 1.3.
 
 Spare cells
 ~~~~~~~~~~~
