@@ -742,8 +742,8 @@ other flops of a taken bank then clock with its enable and load their tied
 
 The trial on a copy of the base (run r15) raised the version to 5 and moved
 one register bit of the reference buffer with its next-state inverter onto
-a flop of bank 6, 33 um away, and a cluster's inverter this way: nine nets
-rerouted, two neighbours' wires moved, no cell added, removed or moved.
+a flop of bank 6, 34 um away, and a cluster's inverter this way: nine nets
+rerouted, one neighbour's wires moved, no cell added, removed or moved.
 
 The release's views are in ``views/1.3/`` and its hand-off in
 ``build/1.3/handoff/``; its timing views and sign-off figures come from run

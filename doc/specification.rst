@@ -1286,7 +1286,7 @@ logic there, which overflowed the global routes. Four sites hold the reach
 flops. Within 850 um a spare flop reaches any register's logic, but a
 connection of that length has no buffer in a metal-only change and costs
 about a nanosecond at the slow corner. The trial on this base (*Metal-only
-change*) took a flop 33 um from the register it replaced.
+change*) took a flop 34 um from the register it replaced.
 
 Each bank sits behind a clock gate of its own, ``sg13g2_slgcp_1``, whose
 enable is the bank's first tie-low and whose test input is ``scan_en``. A

@@ -23,6 +23,7 @@ r11     8ce8d79  power windows   n/a         n/a        n/a         n/a       n/
 r12     0babb58  sign-off pass   +0.829 ns   0          +0.111 ns   0         0      2,190,641 um2
 r13     ddede0c  release 1.2     +0.829 ns   0          +0.111 ns   0         0      2,190,641 um2
 r14     76ae637  sign-off open   +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
+r15     e436436  trial, open     +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -54,3 +55,7 @@ field in metal on a new layout of the same footprint, signed off with
 ``--record``: open on one tool item, the spare banks' shift timing, for
 which the project's bank timing check stands in (``r14_release_1v3.rst``,
 with ``r14_paths.rst``); its row gives release 1.3's figures.
+r15 is the metal-only trial on a copy of release 1.3's database: the
+version raised to 5 and a register bit moved onto a bank flop and a
+cluster gate by connections alone, signed off with the frozen check on
+base layers and the supply grid's layers (``r15_trial_1v3.rst``).
