@@ -24,6 +24,7 @@ r12     0babb58  sign-off pass   +0.829 ns   0          +0.111 ns   0         0 
 r13     ddede0c  release 1.2     +0.829 ns   0          +0.111 ns   0         0      2,190,641 um2
 r14     76ae637  sign-off open   +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
 r15     e436436  trial, open     +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
+r16     498f1ef  release 1.3     +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -59,3 +60,7 @@ r15 is the metal-only trial on a copy of release 1.3's database: the
 version raised to 5 and a register bit moved onto a bank flop and a
 cluster gate by connections alone, signed off with the frozen check on
 base layers and the supply grid's layers (``r15_trial_1v3.rst``).
+r16 is ``make release`` of the four releases from a clean checkout: 1.0,
+1.1 and 1.2 byte for byte as before and SIGNOFF PASS with the release bars;
+1.3 as r14, failing the bars on its one open tool item
+(``r16_release_1v3.rst``).
