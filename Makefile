@@ -72,7 +72,7 @@ signoff-early: $(LAYOUT)/3_4_place_detail.def
 # clock gates (see tools/release_1v2.mk), and for release 1.3, release
 # 1.2's design with spare cells and the version in metal (see
 # tools/release_1v3.mk), one whole sign-off at a time. A miss listed in
-# signoff/pending leaves the verdict open.
+# signoff/pending, where there is one, leaves the verdict open.
 # The timing views and the LEF are built first, since the run compares them
 # with the committed ones. SIGNOFF_ARGS = --record rewrites runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc
@@ -146,13 +146,13 @@ ci-function-1v3: r13-src
 
 # Release 1.3's synthesis and layout through placement, the placed-design
 # check with its damaged copies and the spare count with its missing
-# cluster, the version swap that the IDCODE check must catch, and the proof
-# of the placed netlist. Its early sign-off is left out: it fails on the
-# tool item that signoff/pending holds open in the whole run.
+# cluster, the version swap that the IDCODE check must catch, the proof of
+# the placed netlist and the early sign-off
 ci-layout-1v3:
 	$(MAKE) --no-print-directory r13-layout-check
 	$(MAKE) --no-print-directory r13-version-swap
 	$(MAKE) --no-print-directory r13-equivalence
+	$(MAKE) --no-print-directory r13-early
 
 # Release 1.2's synthesis and layout through placement, the placed-design
 # check with its damaged copies, the proof of the placed netlist and the

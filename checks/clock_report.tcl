@@ -291,10 +291,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set slew [get_property $pin slew_max]
 
   # A spare bank's gate is shut in this mode: its enable is the bank's
-  # tie-low, so the timer holds its output at 0 and it has no arrival
+  # tie-low, or scan_en's tree with scan_en held low, so the timer holds its
+  # output at 0 and it has no arrival
   set enable [net_driver [[$inst findITerm GATE] getNet]]
   if {[sta::pin_sim_logic_value $pin] eq "0" && [string match spare_bank_* $name] && $enable ne ""
-      && [[$enable getMaster] getName] eq "sg13g2_tielo"} {
+      && ([[$enable getMaster] getName] eq "sg13g2_tielo" || [string match "${scan_buffer_prefix}*" [$enable getName]])} {
     incr banks
     puts [format "  %-58s %9d %7d %9.4f %9s   shut: enable on %s" $name [llength [dict get $network sinks]] \
       [llength [dict get $network cells]] [net_load [get_nets -of_objects $pin]] - [$enable getName]]

@@ -1289,37 +1289,44 @@ about a nanosecond at the slow corner. The trial on this base (*Metal-only
 change*) took a flop 34 um from the register it replaced.
 
 Each bank sits behind a clock gate of its own, ``sg13g2_slgcp_1``, whose
-enable is the bank's first tie-low and whose test input is ``scan_en``. A
-flop with a tied clock is an unclocked register, which the flow's
-constraint-gap check and the sign-off reject; behind the gate the bank is
-an ordinary load of the clock tree. The gate's clock pin is a planned load
-of the ``clk`` tree under the fanout limit (on a net of the tree builder's
-that also drives buffers), and behind the gate the builder hangs the
-bank's eight flops on two buffers of their own. The
-flops' resets are loads of the planned datapath reset tree, their ``SCE``
-pins loads of the scan enable tree, and the gate's test input joins that
-tree beside the other gates'. The scan stitch takes the bank flops into the
-chains by location, so the eight ``clk`` chains hold 892 or 893 flops each.
-Only ``D`` is tied: flops 0 to 3 and the gate's enable on the first
-tie-low (5 loads), flops 4 to 7 on the second (4 loads). In function the
+enable and test input both read ``scan_en``. A flop with a tied clock is
+an unclocked register, which the flow's constraint-gap check and the
+sign-off reject; behind the gate the bank is an ordinary load of the clock
+tree. The gate's clock pin is a planned load of the ``clk`` tree under the
+fanout limit (on a net of the tree builder's that also drives buffers),
+and behind the gate the builder hangs the bank's eight flops on two
+buffers of their own. The flops' resets are loads of the planned datapath
+reset tree, their ``SCE`` pins loads of the scan enable tree, and the
+gate's enable and test input join that tree as two loads beside the other
+gates' test inputs: the scan stitch builds its leaves with them, eight
+loads a leaf at most, so the eight gates add 16 loads and no leaf goes over
+the fanout limit. The scan stitch takes the bank flops into the chains by
+location, so the eight ``clk`` chains hold 892 or 893 flops each. Only
+``D`` is tied: flops 0 to 3 on the first tie-low, flops 4 to 7 on the
+second (4 loads each). In function and BIST ``scan_en`` is low and the
 banks' clocks are off; in the shift mode ``scan_en`` opens the gates and
-the chains shift through the banks; at a capture they load nothing.
+the chains shift through the banks; at a capture ``scan_en`` is low and
+they load nothing.
 
-The sign-off's timer takes a gate whose enable is a tie-low for constant
-0 even where ``scan_en`` holds its test input at 1, so it times no path
-into or out of a bank, and the scan inputs behind the bank flops count as
-unconstrained in every mode. That item is pending as a tool item, and
-``checks/bank_timing.tcl`` stands in: in each mode every untimed endpoint
-is an input of a bank flop or a scan input behind one, and in the shift
-mode, with the gates' enables taken off their ties, the paths into and out
-of the banks meet setup and hold at both corners.
+The enable is not a tie. The first layout of release 1.3 (run r14) put it
+on the bank's tie-low, which in silicon does the same, but the sign-off's
+timer takes a gate whose enable is a constant 0 for constant 0 even where
+``scan_en`` holds its test input at 1: it timed no path into or out of a
+bank in the shift mode, and the scan inputs behind the bank flops counted
+as unconstrained. With the enable on ``scan_en`` the timer follows the
+gate, shut in func and bist and open in shift, and the sign-off times
+every shift path into, through and out of the banks itself. A tie-high on
+the enable would also be timed, but would run the banks' clocks in
+function; a case analysis that holds a tied pin at the opposite value of
+its driver would describe a circuit that is not there.
 
 Area, placement and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The func and bist constraints hold the bank flops' outputs at 0 by case
-analysis, since their gates are shut there and the reset cleared them; the
-scan inputs behind them then carry that constant and no path is lost.
+analysis, since their gates are shut there (``scan_en`` low) and the reset
+cleared them; the scan inputs behind them then carry that constant and no
+path is lost.
 
 The spares take 19,695 um2: 15,268 um2 of clusters and 4,427 um2 of banks,
 2.52% of the netlist's 780,437 um2 of standard cells, under the 3% bar. The
@@ -1335,14 +1342,17 @@ removes one: the placers and the legalizer keep fixed cells, the repairs
 keep ``dont_touch`` cells, and the fill goes round them. Only the scan
 stitch and the tree builder, which must join the banks' clock, reset and
 scan pins, lift ``dont_touch`` from the spares for their own step and set
-it again. The placed-design check holds the placed layout to the committed
+it again; a metal-only change does the same for the cells and nets whose
+pins it moves, the scan enable tree's leaves among them. The placed-design check holds the placed layout to the committed
 table (every cell by cluster, bank and place), and after routing a check
 holds the final layout to it again and traces every connection: inputs on
 their own ties, outputs open, bank gates on a ``clk`` leaf, each gate's
 tree reaching its bank's eight flops and nothing else, resets and ``SCE``
-on their trees, each bank flop on a chain, and the version pairs. Each
-check fails on a damaged copy (a cluster missing; a spare removed; a spare
-resized).
+on their trees, each bank gate's enable and test input on the scan enable
+tree, each bank flop on a chain, and the version pairs. Each check fails on
+damaged copies (a cluster missing; a spare removed, resized, left with a
+floating input or no longer fixed; a bank gate's enable back on its
+tie-low).
 
 Layout
 ~~~~~~
@@ -1407,17 +1417,23 @@ every cell, its place and the fill. A change:
   fanout of 8) and connecting its output;
 - takes a bank flop by moving its ``D`` from the bank's tie to the new
   next-state logic and its readers to its ``Q``, and by moving the bank
-  gate's enable from the tie-low to the enable of the register it
+  gate's enable from its scan-enable leaf to the enable of the register it
   replaces, or to a cluster's tie-high for a free-running register. The
-  bank gate's clock pin, the flops' resets and ``SCE`` and their chain
-  links stay where they are, so no tree gets a new load, and the chains
-  keep their lengths;
+  bank gate's clock pin and test input, the flops' resets and ``SCE`` and
+  their chain links stay where they are, so no tree gets a new load, the
+  bank still shifts with ``scan_en``, and the chains keep their lengths;
 - moves the version: one capture-logic connection a bit from the tie-low
   to the tie-high or back, and the RTL's ``VERSION`` with the benches'
   IDCODE checks in the same change.
 
-No buffer can be added, so a new connection's setup and hold rest on its
-length: the router routes the touched nets in the same run, and the change
+The cut of the enable from its leaf costs that leaf one load and one net
+to reroute: the leaf's wire is routed again with the touched nets, and the
+leaf's buffer drives one pin less; the rest of the scan enable tree is
+untouched. ``scan_en`` is a constant in every sign-off mode, so no timed
+path runs along a leaf; the moved enable, in turn, is timed as the bank
+gate's clock-gating check against ``clk``, at both corners, and the change
+reports its slack. No buffer can be added, so a new connection's setup and
+hold rest on its length: the router routes the touched nets in the same run, and the change
 is timed at both corners and signed off as a whole before masks. A bank
 flop's clock passes its gate and two leaf buffers, as a gated register's
 does. A bank flop can take over only a register of the ``clk`` domain that
@@ -1432,8 +1448,8 @@ analysis holds the idle bank flops at 0.
 Power
 ~~~~~
 
-In function only the bank gates' clock pins switch: their enables are
-tied low, so their outputs, the 16 buffers behind them and the 64 bank
+In function only the bank gates' clock pins switch: ``scan_en`` holds
+their enables low, so their outputs, the 16 buffers behind them and the 64 bank
 flops keep still, and the clusters' inputs are tied. Over the workload's
 frames at the fast corner (run r14) the bank gates draw 18.98 uW, the bank
 flops 2.22 uW, the buffers behind the gates 0.012 uW and the clusters

@@ -12,7 +12,7 @@ OUTPUTS = {"Q", "X", "Y", "GCLK", "L_LO", "L_HI"}
 TIED_INPUTS = {
     "sg13g2_inv_1": ["A"], "sg13g2_buf_1": ["A"], "sg13g2_nand2_1": ["A", "B"], "sg13g2_nor2_1": ["A", "B"],
     "sg13g2_a21oi_1": ["A1", "A2", "B1"], "sg13g2_o21ai_1": ["A1", "A2", "B1"], "sg13g2_xor2_1": ["A", "B"],
-    "sg13g2_mux2_1": ["A0", "A1", "S"], "sg13g2_sdfrbpq_1": ["D"], "sg13g2_slgcp_1": ["GATE"],
+    "sg13g2_mux2_1": ["A0", "A1", "S"], "sg13g2_sdfrbpq_1": ["D"],
 }
 SUPPLIES = {"VDD", "VSS"}
 TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
@@ -233,10 +233,6 @@ def routed_checks(checks, table, components, nets, args):
                 net, driver = driver_of(name, "D")
                 if driver is None or driver[0] not in own or components[driver[0]][0] not in TIE_OUTPUTS:
                     tied.append(f"{name}/D is on {net}, not a tie of its bank")
-            if kind == "bank" and master == "sg13g2_slgcp_1":
-                net, driver = driver_of(name, "GATE")
-                if driver is None or driver[0] not in own or components[driver[0]][0] != "sg13g2_tielo":
-                    tied.append(f"{name}/GATE is on {net}, not the tie-lo of its bank")
     checks.verdict("spare inputs on their own ties", tied)
     checks.verdict("spare outputs open", open_outputs)
 
@@ -271,9 +267,11 @@ def routed_checks(checks, table, components, nets, args):
                     sinks.append(inst)
         if sorted(sinks) != sorted(flops):
             bank_problems.append(f"{gate}/GCLK reaches {len(sinks)} sinks, not exactly its bank's {len(flops)} flops")
-        for pin, prefix in (("SCE", "scan_enable_buffer_"),):
+        # Enable and test input both on scan_en's tree, so that the gate
+        # opens in shift alone and the timer follows it there
+        for pin in ("GATE", "SCE"):
             net, driver = driver_of(gate, pin)
-            if driver is None or not driver[0].startswith(prefix):
+            if driver is None or not driver[0].startswith("scan_enable_buffer_"):
                 bank_problems.append(f"{gate}/{pin} is on {net}, not the scan enable tree")
         for flop in flops:
             for pin, prefix in (("RESET_B", "reset_tree_buffer_"), ("SCE", "scan_enable_buffer_")):

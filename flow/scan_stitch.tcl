@@ -312,13 +312,19 @@ dict for {chain entry} $chains {
   }
 }
 
-# Clock gates whose test input the RTL ties to scan_en join the enable tree
+# Clock gates whose test input the RTL ties to scan_en join the enable
+# tree, and so do the spare bank gates' enables where a release puts them
+# on scan_en
 set gate_pins {}
 set scan_net [[$block findBTerm scan_en] getNet]
 if {$scan_net ne "NULL"} {
   foreach iterm [loads_behind_buffers $scan_net] {
-    if {![is_clock_gate [$iterm getInst]] || [[$iterm getMTerm] getName] ne "SCE"} {
-      error "scan_en reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a clock gate's test input"
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set bank_enable [expr {$spare_bank_enable eq "scan_enable" && $pin eq "GATE"
+      && [regexp {^spare_bank_\d+_gate$} [$inst getName]]}]
+    if {![is_clock_gate $inst] || ($pin ne "SCE" && !$bank_enable)} {
+      error "scan_en reaches [$inst getName]/$pin, not a clock gate's test input"
     }
     lappend gate_pins $iterm
   }
@@ -358,7 +364,11 @@ lappend level_counts 1
 set buffer_count [tcl::mathop::+ {*}$level_counts]
 set tree_line "scan enable tree: $buffer_count buffers in [llength $level_counts] levels ([join $level_counts {, }] from the leaves up)"
 if {[llength $gate_pins] > 0} {
-  append tree_line ", [llength $gate_pins] of its loads clock gates"
+  set enables [llength [lsearch -all [lmap iterm $gate_pins {[$iterm getMTerm] getName}] GATE]]
+  append tree_line ", [expr {[llength $gate_pins] - $enables}] of its loads clock gates"
+  if {$enables > 0} {
+    append tree_line " and $enables the enables of spare bank gates"
+  }
 }
 puts $tree_line
 

@@ -153,6 +153,7 @@ set sram_tap_buffer sg13g2_buf_16
 set sram_clock_lead 0.35
 set sram_clock_lead_aim 0.45
 set sram_tap_skew 0.03
+set sram_tap_legalize 0
 
 # Repair behind the tree
 set hold_margin 0.1
@@ -203,6 +204,7 @@ set spare_bank_reach 0
 set spare_bank_flops 8
 set spare_bank_flop sg13g2_sdfrbpq_1
 set spare_banks_per_site 2
+set spare_bank_enable tie
 set spare_sample_step 20.0
 set spare_edge_clearance 80.0
 set spare_area_share 3.0

@@ -15,6 +15,12 @@ set spare_cluster_pitch [expr {100.0 * sqrt(2.0)}]
 set spare_bank_reach 850.0
 set spare_bank_pitch 750.0
 
+# A bank gate's enable and test input both read scan_en, so the gate opens
+# in shift alone, as with its enable on a tie; the timer then follows the
+# open gate, which it does not for a gate whose enable is a constant 0. The
+# scan stitch takes the enables as loads of the scan-enable tree.
+set spare_bank_enable scan_enable
+
 # Version field
 # The tie pairs of the IDCODE's version bits, beside the capture register
 # of each bit
@@ -29,6 +35,12 @@ set version_capture_pattern {u_tap_controller.dr_shift\\\[%d\\\]*}
 set mouth_density 0.45
 set mouth_middle_vias 1
 
+# SRAM taps
+# Each tap's level is judged on legal places: the legalizer's moves of the
+# taps and the SRAMs' drivers took a leaf's estimate 60 ps later in one
+# layout, past the taps' skew bar.
+set sram_tap_legalize 1
+
 # Global routing reserve
 # The rail via stacks of the strap at x = 805 um take a third of the upright
 # tracks in the corridor west of the SRAM column, where the channels' read
@@ -36,8 +48,9 @@ set mouth_middle_vias 1
 # went one or two tracks over there. The upright layers keep back less.
 set global_route_adjustment {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.2}
 
-# Metal-only trial: the bank that takes a register, which the trial's
-# constraints leave out of the banks at rest, and the most distance along x
-# and y from the register to it
+# Metal-only trial: the version it draws, which no release uses; the bank
+# that takes a register, which the trial's constraints leave out of the
+# banks at rest; and the most distance along x and y from the register to it
+set trial_version 15
 set trial_bank 6
 set trial_reach 200.0

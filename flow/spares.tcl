@@ -352,8 +352,12 @@ proc place_spares {} {
 
   # Flop banks
   # A bank's flops take their clock from a gate of their own, whose enable
-  # sits on the bank's tie-lo; their resets hang on the datapath reset and
-  # their test inputs come with the scan stitch.
+  # sits on the bank's tie-lo or on scan_en beside its test input; their
+  # resets hang on the datapath reset and their test inputs come with the
+  # scan stitch.
+  if {$::spare_bank_enable ni {tie scan_enable}} {
+    error "spare_bank_enable is $::spare_bank_enable, not tie or scan_enable"
+  }
   set reset_net [datapath_reset_net [lindex $::reset_tree_sources 0]]
   set clock_net [[$block findBTerm clk] getNet]
   set scan_net [[$block findBTerm scan_en] getNet]
@@ -392,7 +396,11 @@ proc place_spares {} {
       [$gate findITerm SCE] connect $scan_net
       set net_a [new_net ${prefix}_tielo_a_net]
       [$low_a findITerm L_LO] connect $net_a
-      [$gate findITerm GATE] connect $net_a
+      if {$::spare_bank_enable eq "scan_enable"} {
+        [$gate findITerm GATE] connect $scan_net
+      } else {
+        [$gate findITerm GATE] connect $net_a
+      }
       set net_b [new_net ${prefix}_tielo_b_net]
       [$low_b findITerm L_LO] connect $net_b
       set count 0

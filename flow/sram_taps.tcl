@@ -139,6 +139,19 @@ proc hang_tap {pair level} {
   return 1
 }
 
+# Estimates of the tapped tree
+# A tap stands on the pin that it taps and an SRAM's driver in the halo
+# until the cells are legalized, and the legalizer's moves changed a leaf's
+# estimate by 60 ps in one layout, which the taps' skew bar then caught
+# after the climb had passed. A release that legalizes first judges each
+# tap's level on legal places.
+proc tap_estimate {} {
+  if {$::sram_tap_legalize} {
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}
+
 # Each pair climbs from the deepest level until both its SRAMs lead by the
 # aim, so that no tap hangs higher than its pair needs
 dict for {pair branch} $branches {
@@ -147,7 +160,7 @@ dict for {pair branch} $branches {
     if {![hang_tap $pair $level]} {
       continue
     }
-    estimate_parasitics -placement
+    tap_estimate
     set leads [lmap channel [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {sram_clock_lead $channel [dict get $channels $channel] slow}]
     if {[tcl::mathfunc::min {*}$leads] >= $sram_clock_lead_aim} {
       set planned $level
@@ -198,8 +211,10 @@ if {![regexp {slow insertion \S+ to \S+ ns, mean \S+, skew (\S+);} [lindex $befo
 }
 set planned_levels $levels
 for {set round 0} {$round < 2 * [dict size $taps]} {incr round} {
-  estimate_parasitics -placement
+  tap_estimate
   lassign [register_arrivals] skew latest
+  puts [format "taps: round %d, registers' skew %.3f ns (untapped %.3f), latest %s" $round $skew $skew_untapped \
+    [[$latest getInst] getName]]
   if {$skew - $skew_untapped <= $sram_tap_skew} {
     break
   }
@@ -236,7 +251,7 @@ for {set round 0} {$round < 2 * [dict size $taps]} {incr round} {
 # the taps still add more than the bar, each pair in turn takes the level,
 # from the root down to the one it planned, that leaves the least skew,
 # until a round changes nothing.
-estimate_parasitics -placement
+tap_estimate
 lassign [register_arrivals] best_skew
 if {$best_skew - $skew_untapped > $sram_tap_skew} {
   for {set round 0} {$round < 3} {incr round} {
@@ -248,7 +263,7 @@ if {$best_skew - $skew_untapped > $sram_tap_skew} {
         if {$level == $current || ![hang_tap $pair $level]} {
           continue
         }
-        estimate_parasitics -placement
+        tap_estimate
         lassign [register_arrivals] skew
         if {$skew < $best_skew - 0.001} {
           set best_skew $skew

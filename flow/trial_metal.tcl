@@ -1,7 +1,7 @@
 # Metal-only change on a copy of release 1.3's routed database: the version
-# from 4 to 5, and one register bit with its next-state gate moved onto a
-# bank flop and a cluster gate nearby. No cell is added, removed, moved or
-# resized; only connections and their wires change.
+# from 4 to the trial's, and one register bit with its next-state gate moved
+# onto a bank flop and a cluster gate nearby. No cell is added, removed,
+# moved or resized; only connections and their wires change.
 source [file join [file dirname [info script]] helpers.tcl]
 
 open_stage 7_0_start 1
@@ -59,34 +59,54 @@ proc load_count {net} {
   return $count
 }
 
-# The spare and version cells stay dont_touch but while their pins move
+# The spare and version cells and the scan-enable tree stay dont_touch but
+# while their pins move
 set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[$object isDoNotTouch]} {
+    lappend held $object
+    $object setDoNotTouch 0
   }
 }
 
-# Version 5
-# Bit 0's capture logic leaves the tie-low for the tie-high beside it.
-set high [find [format $version_cell_name 0 u_high]]
-set low [find [format $version_cell_name 0 u_low]]
-set low_net [[$low findITerm L_LO] getNet]
-set high_iterm [$high findITerm L_HI]
-set high_net [$high_iterm getNet]
-if {$high_net eq "NULL"} {
-  set high_net [odb::dbNet_create $block "[$high getName]_net"]
-  $high_iterm connect $high_net
+# Version
+# Each bit's capture logic reads one cell of its pair; where the trial's
+# value differs, it moves to the other cell beside it.
+proc tie_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_net"]
+    $iterm connect $net
+  }
+  return $net
 }
-set readers [lmap iterm [$low_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-if {[llength $readers] != 1} {
-  error "version bit 0's tie-low has [llength $readers] readers"
+set version 0
+set version_moves 0
+for {set bit 0} {$bit < 4} {incr bit} {
+  set high_net [tie_net [find [format $version_cell_name $bit u_high]] L_HI]
+  set low_net [tie_net [find [format $version_cell_name $bit u_low]] L_LO]
+  set on_high [lmap iterm [$high_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set on_low [lmap iterm [$low_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $on_high] + [llength $on_low] != 1} {
+    error "version bit $bit's pair has [llength $on_high] readers on the tie-high and [llength $on_low] on the tie-low"
+  }
+  set value [expr {[llength $on_high] == 1}]
+  incr version [expr {$value << $bit}]
+  set want [expr {($trial_version >> $bit) & 1}]
+  if {$want == $value} {
+    continue
+  }
+  set reader [lindex [concat $on_high $on_low] 0]
+  move_pin $reader [expr {$want ? $high_net : $low_net}]
+  incr version_moves
+  lappend lines [format "version: bit %d's capture logic %s moved from the %s to the %s" $bit \
+    [[$reader getInst] getName] [expr {$want ? "tie-low" : "tie-high"}] [expr {$want ? "tie-high" : "tie-low"}]]
 }
-foreach iterm $readers {
-  move_pin $iterm $high_net
+lappend lines "version: $version to $trial_version, $version_moves connections moved"
+if {$version == $trial_version} {
+  error "the layout already carries version $trial_version"
 }
-lappend lines "version: bit 0's capture logic [[[lindex $readers 0] getInst] getName] moved from the tie-low to the tie-high"
 
 # The moved bit
 # A scan flop on the datapath reset, as the bank flops are, whose next state
@@ -231,9 +251,18 @@ if {$next_net eq "NULL"} {
 }
 move_pin [$flop findITerm D] $next_net
 
-# The bank's gate opens where the register's clock runs; its clock pin
-# stays on its leaf
-move_pin [$bank_gate findITerm GATE] $enable_net
+# The bank's gate opens where the register's clock runs; its enable leaves
+# its scan-enable leaf, whose load falls by one, and its clock pin stays on
+# its leaf
+set gate_enable [$bank_gate findITerm GATE]
+set leaf_net [$gate_enable getNet]
+set leaf_driver [driver_inst $leaf_net]
+if {$leaf_driver eq "" || ![string match "${scan_buffer_prefix}*" [$leaf_driver getName]]} {
+  error "[$bank_gate getName]/GATE is not on the scan-enable tree"
+}
+move_pin $gate_enable $enable_net
+lappend lines [format "bank %d's gate enable: from the scan-enable leaf %s (%s, now %d loads) to %s" $bank \
+  [$leaf_net getName] [$leaf_driver getName] [load_count $leaf_net] [$enable_net getName]]
 
 # The register's readers move to the bank flop; the register itself stays
 # on its chain
@@ -252,8 +281,8 @@ foreach net [list $next_net $flop_q $enable_net] {
   }
 }
 
-foreach inst $held {
-  $inst setDoNotTouch 1
+foreach object $held {
+  $object setDoNotTouch 1
 }
 
 # Nothing but connections changed
@@ -315,6 +344,22 @@ foreach corner {slow fast} {
       error "no path from [$flop getName]"
     }
     lappend lines [format "moved bit: %s %s slack from %s %.3f ns" $corner $label [$flop getName] [get_property $path slack]]
+  }
+
+  # The bank gate's enable is a new unbuffered wire into a clock-gating
+  # check, and the register's gate takes a load on its own
+  set enable_pins [list [$bank_gate getName]/GATE]
+  if {$source ne "free"} {
+    lappend enable_pins [$source getName]/GATE
+  }
+  foreach pin $enable_pins {
+    foreach {side label} {max setup min hold} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
+      if {$path eq ""} {
+        error "no path to $pin"
+      }
+      lappend lines [format "moved bit: %s %s slack into %s %.3f ns" $corner $label $pin [get_property $path slack]]
+    }
   }
 }
 lappend lines {*}[report_stage_timing 8_1_metal]

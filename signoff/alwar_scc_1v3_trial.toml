@@ -1,14 +1,14 @@
 # Sign-off configuration of the metal-only trial on release 1.3: a copy of
-# its routed database with the version raised to 5 and one register bit on
+# its routed database with the version raised to 15 and one register bit on
 # a bank flop and a cluster gate, by connections and wires alone. Not a
 # release; the limits are the specification's.
 include = "signoff/alwar_scc.limits.toml"
 name = "alwar_scc_1v3_trial"
 
-# Release 1.3's copy with the version 5 patches
+# Release 1.3's copy with the version 15 patches
 design = "build/1.3/trial/design.json"
 
-# The RTL for version 5 synthesized anew
+# The RTL for version 15 synthesized anew
 [files]
 synth = "build/1.3/trial/synth/alwar_scc.v"
 def = "build/1.3/trial/layout/final.def"

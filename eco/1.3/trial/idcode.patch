@@ -7,8 +7,8 @@ diff -ruN a/tb/alwar_scc_tb.sv b/tb/alwar_scc_tb.sv
    localparam int MAX_REPORTED = 40;
 -  // Release 1.3 raises the version field to 4
 -  localparam logic [31:0] IDCODE_VALUE = 32'h4A5C_0001;
-+  // The metal-only trial on release 1.3 raises the version field to 5
-+  localparam logic [31:0] IDCODE_VALUE = 32'h5A5C_0001;
++  // The metal-only trial on release 1.3 raises the version field to 15, which no release uses
++  localparam logic [31:0] IDCODE_VALUE = 32'hFA5C_0001;
    localparam logic [3:0] IR_CAPTURE = 4'b0101;
    localparam logic [3:0] IR_IDCODE = 4'b0001;
    localparam logic [3:0] IR_MBIST = 4'b1000;
@@ -21,8 +21,8 @@ diff -ruN a/tests/gate/tap_tasks.svh b/tests/gate/tap_tasks.svh
    localparam logic [3:0] IR_NCOTRIM = 4'b1001;
 -  // Release 1.3 raises the IDCODE's version field to 4
 -  localparam logic [31:0] IDCODE_VALUE = 32'h4A5C_0001;
-+  // The metal-only trial on release 1.3 raises the IDCODE's version field to 5
-+  localparam logic [31:0] IDCODE_VALUE = 32'h5A5C_0001;
++  // The metal-only trial on release 1.3 raises the IDCODE's version field to 15, which no release uses
++  localparam logic [31:0] IDCODE_VALUE = 32'hFA5C_0001;
  
    // One tck period: tms and tdi change on the falling edge, and tdo, which the design moves on the
    // falling edge, is read at the next rising edge.
@@ -34,7 +34,7 @@ diff -ruN a/tests/unit/trim_readback_tb.sv b/tests/unit/trim_readback_tb.sv
      dr_scan(40, 64'hA5, data_out, rises);
      idle(1);
 -    if (data_out[31:0] !== 32'h4A5C0001 || data_out[39:32] !== 8'hA5)
-+    if (data_out[31:0] !== 32'h5A5C0001 || data_out[39:32] !== 8'hA5)
++    if (data_out[31:0] !== 32'hFA5C0001 || data_out[39:32] !== 8'hA5)
        fail($sformatf("IDCODE scan of 40 bits read %h", data_out[39:0]));
      ir_scan(4'b1000);
      dr_scan(20, 64'h0, data_out, rises);
