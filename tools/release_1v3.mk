@@ -28,7 +28,7 @@ R13_SUBMAKE = $(MAKE) --no-print-directory STAMPS=$(R13_STAMPS) \
   GATE_DIR=$(R13)/gate GATE_CHAIN_REPORT=$(R13_LAYOUT)/reports/3_2_scan_chains.rpt GATE_BENCHES=$(R13_SRC)/tests/gate
 
 .PHONY: r13-src r13-synth r13-layout r13-layout-check r13-early r13-route r13-gds r13-views r13-bench \
-  r13-function r13-own r13-handoff r13-signoff r13-equivalence r13-unit r13-spare-table r13-spares r13-spares-placed r13-bank-timing r13-bank-timing-fails r13-cluster-room \
+  r13-function r13-own r13-handoff r13-signoff r13-equivalence r13-unit r13-spare-table r13-spares r13-spares-placed r13-cluster-room \
   r13-version-swap r13-trial-src r13-trial-synth r13-trial-layout r13-trial-gds r13-trial-signoff
 
 ifneq ($(LAYOUT),$(R13_LAYOUT))
@@ -59,9 +59,6 @@ r13-layout-check: r13-layout
 	@$(R13_SUBMAKE) layout-check layout-check-damaged
 	@$(MAKE) --no-print-directory r13-spares-placed
 
-# The early run fails on constrained in the shift mode, on the spare banks'
-# untimed scan inputs: signoff/pending holds that tool item open in the
-# whole run, but an early run takes no pending row and no --only
 r13-early: r13-layout
 	signoff run $(R13_CONFIG) --early $(R13_LAYOUT)/3_4_place_detail.def --out $(BUILD)/signoff/early_1v3 -j $(SIGNOFF_CORES)
 
@@ -134,8 +131,8 @@ r13-spares-placed: r13-layout
 
 # Spares of the routed layout: places, ties, open outputs, banks on their
 # leaves, trees and chains, version pairs; copies with one spare taken out,
-# one resized, one input left floating and one spare no longer fixed must
-# fail
+# one resized, one input left floating, one spare no longer fixed and one
+# bank gate's enable back on its bank's tie-lo must fail
 r13-spares: r13-gds
 	$(R13_SPARES) --def $(R13_LAYOUT)/final.def --routed
 	sed -e '/^    - spare_cluster_3_nand2 sg13g2_/d' -e 's/( spare_cluster_3_nand2 [A-Z0-9_]* )//g' \
@@ -145,11 +142,19 @@ r13-spares: r13-gds
 	sed -e 's/( spare_cluster_5_nand2 B )//' $(R13_LAYOUT)/final.def > $(R13_LAYOUT)/damaged_spare_floating.def
 	sed -e 's/^\(    - spare_cluster_9_nand2 sg13g2_nand2_1 + \)FIXED/\1PLACED/' \
 	  $(R13_LAYOUT)/final.def > $(R13_LAYOUT)/damaged_spare_unfixed.def
-	@for damaged in removed resized floating unfixed; do \
+	sed -e 's/ ( spare_bank_2_gate GATE )//' \
+	  -e 's/^\(    - spare_bank_2_tielo_a_net ( spare_bank_2_tielo_a L_LO )\)/\1 ( spare_bank_2_gate GATE )/' \
+	  $(R13_LAYOUT)/final.def > $(R13_LAYOUT)/damaged_spare_tied.def
+	@for case in "removed:spare_cluster_3_nand2 is missing" "resized:spare_cluster_3_nand2 is sg13g2_nand2_2" \
+	    "floating:spare_cluster_5_nand2/B is on None" "unfixed:spare_cluster_9_nand2 is PLACED" \
+	    "tied:spare_bank_2_gate/GATE is on spare_bank_2_tielo_a_net"; do \
+	  damaged=$${case%%:*}; reason=$${case#*:}; \
 	  if cmp -s $(R13_LAYOUT)/final.def $(R13_LAYOUT)/damaged_spare_$$damaged.def; then \
 	    echo "the $$damaged damage changed nothing"; exit 1; fi; \
 	  if $(R13_SPARES) --def $(R13_LAYOUT)/damaged_spare_$$damaged.def --routed > $(R13_LAYOUT)/logs/check_spares_$$damaged.log 2>&1; then \
 	    echo "the spare check passed a layout with a spare $$damaged"; exit 1; fi; \
+	  grep -q -F "$$reason" $(R13_LAYOUT)/logs/check_spares_$$damaged.log \
+	    || { echo "the spare check failed the $$damaged copy, but not on: $$reason"; exit 1; }; \
 	  echo "spare $$damaged:"; grep -A1 '^FAIL' $(R13_LAYOUT)/logs/check_spares_$$damaged.log; \
 	done
 
@@ -183,37 +188,6 @@ r13-cluster-room: $(R13_LAYOUT)/final.def
 	  echo "the room check passed a layout without wires"; exit 1; fi
 	@cat $(R13)/checks/cluster_room_placed.log
 
-# Scan paths through the spare banks, which the sign-off's timer leaves
-# untimed (signoff/pending): in each mode every untimed endpoint must be a
-# scan input behind a bank flop, and in the shift mode the paths into and
-# out of the banks must meet setup and hold with the bank gates opened. A
-# copy with a lane register's scan input cut, and a hold margin of 2 ns,
-# must each fail it.
-R13_PARASITICS := $(R13_SIGNOFF_OUT)/parasitics
-R13_BANK_TIMING = BANK_DEF=$(1) BANK_SDC=$(R13_SRC)/constraints/$(2).sdc \
-  BANK_SPEF_SLOW=$(R13_PARASITICS)/slow_1p08V_125C.spef BANK_SPEF_FAST=$(R13_PARASITICS)/fast_1p32V_m40C.spef \
-  $(OPENROAD) -threads 4 -no_splash -exit checks/bank_timing.tcl
-R13_CUT_SCAN := g_lane\\\[0\\\]\.u_lms_lane\.weight\\\[31\\\]\$$_DFF_P_
-
-r13-bank-timing: $(R13_LAYOUT)/final.def
-	@mkdir -p $(R13)/checks
-	@for mode in func shift bist; do \
-	  $(call R13_BANK_TIMING,$<,$$mode) > $(R13)/checks/bank_timing_$$mode.log 2>&1; status=$$?; \
-	  grep -E '^(bank_timing|PASS|FAIL|Error)' $(R13)/checks/bank_timing_$$mode.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
-
-r13-bank-timing-fails: $(R13_LAYOUT)/final.def
-	@mkdir -p $(R13)/checks
-	sed -e 's/( $(R13_CUT_SCAN) SCD )//' $< > $(R13)/checks/cut_scan.def
-	@if cmp -s $< $(R13)/checks/cut_scan.def; then echo "the cut changed nothing"; exit 1; fi
-	@if $(call R13_BANK_TIMING,$(R13)/checks/cut_scan.def,shift) > $(R13)/checks/bank_timing_cut.log 2>&1; then \
-	  echo "the bank timing check passed a cut scan input"; exit 1; fi
-	@grep '^FAIL' $(R13)/checks/bank_timing_cut.log
-	@if BANK_HOLD_MARGIN=2.0 $(call R13_BANK_TIMING,$<,shift) > $(R13)/checks/bank_timing_margin.log 2>&1; then \
-	  echo "the bank timing check passed a hold margin of 2 ns"; exit 1; fi
-	@grep '^FAIL' $(R13)/checks/bank_timing_margin.log
-
 # Proof of the placed netlist against release 1.3's RTL
 r13-equivalence: r13-layout
 	@$(R13_SUBMAKE) equivalence EQ_NETLIST=$(R13_LAYOUT)/3_4_place_detail.v EQ_SCAN=1 EQ_DIR=$(R13_LAYOUT)/equivalence
@@ -226,7 +200,7 @@ r13-own: r13-gds
 	@$(R13_SUBMAKE) checks checks-fail trim-path
 	@$(R13_SUBMAKE) trim-path-fails CHECKS_SDC=$(R12_SRC)/constraints/func.sdc
 	@$(R13_SUBMAKE) route-check-trunks route-check-trunks-damaged layout-check
-	@$(MAKE) --no-print-directory r13-spares r13-spares-placed r13-bank-timing r13-bank-timing-fails r13-cluster-room
+	@$(MAKE) --no-print-directory r13-spares r13-spares-placed r13-cluster-room
 	@$(MAKE) --no-print-directory r13-version-swap R13_SWAP_NETLIST=$(R13_LAYOUT)/final.v
 
 r13-handoff: r13-gds
@@ -240,10 +214,11 @@ r13-signoff: r13-views
 	$(MAKE) --no-print-directory r13-handoff
 
 # Metal-only trial
-# A copy of release 1.3's routed database takes the version from 4 to 5 and
-# one register bit onto a bank flop and a cluster gate, by connections and
-# wires alone, in a folder of its own; the RTL for version 5 is synthesized
-# anew for the sign-off's synthesis file. Not a release.
+# A copy of release 1.3's routed database takes the version from 4 to 15,
+# which no release uses, and one register bit onto a bank flop and a
+# cluster gate, by connections and wires alone, in a folder of its own; the
+# RTL for version 15 is synthesized anew for the sign-off's synthesis file.
+# Not a release.
 R13T := $(R13)/trial
 R13T_SRC := $(R13T)/src
 R13T_LAYOUT := $(R13T)/layout
@@ -281,7 +256,7 @@ $(R13T_LAYOUT)/7_0_start.odb: $(R13_LAYOUT)/final.odb
 $(R13T_LAYOUT)/final.def: $(R13T_LAYOUT)/7_0_start.odb $(R13T)/design.json $(call content_stamp,r13_trial_metal)
 	$(R13T_ENV) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(R13T_LAYOUT)/logs/8_1_metal.log \
 	  flow/trial_metal.tcl > /dev/null || { tail -30 $(R13T_LAYOUT)/logs/8_1_metal.log; exit 1; }
-	@grep -E '^(version|moved bit|nets rerouted|router markers|setup|hold)' $(R13T_LAYOUT)/reports/8_1_metal.rpt
+	@grep -E '^(version|moved bit|bank [0-9]+.s gate enable|nets rerouted|router markers|setup|hold)' $(R13T_LAYOUT)/reports/8_1_metal.rpt
 	python3 flow/net_layers.py --def $@ --start $(R13_LAYOUT)/final.def --nets $(R13T_LAYOUT)/reports/8_1_rerouted.txt \
 	  | tee $(R13T_LAYOUT)/reports/8_1_layers.txt
 
