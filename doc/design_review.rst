@@ -472,16 +472,15 @@ record in ``runs/``.
        sign-off rejects them.
      - serious
      - Each bank of eight flops sits behind a clock gate of its own, whose
-       enable is the bank's tie-low and whose test input is ``scan_en``,
-       and the gate's clock pin is a planned load of a ``clk`` leaf, so
-       the flops are loads of the tree. In function their clock is off;
-       in the shift mode they shift. The sign-off's timer still takes such
-       a gate for constant 0 in every mode, which leaves the scan inputs
-       behind the bank flops untimed: a tool item in ``signoff/pending``,
-       with ``checks/bank_timing.tcl`` in its place.
-     - ``make r13-layout`` (the constraint-gap check of every stage);
-       ``make r13-bank-timing`` and the sign-off's ``constrained`` (run
-       r14)
+       test input is ``scan_en``, and the gate's clock pin is a planned
+       load of a ``clk`` leaf, so the flops are loads of the tree. In
+       function their clock is off; in the shift mode they shift. The
+       gate's enable sat first on the bank's tie-low, which the sign-off's
+       timer took for a shut gate in every mode (T1); it now reads
+       ``scan_en`` too.
+     - ``make r13-layout`` (the constraint-gap check of every stage); the
+       sign-off's ``constrained`` (run r14 with the tool item, run r17
+       without)
    * - S2
      - Nothing keeps the version ties side by side: synthesis may fold the
        version into constants or drop the unread tie, and the placer may
@@ -506,8 +505,10 @@ record in ``runs/``.
        chains from the start: their clock through the bank gate on a
        leaf, their resets on the datapath reset tree, their ``SCE`` on the
        scan enable tree. A metal-only change moves only ``D``, ``Q`` and
-       the bank gate's enable, none of which is a tree, and the trial
-       checks each net it loads against the fanout limit.
+       the bank gate's enable, which leaves its scan-enable leaf (one load
+       fewer there) for the replaced register's enable; no tree gains a
+       load, and the trial checks each net it loads against the fanout
+       limit.
      - ``make r13-spares`` (banks on their leaves and trees); the trial's
        sign-off, ``electrical`` and ``clocks`` (run r15)
    * - S4
@@ -563,8 +564,9 @@ record in ``runs/``.
        only at the fast one, though the bank paths' hold at the slow
        corner is a check of its own.
      - minor
-     - The check times both at both corners.
-     - ``make r13-bank-timing``
+     - The check timed both at both corners. It is gone since the
+       sign-off times the banks itself (T1).
+     - ``make r13-bank-timing`` (run r14)
    * - V6
      - Release 1.3 routes with less reserve on the upright layers than
        release 1.2 (Metal2 0.2 and Metal4 0.1, from 0.3 and 0.2), which
@@ -618,6 +620,109 @@ record in ``runs/``.
        those it may not; the trial's script takes only registers on the
        datapath reset behind the free tree or a ``scan_en`` gate.
      - the trial's selection (run r15)
+
+   * - T1
+     - Release 1.3's bank gates had their enable on a tie-low and their
+       test input on ``scan_en``. The sign-off's timer returns a constant 0
+       at a clock gate's output whenever its enable is 0, whatever its test
+       input, so in the shift mode it timed no path into or out of the 64
+       bank flops, and 22 scan inputs behind them counted as unconstrained
+       (run r14, SIGNOFF OPEN on a tool item). On a two-gate netlist the
+       gate with both pins on the scan-enable port was timed, with its flop.
+     - serious
+     - Each bank gate's enable reads ``scan_en`` beside its test input: in
+       silicon the gate is shut in function and BIST, open in shift and
+       shut at a capture, as before, and the timer follows it. Not a
+       tie-high (the banks' clocks would run in function), and not a case
+       analysis that holds a tied pin against its driver. The idle banks'
+       case analysis in func and bist stays. The tool row, and the
+       project's bank timing check that stood in, are gone.
+     - the early sign-off (``constrained`` 26 of 26, in CI) and the whole
+       sign-off with nothing pending (run r17); the probe netlist of the
+       two gates
+   * - H4
+     - With the enable on ``scan_en`` the scan stitch stops: it refuses a
+       ``scan_en`` load that is not a gate's test input. Joining the enables
+       after the stitch would overload the tree: 904 of release 1.3's 945
+       scan-enable leaves carried eight loads in run r14, the leaves of the
+       bank gates' test inputs among them, so an enable joined there is a
+       ninth.
+     - serious
+     - The stitch takes the bank gates' enables as loads of the tree it
+       builds, under the release 1.3 setting ``spare_bank_enable``, whose
+       default (``tie``) keeps releases 1.0 to 1.2 as they are; the leaves
+       stay at eight loads at most.
+     - the electrical check's fanout items (run r17); release 1.2's layout
+       rebuilt byte for byte after the change, and ``make release`` with
+       releases 1.0 to 1.2 byte for byte (run r19)
+   * - B1
+     - The specification's draft said that the shift paths through a
+       scan-enable leaf are timed again after a metal-only change. No
+       sign-off mode times a path along ``scan_en``: it is a constant in
+       each of them.
+     - minor
+     - The specification says what is timed: the moved enable as the bank
+       gate's clock-gating check against ``clk``, whose slack the change
+       reports.
+     - documents of release 1.3; the trial's report (run r18)
+   * - B2
+     - The new damaged copy with a bank gate's enable back on its tie
+       passed as caught whenever the check failed, for any reason; a copy
+       whose edit missed would have left the enable floating and still
+       passed.
+     - minor
+     - Each damaged copy must fail on its own damage: ``make r13-spares``
+       looks for the expected line in each log.
+     - ``make r13-spares``
+   * - B3
+     - Text in the checks' and tools' notes, the trial's configuration and
+       this review still named the tie-low enable, the removed bank timing
+       check and the trial's version 5.
+     - minor
+     - Corrected.
+     - documents of release 1.3
+   * - B4
+     - The specification named the scan stitch and the tree builder as the
+       only steps that lift ``dont_touch`` from the spares; a metal-only
+       change lifts it from the cells and nets whose pins it moves, a
+       scan-enable leaf among them.
+     - minor
+     - The specification says so; the trial sets it again before it
+       writes the database.
+     - the trial's script (run r18)
+   * - B5
+     - The trial's report gave the moved flop's slacks only, though it
+       makes a new unbuffered wire into the bank gate's clock-gating check
+       and a new load at the replaced register's gate.
+     - minor
+     - The report gives setup and hold into both gates' enables at both
+       corners.
+     - the trial's report (run r18)
+   * - B6
+     - The routed spare check takes any driver of the scan enable tree on a
+       bank gate's enable and test input: copies with the enable on another
+       bank's leaf, on the tree's root net, or with the two pins swapped
+       pass it. Each of these still behaves in silicon, since the gate
+       latches the OR of two copies of ``scan_en``.
+     - note
+     - Open as a weakness of the check; the sign-off's electrical check
+       holds every leaf to the fanout limit.
+     - probe of the review on copies of run r14's DEF
+
+What held in the review of the bank wiring: the timer shuts the gate in
+func and bist and times the shift paths into and out of the bank (a probe
+on the gate's Liberty); the stitch's leaves of eight loads at most; a gate
+whose enable and test input land on different leaves (the two rise and
+fall with ``scan_en``, and the latch takes their OR, so no glitch reaches
+the clock); buffers that synthesis might put on ``scan_en``, which the
+stitch removes before it collects the enables; the stitch refusing any
+other pin; the idle banks' case analysis in func and bist; the
+four-state reset run, where ``scan_en`` is low from the start and the bank
+flops clear with the datapath reset; the scan bench's capture; the trial
+script's restore of ``dont_touch`` on cells and nets, its stop on a base
+that already carries the target version or whose bank enable is not on the
+tree, and its fanout checks; and releases 1.0 to 1.2, whose code path does
+not change.
 
 What held in the review of release 1.3: every spare input on its own tie
 and every supply pin on VDD or VSS (2,673 tied inputs); every spare cell

@@ -699,8 +699,9 @@ Spare cells
   ``spare_cluster_`` and ``spare_bank_``, and ``flow/spares_1v3.tsv`` lists
   every cell with its place.
 
-The banks' gates are shut in function (enable on a tie-low) and open in the
-shift mode (test input on ``scan_en``): the 64 bank flops shift in the
+The banks' gates take their enable and their test input from ``scan_en``,
+so they are shut in function and BIST and open in the shift mode: the 64
+bank flops shift in the
 ``clk`` chains, which now hold 892 flops each on chains 0 to 6 and 893 on
 chain 7 (chain 8, on ``ring_clk``, keeps its 300). At a capture the banks
 load nothing; a pattern generator must model their gates like the others.
@@ -719,10 +720,13 @@ every cell and the fill stay. The procedure:
    proved.
 2. On a copy of release 1.3's routed database, take spare gates into the
    new logic by moving their inputs from their cluster's ties, and a bank
-   flop by moving its ``D`` from its tie and its readers to its ``Q``; set
-   the bank gate's enable from the enable of the register it takes over,
-   or from a cluster's tie-high. Leave the bank gate's clock pin, the
-   flops' resets and scan pins and the chain links as they are.
+   flop by moving its ``D`` from its tie and its readers to its ``Q``; move
+   the bank gate's enable from its scan-enable leaf to the enable of the
+   register it takes over, or to a cluster's tie-high. That leaf keeps its
+   other loads and is rerouted with the change; the gate's test input
+   stays on ``scan_en``, so the bank still shifts. Leave the bank gate's
+   clock pin, the flops' resets and scan pins and the chain links as they
+   are.
 3. Move the version: one connection a bit, from one cell of its pair to the
    other, with the RTL's ``VERSION`` and the benches' IDCODE checks.
 4. Route the touched nets incrementally, time both corners (no buffer can

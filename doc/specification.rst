@@ -1299,8 +1299,8 @@ buffers of their own. The flops' resets are loads of the planned datapath
 reset tree, their ``SCE`` pins loads of the scan enable tree, and the
 gate's enable and test input join that tree as two loads beside the other
 gates' test inputs: the scan stitch builds its leaves with them, eight
-loads a leaf at most, so the eight gates add 16 loads and no leaf goes over
-the fanout limit. The scan stitch takes the bank flops into the chains by
+loads a leaf at most, so the enables add eight loads to the tree (the test
+inputs were on it already) and no leaf goes over the fanout limit. The scan stitch takes the bank flops into the chains by
 location, so the eight ``clk`` chains hold 892 or 893 flops each. Only
 ``D`` is tied: flops 0 to 3 on the first tie-low, flops 4 to 7 on the
 second (4 loads each). In function and BIST ``scan_en`` is low and the
