@@ -1519,9 +1519,11 @@ Known limitations
   alone, which the locked bench never does; release 1.3's unit bench of
   the lane kills it.
 - The sign-off's timer takes a clock gate whose enable is a constant 0 for
-  shut even where its test input is held at 1, so in the shift mode it
-  times no path into or out of release 1.3's spare banks; the project's
-  bank timing check stands in (*Flop banks*).
+  shut even where its test input is held at 1. Release 1.3's bank gates
+  therefore take their enable from ``scan_en`` and not from a tie, and a
+  metal-only change that takes a bank moves the enable to a functional net;
+  a gate with a tied-low enable would leave its registers untimed in the
+  shift mode (*Flop banks*).
 - A gate-level scan run checks the captured state only for unknowns, so it
   would not see a bank flop that loads at a capture; a probe saw none.
 

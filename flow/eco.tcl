@@ -99,6 +99,16 @@ foreach net [$block getNets] {
     dict set touched [$net getName] 1
   }
 }
+# Trunks that the router narrowed to the default width away from their
+# pins are routed again with the rest, where a release asks for it
+set tapered {}
+if {$clock_trunk_taper_reroute} {
+  source [file join [file dirname [info script]] trunk_tapers.tcl]
+  set tapered [tapered_trunks [clock_trunks]]
+  foreach name $tapered {
+    dict set touched $name 1
+  }
+}
 set rewired 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -112,6 +122,9 @@ if {$added + $resized + $moved + $removed == 0} {
 }
 close $report
 lappend lines "changes: $added cells added, $resized resized, $moved moved, $removed removed; $joined joined and $gathered brought into the channel fences"
+if {$clock_trunk_taper_reroute} {
+  lappend lines "tapered trunks routed again: [llength $tapered] ([join $tapered {, }])"
+}
 
 # Incremental routing of the touched nets
 global_route -end_incremental

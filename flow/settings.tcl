@@ -140,6 +140,7 @@ set clock_trunk_high Metal5
 # reach, and default-width stubs up to this length stand at vias.
 set clock_trunk_access_reach 5.0
 set clock_trunk_stub 1.0
+set clock_trunk_taper_reroute 0
 
 # SRAM clock taps
 # Each macro hangs on a buffer of its own, and each pair on a tap of the

@@ -41,6 +41,12 @@ set mouth_middle_vias 1
 # layout, past the taps' skew bar.
 set sram_tap_legalize 1
 
+# Tapered trunks
+# The router narrowed a trunk to the default width at a jog beside the
+# supply straps, 180 um from any pin, which the trunk check refuses; the
+# repairs after routing route such trunks again.
+set clock_trunk_taper_reroute 1
+
 # Global routing reserve
 # The rail via stacks of the strap at x = 805 um take a third of the upright
 # tracks in the corridor west of the SRAM column, where the channels' read
