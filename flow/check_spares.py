@@ -147,10 +147,12 @@ def main():
                         help="name start of the IDCODE capture register of a bit")
     parser.add_argument("--capture-reach", type=float, default=15.0,
                         help="most distance in um from a version pair to the logic that reads it")
+    parser.add_argument("--used", help="file of spare gates that a metal-only change took into use, a name a line")
     args = parser.parse_args()
     try:
         table = read_table(args.table)
         components, nets = read_def(args.def_file)
+        used = read_used(args.used, table) if args.used else set()
     except (OSError, ValueError, CheckError) as error:
         print(f"check_spares: {error}", file=sys.stderr)
         return 2
@@ -164,14 +166,37 @@ def main():
           f"{cells['bank']} cells, {len(counts['version'])} version pairs of {cells['version']} cells")
     checks.verdict("spare and version cells as planned", problems)
 
+    if used:
+        print(f"     {len(used)} spare gates in use:")
+        for row in table:
+            if row["name"] in used:
+                print(f"     used {row['kind']} {row['group']} {row['name']} {row['master']} "
+                      f"({row['x']:.2f}, {row['y']:.2f})")
     if args.routed:
-        routed_checks(checks, table, components, nets, args)
+        routed_checks(checks, table, components, nets, args, used)
 
     print(f"check_spares: {checks.passed} passed, {len(checks.failed)} failed")
     return 1 if checks.failed else 0
 
 
-def routed_checks(checks, table, components, nets, args):
+def read_used(path, table):
+    """Names of the spare gates in use; each must be a gate of a cluster in the table."""
+    gates = {row["name"] for row in table if row["kind"] == "cluster" and row["master"] in TIED_INPUTS}
+    used = set()
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            name = line.strip()
+            if not name:
+                continue
+            if name not in gates:
+                raise CheckError(f"{path}:{number}: {name} is not a spare gate of the table")
+            used.add(name)
+    if not used:
+        raise CheckError(f"{path}: no spare gate named")
+    return used
+
+
+def routed_checks(checks, table, components, nets, args, used=frozenset()):
     pins = {}
     inst_pins = defaultdict(list)
     loads = defaultdict(list)
@@ -205,8 +230,10 @@ def routed_checks(checks, table, components, nets, args):
             master = components[name][0]
             if master in TIE_OUTPUTS:
                 net = pins.get((name, TIE_OUTPUTS[master]))
-                if net is None:
-                    tied.append(f"{name} drives nothing")
+                if net is None or not loads[net]:
+                    # A change that takes a cluster's gates may leave its ties idle
+                    if not own & used:
+                        tied.append(f"{name} drives nothing")
                     continue
                 if len(loads[net]) > FANOUT_LIMIT:
                     tied.append(f"{name} drives {len(loads[net])} pins")
@@ -218,6 +245,8 @@ def routed_checks(checks, table, components, nets, args):
         for name in names:
             master = components[name][0]
             if kind == "cluster" and master not in TIE_OUTPUTS:
+                if name in used:
+                    continue
                 if master not in TIED_INPUTS:
                     tied.append(f"{name} is a {master}, which no cluster holds")
                     continue
