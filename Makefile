@@ -33,10 +33,12 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/release_1v2.mk
 include tools/release_1v3.mk
+include tools/release_1v3v1.mk
 include checks/power.mk
 include checks/estimate.mk
 
-.PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-layout ci-layout-1v2 ci-layout-1v3 \
+.PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 ci-layout ci-layout-1v2 \
+  ci-layout-1v3 \
   cases cases-check docs-check bench signoff signoff-layouts signoff-1v0 signoff-own signoff-early release \
   readme-picture readme-picture-1v2 readme-picture-1v3 clean
 
@@ -69,9 +71,11 @@ signoff-early: $(LAYOUT)/3_4_place_detail.def
 # in every mode and corner, then the project's own checks of the final
 # layout; then the same for release 1.1, the ECO on that layout (see
 # tools/eco.mk), for release 1.2, a new layout of release 1.1's design with
-# clock gates (see tools/release_1v2.mk), and for release 1.3, release
-# 1.2's design with spare cells and the version in metal (see
-# tools/release_1v3.mk), one whole sign-off at a time. A miss listed in
+# clock gates (see tools/release_1v2.mk), for release 1.3, release 1.2's
+# design with spare cells and the version in metal (see
+# tools/release_1v3.mk), and for release 1.3.1, a metal-only change on
+# release 1.3's layout (see tools/release_1v3v1.mk), one whole sign-off at
+# a time. A miss listed in
 # signoff/pending, where there is one, leaves the verdict open.
 # The timing views and the LEF are built first, since the run compares them
 # with the committed ones. SIGNOFF_ARGS = --record rewrites runs/signoff.csv.
@@ -91,11 +95,15 @@ signoff:
 	$(MAKE) r12-signoff
 	@echo "signoff: release 1.3 from $$(date +%T)"
 	$(MAKE) r13-signoff
+	@echo "signoff: release 1.3.1 from $$(date +%T)"
+	$(MAKE) r131-signoff
 	@echo "signoff: done at $$(date +%T)"
 
 # Releases 1.2 and 1.3 need only committed files for their synthesis and
-# layout, so they build beside release 1.0's
+# layout, so they build beside release 1.0's; release 1.3.1's change and
+# synthesis follow release 1.3's layout
 signoff-layouts: gds handoff-views r12-views r13-views
+	$(MAKE) --no-print-directory r131-synth r131-views
 
 signoff-1v0: gds handoff-views
 	$(MAKE) supply-sources CHECKS_DEF=$(FINAL).def
@@ -117,9 +125,9 @@ signoff-own:
 # chains of releases 1.0 and 1.2. The patched copies come first, since
 # several of these build on them.
 ci:
-	$(MAKE) r13-src
-	$(MAKE) -j7 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-layout \
-	  ci-layout-1v2 ci-layout-1v3 SIGNOFF_CORES=2
+	$(MAKE) r131-src
+	$(MAKE) -j8 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 \
+	  ci-layout ci-layout-1v2 ci-layout-1v3 SIGNOFF_CORES=2
 
 ci-function: cases-check docs-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_CORES)
@@ -143,6 +151,13 @@ ci-function-1v3: r13-src
 	cd $(R13_SRC) && python3 model/make_cases.py --check
 	$(MAKE) --no-print-directory r13-function
 	$(MAKE) --no-print-directory r13-unit
+
+# Release 1.3.1's bench, coverage and mutants on its patched copy, and its
+# new runs on release 1.3's RTL, where each must fail
+ci-function-1v3v1: r131-src
+	cd $(R131_SRC) && python3 model/make_cases.py --check
+	$(MAKE) --no-print-directory r131-function
+	$(MAKE) --no-print-directory r131-bench-fails
 
 # Release 1.3's synthesis and layout through placement, the placed-design
 # check with its damaged copies and the spare count with its missing

@@ -753,6 +753,48 @@ The release's views are in ``views/1.3/`` and its hand-off in
 ``build/1.3/handoff/``; its timing views and sign-off figures come from run
 r14.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3's layout with a per-slot hold of the
+frequency loop, made by moving connections between spare cells and
+existing cells in Metal1 to Metal5 and Via1 to Via4 alone: every cell, its
+place, the fill, TopMetal1, TopMetal2 and their vias are release 1.3's,
+and so are the ports, pins, pin order and outline. Its IDCODE is
+``0x5A5C0001``. The chip sees one new function, the hold field in bits
+38:35 of the ring image with two lanes (the interface's *Loop hold
+(release 1.3.1)*). Firmware that leaves those bits at zero runs as on
+release 1.3; firmware that wrote anything else into the unused map slots
+4 and 5 must clear them, or it holds the loop of those tone slots. Nothing changes for scan, BIST,
+the pins or the supply; the timing views are new (``views/1.3.1/``), since
+the hold's gates sit on the loop's step path.
+
+Firmware: freezing a drifting tone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known limitation of nearly aliased spurs shows as two trims that move
+toward each other over thousands of frames. We freeze the one that must not
+move:
+
+1. Read ``NCOTRIM`` for the tones of the map at intervals of some hundred
+   frames and compare each trim with its last reading and with the bound
+   that the frequency plan allows.
+2. For a tone ``t`` that has left its bound, find every slot ``k`` of the
+   active map (slots 0 to 3) whose bits ``23+3k+2:23+3k`` name ``t``, and set
+   bit ``35+k`` for each of them. Keep every other bit of the image as it
+   is, shift all 297 bits and request an update. A tone named in two slots
+   needs both bits; with one it still steps from the other slot.
+3. Once the last frame that took the old copy, the one captured at ``G``,
+   has made its steps (three periods after the load are enough), read
+   ``NCOTRIM`` for ``t`` twice some frames apart: both reads give the same
+   word.
+4. To let the tone follow its spur again, clear the bits with the next
+   image. The loop resumes from the held trim and integral.
+
+A change of the map that moves a held tone carries its hold bits to the new
+slots in the same image. After ``ring_rst_n`` the whole image, holds
+included, must be written again; after ``rst_n`` alone it stays.
+
 Hand-off views
 --------------
 

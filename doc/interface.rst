@@ -325,8 +325,17 @@ one).
      - map
      - 0
      - NCO tone of tone slot ``k`` in bits ``23+3k+2:23+3k``, slots 0 to 5.
-       Slots from ``T`` upward are unused (bits 40:35 with two lanes).
+       Slots from ``T`` upward are unused (bits 40:35 with two lanes); from
+       release 1.3.1, bits 38:35 are the hold field below with two lanes,
+       and bits 40:39 stay unused.
      - as cancel, with references made under the new map
+   * - 38:35
+     - hold (release 1.3.1, two lanes only)
+     - 0
+     - bit ``35+k`` set holds the loop step of tone slot ``k``, ``k`` = 0
+       to 3: the slot's loop sum is formed, but neither the integral nor
+       the trim of its tone is written (*Loop hold (release 1.3.1)*)
+     - as cancel
    * - 296:41
      - base
      - 0
@@ -406,7 +415,8 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
      - 0001
      - 32 bits
      - ``0x1A5C0001`` in release 1.0, ``0x2A5C0001`` in release 1.1,
-       ``0x3A5C0001`` in release 1.2, ``0x4A5C0001`` in release 1.3
+       ``0x3A5C0001`` in release 1.2, ``0x4A5C0001`` in release 1.3,
+       ``0x5A5C0001`` in release 1.3.1
    * - ``MBIST``
      - 1000
      - 15 bits
@@ -777,3 +787,70 @@ Trim readback (release 1.1)
    * - ``NCOTRIM`` reads during a BIST run or in the ``bist`` mode
      - the trims hold, since no frame steps the loop, and reads return
        them
+
+Loop hold (release 1.3.1)
+-------------------------
+
+With two lanes the map's slots 4 and 5 name no tone, and release 1.3.1
+takes four of their bits as the hold field (bits 38:35 of the image,
+`Configuration image`_); with three lanes bits 40:23 stay the map and
+there is no hold. The field travels through the ring, the update stage and
+the frame copies like every other field, and reads back through the ring
+as written. Release 1.3.1 reads bits that release 1.3 left unused: an
+image written for release 1.3 with ones in map slots 4 or 5 holds the loop
+of those tone slots here, so such images must clear bits 38:35. The IDCODE
+of release 1.3.1 is ``0x5A5C0001``.
+
+The hold is a field of the frame's copy, like loop, kp and ki. A frame's
+loop step of slot ``k`` loads its loop sum at edge ``b + 34 + k`` and writes
+the integral and trim at ``b + 36 + k``; with the slot's hold set in the
+frame's copy, nothing is written at ``b + 36 + k`` and the next step does
+not take the held step's integral by forwarding, since there is none. The
+weights of a held slot keep updating, so the slot keeps cancelling at its
+held trim. The hold matters only where the frame steps the loop (on the
+grid, cancel = 1, adapt = 1, loop = 1).
+
+What the hold does where requests meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - hold set or cleared, update stage loads at ``L``
+     - acts from the frame captured at the period start after ``G``, the
+       same frame as the other fields. Frames captured before it, the frame
+       captured at ``G`` among them, step or hold by their own copies up to
+       their last loop step.
+   * - hold loaded together with a new map
+     - both apply to the same frame: bit ``35+k`` holds slot ``k`` of the
+       new map, whichever tone it names. The frames between ``L`` and that
+       frame step under the old map and the old hold. A firmware that moves
+       a held tone to another slot moves its hold bit in the same image.
+   * - hold set while a frame is in flight
+     - no effect on that frame, which keeps the copy it took at its
+       capture edge; all slots of one frame use one copy, so no frame holds
+       part of its slots by the old image and part by the new one
+   * - one NCO tone named in two slots, one of them held
+     - the tone steps once a frame, from the unheld slot; the held slot's
+       loop sum is dropped. With both held the tone does not step.
+   * - ``rst_n`` with a hold set
+     - the image and its hold survive. The trims and integrals clear to
+       zero, as without a hold; the first frame after the weight clear
+       makes no step, and the frame 24 edges later is the first that steps
+       or holds, with the hold of the image.
+   * - update while ``rst_n`` is low
+     - completes whole, the hold included, and acts as above after the
+       release
+   * - ``ring_rst_n`` with a hold set
+     - the update stage clears, the hold with it. Frames that took the older
+       copy still hold by it; from one period later on frames are
+       ``in << 2`` and no frame steps, so the trims stay as they were until
+       a new image with loop = 1 steps them again.
+   * - ``NCOTRIM`` read of a held tone
+     - the trim as the last unheld step left it, the same at every read
+       while the hold lasts
+
+Release 1.3.1 raises the IDCODE to ``0x5A5C0001`` (version 5), in the
+metal connection of bit 0.

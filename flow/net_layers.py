@@ -73,6 +73,8 @@ def main():
           + ", ".join(f"{layer} {count}" for layer, count in sorted(named.items())))
     print(f"other nets whose wires changed: {len(others)}, their layers: "
           + (", ".join(sorted(other_layers)) if other_layers else "none"))
+    for name in sorted(others):
+        print(f"  {name}: " + ", ".join(sorted(layers(after[name]))))
     return 0
 
 

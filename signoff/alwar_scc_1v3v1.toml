@@ -1,0 +1,179 @@
+# Sign-off configuration of ALWAR-SCC release 1.3.1: release 1.3's routed
+# layout with a per-slot hold of the frequency loop and version 5, made by
+# moving connections between spare cells and existing cells alone; the
+# limits are the specification's
+include = "signoff/alwar_scc.limits.toml"
+name = "alwar_scc_1v3v1"
+
+# Release 1.3's copy with the patches of eco/1.3.1
+design = "build/1.3.1/design.json"
+
+# The release 1.3.1 RTL synthesized anew
+[files]
+synth = "build/1.3.1/synth/alwar_scc.v"
+def = "build/1.3.1/layout/final.def"
+gds = "build/1.3.1/layout/final.gds"
+
+# Hand-off views of release 1.3.1, in a folder of their own
+[[rebuilt]]
+committed = "views/1.3.1/alwar_scc_*.lib"
+built = "build/1.3.1/views/alwar_scc_*.lib"
+
+[[rebuilt]]
+committed = "views/1.3.1/alwar_scc.lef"
+built = "build/1.3.1/views/alwar_scc.lef"
+
+# Every cell in its place, fill too, ports, pins and outline, and every
+# layer that a metal-only change leaves alone, as the specification names
+# them: the supply grid's TopMetal1, TopMetal2 and their vias. The change
+# may use Metal1 to Metal5 and Via1 to Via4.
+[frozen]
+start = "build/1.3/layout/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on release 1.3: base layers, ports, pins, outline and the supply grid's layers as released; new wires only on Metal1 to Metal5 and Via1 to Via4"
+
+# Gated registers keep their enable, and their gate opens only where that
+# enable holds, so the enable's else arm is reached only while scan_en holds
+# the gate open, which no functional run does
+[[coverage.exclude]]
+module = "weight_memory"
+text = ["if (rd_en) begin", "end else if (wr_en) begin"]
+reason = "the clock gate opens only with this load, so the else arm needs scan_en high"
+
+[[coverage.exclude]]
+module = "frequency_loop"
+text = ["if (rot_valid && rot_last) begin", "if (sum_valid) begin", "end else if (step_valid) begin", "end else if (trim_load) begin"]
+reason = "the clock gate opens only with this load, so the else arm needs scan_en high"
+
+[[coverage.exclude]]
+module = "frame_sequencer"
+text = ["end else if (since_capture != 6'(IN_FLIGHT)) begin", "if (period_start) begin", "end else if (sel_valid) begin"]
+reason = "the clock gate opens only with this load, so the else arm needs scan_en high"
+
+[[coverage.exclude]]
+module = "reference_buffer"
+text = ["if (period_start) begin", "end else if (ref_valid) begin"]
+reason = "the clock gate opens only with this load, so the else arm needs scan_en high"
+
+[[coverage.exclude]]
+module = "lms_lane"
+text = ["if (slot_valid[SUM_STAGE]) begin", "if (slot_valid[SUM_STAGE] && sum_last) begin", "if (write_update) begin"]
+reason = "the clock gate opens only with this load, so the else arm needs scan_en high"
+
+[[coverage.exclude]]
+module = "nco_bank"
+text = ["end else if (run) begin", "if (sample_valid) begin"]
+reason = "the clock gate opens only with this load, so the else arm needs scan_en high"
+
+[[coverage.exclude]]
+module = "memory_bist"
+text = ["if (state == RESULT && run_allowed) begin"]
+reason = "the clock gate opens only in RESULT, so the else arm needs rst_n to fall in that one cycle"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_2p_256x32_model.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["build/1.3.1/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/1.3.1/src/constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["build/1.3.1/src/constraints/bist.sdc"]
+
+# Scan is stitched in the layout, so the RTL has the ports only
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.request", "u_memory_bist.done", "u_tap_controller.bist_start"]
+reason = "the ring's update request flag (ring_clk to clk), BIST done (clk to tck) and the BIST run request (tck to clk) each enter a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.trim_request", "u_trim_readback.acknowledge"]
+reason = "the trim request toggle (tck to clk) and its acknowledge (clk to tck) each enter a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_controller.trim_tone_select"]
+to = ["u_trim_readback.snapshot", "u_trim_readback.snapshot_tone"]
+reason = "the tone select loads only while no request is in flight, and the snapshot takes it at the edge where the synchronized request differs from the request seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_trim_readback.snapshot", "u_trim_readback.snapshot_tone", "u_trim_readback.good"]
+to = ["u_tap_controller.dr_shift"]
+reason = "the snapshot, its tone and good change only while a request is in flight, and the capture takes them only when the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through the datapath's two-stage reset synchronizer; the BIST controller synchronizes both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "synchronized in assertion and release on the clk side, so the update stage and its strobe path clear at one edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.shift_stage"]
+to = ["u_config_ring.cfg"]
+reason = "the shift stage is held still by the ring protocol while the update stage copies it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_memory_bist.fail"]
+to = ["u_tap_controller.dr_shift"]
+reason = "fail is held while done is high, and the capture takes it only while the synchronized done is high"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP directly from TRST; it is released with TMS high, where the controller stays in Test-Logic-Reset for the first edges"
+
+# Power of the workload run at the fast corner (1.32 V), where the supply
+# current is highest, over the frames: from 17 us on, after the reset,
+# the weight clear and the ring load. Fed at the six TopMetal2 pins of each
+# rail (north, south, east), none on the west edge.
+[power]
+mode = "func"
+corner = "fast_1p32V_m40C"
+from_ns = 17000
+# supply sources: begin (written by checks/supply_sources.py from the final DEF)
+sources.VDD = [
+  ["TopMetal2", 555.12, 2515.04],   # north
+  ["TopMetal2", 1055.12, 2515.04],  # north
+  ["TopMetal2", 555.12, 4.0],       # south
+  ["TopMetal2", 1055.12, 4.0],      # south
+  ["TopMetal2", 1566.84, 895.36],   # east
+  ["TopMetal2", 1566.84, 1695.36],  # east
+]
+sources.VSS = [
+  ["TopMetal2", 545.12, 2515.04],   # north
+  ["TopMetal2", 1045.12, 2515.04],  # north
+  ["TopMetal2", 545.12, 4.0],       # south
+  ["TopMetal2", 1045.12, 4.0],      # south
+  ["TopMetal2", 1558.84, 875.36],   # east
+  ["TopMetal2", 1558.84, 1675.36],  # east
+]
+# supply sources: end
+
+# Power over the frames: release 1.2's goal, at most 85% of release 1.1's
+# 105.2 mW
+[[goal]]
+figure = "power_mw"
+max = 89.4
