@@ -654,7 +654,7 @@ record in ``runs/``.
        stay at eight loads at most.
      - the electrical check's fanout items (run r17); release 1.2's layout
        rebuilt byte for byte after the change, and ``make release`` with
-       releases 1.0 to 1.2 byte for byte (run r19)
+       releases 1.0 to 1.2 byte for byte (run r20)
    * - B1
      - The specification's draft said that the shift paths through a
        scan-enable leaf are timed again after a metal-only change. No
@@ -708,6 +708,117 @@ record in ``runs/``.
      - Open as a weakness of the check; the sign-off's electrical check
        holds every leaf to the fanout limit.
      - probe of the review on copies of run r14's DEF
+
+   * - H1
+     - Hold bits on bank flops would follow the wrong reset: bank flops
+       clear on ``rst_n``, but the image survives ``rst_n`` and clears on
+       ``ring_rst_n``, so after a ``rst_n`` pulse the ring read-back would
+       show a hold that the loop no longer obeys.
+     - serious
+     - The update stage's bits 38:35 exist, and so do the frame copies'
+       (bits 35 to 38 and 76 to 79 of the reference buffer's copies), since
+       the tone-slot decode reads map slots 0 to 5. The hold reads the
+       frame copies, which refill from the surviving image before any frame
+       steps; no bank is used.
+     - the ``hold_reset`` and ``hold_ring_reset`` scenarios of the bench's
+       ``hold`` run (``rst_n`` alone with a hold set, an update while
+       ``rst_n`` is low, ``ring_rst_n`` alone), each failing on release
+       1.3's RTL (``make r131-bench-fails``); the sign-off's bench (run r19)
+   * - H2
+     - The idle banks' case analysis would hide a hold path through bank
+       flops: the func and bist constraints hold every bank flop at 0.
+     - serious
+     - No bank is used, so the constraints stay as released and every new
+       path, from the frame copies and the rotation registers through the
+       clusters into ``sum_valid``, is timed in func and bist.
+     - the metal stage's report (setup +2.675 ns slow, hold +0.540 ns fast
+       on the new paths) and the sign-off's ``slack`` (run r19)
+   * - H3
+     - An RTL hold on the update gate would not prove equal to bank flops,
+       whose gate, test input and clear differ.
+     - serious
+     - The RTL patch reads the same frame-copy registers, with their reset
+       and gate, and adds no register, so the layout's netlist and the RTL
+       describe one circuit.
+     - ``make r131-equivalence``: ``equiv`` 6 of 6 and ``rtl`` 7 of 7 on
+       the change before the whole sign-off; run r19
+   * - M1
+     - A tone named in two slots still steps from its unheld slot, so the
+       hold is per slot, not per tone; a hold set with a new map, or while a
+       frame is in flight, could act at the update edge unless it comes from
+       the frame's copy.
+     - minor
+     - The hold is read from the frame's copy, so it applies whole to a
+       frame with that frame's map. The interface and the integration notes
+       say that the hold is per slot, and firmware sets every slot that
+       names the drifting tone.
+     - the ``hold_shared`` and ``hold_single`` scenarios (a hold loaded
+       with a new map, a hold set among the loop steps of a frame in
+       flight)
+   * - M2
+     - The trial and release 1.3.1 must not share version 5; the field
+       exists only with two lanes; the slot select's loads need room under
+       the fanout limit.
+     - minor
+     - The trial draws version 15. The RTL builds the hold under ``LANES ==
+       2`` alone. The stage takes the copy with room nearest each spare and
+       checks every touched net against the limit: at most 7 loads.
+     - the trial's report (run r18); the metal stage's report (run r19)
+   * - L1
+     - Release 1.3's interface called bits 40:35 unused with two lanes
+       without asking for zeros; release 1.3.1 reads 38:35 as the hold, so
+       an image written for release 1.3 with ones there holds slots.
+     - minor
+     - The interface and the integration notes say that images from
+       release 1.3 must clear bits 38:35.
+     - documents of release 1.3.1
+   * - L2
+     - The firmware procedure named the wrong frame: three periods after the
+       load see the last frame that took the old copy through its steps,
+       not the first held frame.
+     - minor
+     - Corrected in the integration notes.
+     - documents of release 1.3.1
+   * - L3
+     - The hold reads the frame copies, which clear on ``rst_n``, and not
+       the update stage, which the plan named.
+     - note
+     - Kept, for the frame-consistent hold; the specification says why the
+       hold still survives ``rst_n`` in effect.
+     - the ``hold_reset`` scenario
+   * - L4
+     - The metal stage's report did not name the neighbour whose wire moved.
+     - note
+     - The layer report names every other net whose wires changed
+       (``g_lane[1].u_lms_lane.token[3][12]``, a short jog).
+     - the metal stage's layer report (run r19)
+   * - L5
+     - The change leaves the tie-lows of clusters 54 and 55 and version bit
+       0's tie-low without loads, and uses all eight gates of clusters 54
+       and 55.
+     - note
+     - Kept; the routed spare check takes the list of spares in use and
+       lets their clusters' ties stand idle, and fails the change without
+       the list.
+     - ``make r131-spares``
+   * - L6
+     - The copy of ``rot_slot[0]`` that the hold reads was a repeater of the
+       scan chain alone; it now also carries function.
+     - note
+     - Kept; a later change that stitches the chains again must keep it.
+     - the scan chain trace of the review (nine chains unchanged)
+
+What held in the review of release 1.3.1: the metal change's netlist has
+the cells of release 1.3's, with only the 21 planned instances' pins moved
+and the only flop pin ``sum_valid``'s ``D``; the hold's cone, evaluated from
+the final netlist, equals ``valid & !hold`` on all 4,096 values; each copy
+read traces back to lane 0's register in true polarity; the scan chains are
+unchanged, and at a capture the new logic runs between scan flops; the hold
+reads only ``clk`` registers, loaded in the frame copies' own capture
+branch; the longest new nets, 271 um on ``a21oi_1`` outputs, carry about
+35 fF against a 0.3 pF limit; and a Verilator probe of 4,000 random frames
+against a per-slot reference found no mismatch, where a copy without the
+hold found 15,987.
 
 What held in the review of the bank wiring: the timer shuts the gate in
 func and bist and times the shift paths into and out of the bank (a probe

@@ -1459,6 +1459,84 @@ figure. Release 1.3 as a whole draws 0.23 mW more than release 1.2's
 85.36 mW over the frames, from its own layout, and stays under the goal of
 89.4 mW.
 
+Loop hold (release 1.3.1)
+-------------------------
+
+Release 1.1's ``NCOTRIM`` lets firmware see two tones drift under nearly
+aliased spurs (*Known limitations*), but nothing lets it stop one. Release
+1.3.1 lets firmware freeze the PI step of any tone slot: the tone keeps its
+present trim and integral, and the weights of that slot keep cancelling at
+that trim. It is the first release made on the production base: a change
+of the metal and via masks alone on release 1.3's layout, with every cell,
+its place, the fill and the supply grid as released. Its IDCODE is
+``0x5A5C0001``.
+
+Function
+~~~~~~~~
+
+With two lanes the map's slots 4 and 5 name no tone, and bits 38:35 of the
+image become the hold field: bit ``35+k`` holds tone slot ``k``, ``k`` = 0
+to 3, and bits 40:39 stay unused. With three lanes the RTL builds no hold.
+While a slot's bit is set in a frame's copy, the slot's loop sum is formed
+as before, but its step's valid stays low: the step, integral and trim
+gates stay shut for it, neither the integral nor the trim of its tone is
+written, and no forwarding acts. The hold is per slot: a tone named in two
+slots still steps from the unheld one.
+
+The hold is a field of the frame's copy, like loop, kp and ki, so it acts
+from the frame captured at the period start after ``G``, whole for that
+frame, and a hold loaded with a new map applies to the same frame as the
+map. The frame copies clear with ``rst_n``, but a cleared copy has loop = 0
+and steps nothing, and the next frame takes the update stage's image,
+which survives ``rst_n``; so the hold survives ``rst_n`` in effect, and
+``ring_rst_n``, which clears the image, clears it. The interface's *Loop
+hold (release 1.3.1)* gives the cases where requests meet, and the
+integration notes the firmware procedure.
+
+The RTL change is ``eco/1.3.1/rtl.patch``: ``lms_lane`` gives the hold bit
+of the slot in rotation, ``frame_config[rot_parity].tone_map[12 +
+rot_slot[1:0]]``, under ``LANES == 2``, and the frequency loop loads
+``sum_valid`` with ``rot_valid && rot_last && !rot_hold``. It adds no
+register, reset or clock gate, so it describes exactly what the metal
+builds.
+
+The metal change
+~~~~~~~~~~~~~~~~
+
+``flow/metal_1v3v1.tcl`` makes the change on a copy of release 1.3's final
+database. The frame copies hold bits 35 to 38 (copy 0) and 76 to 79 (copy
+1), each read by three loads in release 1.3, so no bank flop is needed. Three
+spare clusters build the selection: cluster 55 picks copy 0's bit by the
+slot's two low bits (a MUX2 and a second 2:1 selection from the inverter,
+NAND2 and OR-AND, joined by the NOR2 and AND-OR, the XOR2 with one input on
+the cluster's tie-high as an inverter), cluster 54 copy 1's, and cluster 72
+picks by parity and gates the step's valid (OR-AND and AND-OR), with the
+clusters' buffers repeating the slot and parity bits. The script finds each
+net it reads by tracing it back to its register with its polarity, takes
+the copy with room under the fanout limit nearest the spare, stops on any
+net that is not what the plan expects, and checks the connected gates
+against ``valid & !hold`` over all 4,096 values of the 12 signals that they
+read. It moves version bit 0's capture input from its tie-low to its
+tie-high. No cell is added, removed, moved or resized; 42 nets are routed
+again (19 new), on Metal1 to Metal5 and their vias, and one neighbour's
+wire takes a short jog.
+
+Every reused net stays within the fanout of 8: the slot and parity copies
+go from 1, 2 and 6 loads to 2, 3 and 7, the valid's inverted copy from 4
+to 5, and each frame-copy bit from 3 to 4. The worst new path, from the
+parity register through 373 um of its copy and cluster 72 into
+``sum_valid``, has 2.675 ns of setup at the slow corner, and the new paths
+keep at least 0.540 ns of hold at the fast corner (run r19 gives the whole
+sign-off). Clusters 54 and 55 are used up; their tie-lows stand idle.
+
+What remains of the limitation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold stops a drift that firmware has seen; it does not prevent one. A
+held tone stays at its trim while its spur may move, and the receiver's
+frequency plan must still keep spurs apart at the update rate of every gain
+pattern it uses.
+
 RTL freeze
 ----------
 
@@ -1497,6 +1575,14 @@ and bist constraints come with it, as patches in ``eco/1.3/`` on release
 1.2's copy, and the layout is a full one under settings whose defaults
 keep the earlier layouts. Its netlist fills the core to 53.74%, and to
 54.29% with the spares.
+
+Release 1.3.1 is the fourth change. Its reason is the known limitation of
+nearly aliased spurs, which release 1.1 made visible and which nothing let
+firmware stop (*Loop hold (release 1.3.1)*); its failing tests are the five
+hold scenarios of the bench's ``hold`` run, each of which fails on release
+1.3's RTL. The RTL, model, vectors and bench are patches in ``eco/1.3.1/``
+on release 1.3's copy, and the layout is a metal-only change on release
+1.3's routed database.
 
 Known limitations
 -----------------
@@ -1550,7 +1636,9 @@ Known limitations
   0.8 kHz modulo a quarter of it, where four gain states held two tones
   134 Hz off for a while. The receiver's frequency plan must keep its spurs
   apart at the update rate of every gain pattern it uses. Release 1.1's
-  ``NCOTRIM`` lets the chip read the trims and see such a drift.
+  ``NCOTRIM`` lets the chip read the trims and see such a drift, and
+  release 1.3.1's hold lets firmware freeze the drifting tone's slots
+  (*Loop hold (release 1.3.1)*).
 - A frame off the grid, and the first frame after the timer was idle, is
   output uncancelled.
 - An output due within three edges before an asynchronous ``rst_n``

@@ -50,19 +50,19 @@ alwar_scc_1v2,wire_length_um,4.1548e+06
 alwar_scc_1v3,bench_frame_interval_cycles,24
 alwar_scc_1v3,bench_latency_cycles,31
 alwar_scc_1v3,bench_tones_per_channel,4
-alwar_scc_1v3,cell_area_um2,1.05522e+06
+alwar_scc_1v3,cell_area_um2,1.05213e+06
 alwar_scc_1v3,core_area_um2,3.6017e+06
 alwar_scc_1v3,die_area_um2,3.96598e+06
-alwar_scc_1v3,excepted_endpoints,7344
+alwar_scc_1v3,excepted_endpoints,7472
 alwar_scc_1v3,exceptions,22
-alwar_scc_1v3,hold_slack_ns,0.104373
+alwar_scc_1v3,hold_slack_ns,0.098665
 alwar_scc_1v3,max_delays_ns,227.818
 alwar_scc_1v3,period_ns,7.2727
-alwar_scc_1v3,power_mw,85.5951
-alwar_scc_1v3,setup_slack_ns,0.72134
+alwar_scc_1v3,power_mw,86.086
+alwar_scc_1v3,setup_slack_ns,0.593878
 alwar_scc_1v3,synth_cells,51174
-alwar_scc_1v3,timed_endpoints,54760
-alwar_scc_1v3,wire_length_um,4.28838e+06
+alwar_scc_1v3,timed_endpoints,54910
+alwar_scc_1v3,wire_length_um,4.28953e+06
 alwar_scc_1v3_trial,bench_frame_interval_cycles,24
 alwar_scc_1v3_trial,bench_latency_cycles,31
 alwar_scc_1v3_trial,bench_tones_per_channel,4
