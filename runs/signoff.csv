@@ -66,16 +66,16 @@ alwar_scc_1v3,wire_length_um,4.28953e+06
 alwar_scc_1v3_trial,bench_frame_interval_cycles,24
 alwar_scc_1v3_trial,bench_latency_cycles,31
 alwar_scc_1v3_trial,bench_tones_per_channel,4
-alwar_scc_1v3_trial,cell_area_um2,1.05522e+06
+alwar_scc_1v3_trial,cell_area_um2,1.05213e+06
 alwar_scc_1v3_trial,core_area_um2,3.6017e+06
 alwar_scc_1v3_trial,die_area_um2,3.96598e+06
-alwar_scc_1v3_trial,excepted_endpoints,7360
+alwar_scc_1v3_trial,excepted_endpoints,7472
 alwar_scc_1v3_trial,exceptions,22
-alwar_scc_1v3_trial,hold_slack_ns,0.104406
+alwar_scc_1v3_trial,hold_slack_ns,0.098665
 alwar_scc_1v3_trial,max_delays_ns,227.818
 alwar_scc_1v3_trial,period_ns,7.2727
-alwar_scc_1v3_trial,power_mw,85.6099
-alwar_scc_1v3_trial,setup_slack_ns,0.721331
-alwar_scc_1v3_trial,synth_cells,51198
-alwar_scc_1v3_trial,timed_endpoints,54826
-alwar_scc_1v3_trial,wire_length_um,4.28875e+06
+alwar_scc_1v3_trial,power_mw,86.1012
+alwar_scc_1v3_trial,setup_slack_ns,0.593887
+alwar_scc_1v3_trial,synth_cells,51997
+alwar_scc_1v3_trial,timed_endpoints,54954
+alwar_scc_1v3_trial,wire_length_um,4.28987e+06
