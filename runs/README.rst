@@ -25,6 +25,8 @@ r13     ddede0c  release 1.2     +0.829 ns   0          +0.111 ns   0         0 
 r14     76ae637  sign-off open   +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
 r15     e436436  trial, open     +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
 r16     498f1ef  release 1.3     +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
+r17     7c0a92d  sign-off pass   +0.594 ns   0          +0.099 ns   0         0      2,207,330 um2
+r18     22d0776  trial, pass     +0.594 ns   0          +0.099 ns   0         0      2,207,330 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -64,3 +66,12 @@ r16 is ``make release`` of the four releases from a clean checkout: 1.0,
 1.1 and 1.2 byte for byte as before and SIGNOFF PASS with the release bars;
 1.3 as r14, failing the bars on its one open tool item
 (``r16_release_1v3.rst``).
+r17 is release 1.3 again, with each bank gate's enable on the scan enable
+tree beside its test input, so that the sign-off times the banks: a new
+layout signed off with ``--record``, SIGNOFF PASS with nothing pending; its
+row gives release 1.3's figures (``r17_release_1v3.rst``, with the cause of
+r14's clock skew).
+r18 is the metal-only trial on r17's database: version 15 and the register
+bit on bank 6, whose enable leaves its scan-enable leaf, SIGNOFF PASS with
+the frozen check on base layers and the supply grid's layers
+(``r18_trial_1v3.rst``).

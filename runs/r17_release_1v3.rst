@@ -1,5 +1,5 @@
 r17: release 1.3 with the bank gates' enables on scan_en
-=======================================================
+========================================================
 
 Release 1.3's first layout (run r14) was signed off OPEN: the sign-off's
 timer takes a clock gate whose enable is a constant 0 for shut whatever its

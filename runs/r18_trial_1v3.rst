@@ -1,5 +1,5 @@
 r18: the metal-only trial on release 1.3, again
-==============================================
+===============================================
 
 The trial of run r15 again, on release 1.3's layout of run r17, whose bank
 gates take their enable from the scan enable tree. ``make

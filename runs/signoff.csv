@@ -79,3 +79,19 @@ alwar_scc_1v3_trial,setup_slack_ns,0.593887
 alwar_scc_1v3_trial,synth_cells,51997
 alwar_scc_1v3_trial,timed_endpoints,54954
 alwar_scc_1v3_trial,wire_length_um,4.28987e+06
+alwar_scc_1v3v1,bench_frame_interval_cycles,24
+alwar_scc_1v3v1,bench_latency_cycles,31
+alwar_scc_1v3v1,bench_tones_per_channel,4
+alwar_scc_1v3v1,cell_area_um2,1.05213e+06
+alwar_scc_1v3v1,core_area_um2,3.6017e+06
+alwar_scc_1v3v1,die_area_um2,3.96598e+06
+alwar_scc_1v3v1,excepted_endpoints,7472
+alwar_scc_1v3v1,exceptions,22
+alwar_scc_1v3v1,hold_slack_ns,0.098665
+alwar_scc_1v3v1,max_delays_ns,227.818
+alwar_scc_1v3v1,period_ns,7.2727
+alwar_scc_1v3v1,power_mw,86.1044
+alwar_scc_1v3v1,setup_slack_ns,0.593356
+alwar_scc_1v3v1,synth_cells,51286
+alwar_scc_1v3v1,timed_endpoints,54910
+alwar_scc_1v3v1,wire_length_um,4.29129e+06
