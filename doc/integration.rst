@@ -680,9 +680,9 @@ ports, pins, their order and the outline with release 1.2's final DEF. The
 IDCODE is ``0x4A5C0001``.
 
 Over the workload's frames at the fast corner, the func mode, release 1.3
-draws 85.60 mW (run r14; release 1.2 85.36 mW), drops 0.37% (4.83 mV) of
+draws 86.09 mW (run r17; release 1.2 85.36 mW), drops 0.36% (4.72 mV) of
 the supply inside the block, and its worst grid item, a Metal1 rail,
-carries 55% of the current-density bar. The whole run and the typical
+carries 63% of the current-density bar. The whole run and the typical
 corner were not measured for release 1.3.
 
 Spare cells
@@ -744,14 +744,16 @@ other flops of a taken bank then clock with its enable and load their tied
 0. The specification's *Spare cells and the metal-programmable version
 (release 1.3)* gives the rules, the layers and the limits.
 
-The trial on a copy of the base (run r15) raised the version to 5 and moved
-one register bit of the reference buffer with its next-state inverter onto
-a flop of bank 6, 34 um away, and a cluster's inverter this way: nine nets
-rerouted, one neighbour's wires moved, no cell added, removed or moved.
+The trial on a copy of the base (run r18) raised the version to 15, which
+no release uses, and moved one register bit of the reference buffer with
+its next-state inverter onto a flop of bank 6, 15 um away, and a cluster's
+inverter this way, with bank 6's enable moved off its scan-enable leaf: 14
+nets rerouted, two neighbours' wires moved, no cell added, removed or
+moved. Release 1.3.1 is the first release made so.
 
 The release's views are in ``views/1.3/`` and its hand-off in
 ``build/1.3/handoff/``; its timing views and sign-off figures come from run
-r14.
+r17.
 
 Release 1.3.1
 -------------

@@ -1285,8 +1285,8 @@ logic there, which overflowed the global routes. Four sites hold the reach
 (every sample within 827.8 um), so release 1.3 has 8 banks and 64 spare
 flops. Within 850 um a spare flop reaches any register's logic, but a
 connection of that length has no buffer in a metal-only change and costs
-about a nanosecond at the slow corner. The trial on this base (*Metal-only
-change*) took a flop 34 um from the register it replaced.
+about a nanosecond at the slow corner. The trial on this base (run r18)
+took a flop 15 um from the register it replaced.
 
 Each bank sits behind a clock gate of its own, ``sg13g2_slgcp_1``, whose
 enable and test input both read ``scan_en``. A flop with a tied clock is
@@ -1371,8 +1371,9 @@ spares, two settings differ.
   mouth of SRAMs 8 and 9, at 85%, although the global placement held the
   mouths to 45% density. Release 1.3 keeps the middle column of rail via
   stacks in each mouth, which halves that stretch, and still thins the
-  mouths; its worst rail then falls to 55% of the bar (run r14), with no
-  global-route overflow.
+  mouths; its worst rail then falls to 55% of the bar (run r14; 63% on
+  the layout of run r17, at (604.89, 1576.26) um, away from the mouths),
+  with no global-route overflow.
 - Global routing reserve. The router keeps back less of the upright layers
   (Metal2 0.2 and Metal4 0.1 of their tracks, against 0.3 and 0.2): with
   the spares fixed, release 1.2's reserve left one or two tracks over near
@@ -1380,11 +1381,16 @@ spares, two settings differ.
   upright tracks, and trials without the spares overflowed there too.
 
 Where the SRAM taps' climb leaves them over their skew bar, a search now
-takes for each pair the tree level that gives the least skew. It acted in a
-trial layout; in release 1.3's own every pair's tap stands at its planned
-level, 3 below the root, the taps take the registers' skew from 0.213 to
-0.208 ns on the tree's estimates, and the SRAMs lead their wrapper
-registers by 0.476 to 0.680 ns at the slow corner after routing.
+takes for each pair the tree level that gives the least skew, and release
+1.3 judges each level on legal places: the legalizer's moves of the taps
+and the SRAMs' drivers took a leaf 60 ps later in the first try of run
+r17's layout, after the climb had passed. In run r17's layout the taps of
+SRAMs 4 to 7 climbed to the root and the others stand 3 or 4 levels below
+it; the taps take the registers' skew from 0.124 to 0.153 ns on the tree's
+estimates, and the SRAMs lead their wrapper registers by 0.532 to 1.106 ns
+at the slow corner after routing. The repairs after routing route again a
+trunk that the router narrowed to the default width away from its pins
+(one net in run r17's layout).
 
 A change that uses one of the six clusters in a channel mouth draws its
 current through up to 50 um of Metal1 rail, and must pass the grid's
@@ -1451,13 +1457,14 @@ Power
 In function only the bank gates' clock pins switch: ``scan_en`` holds
 their enables low, so their outputs, the 16 buffers behind them and the 64 bank
 flops keep still, and the clusters' inputs are tied. Over the workload's
-frames at the fast corner (run r14) the bank gates draw 18.98 uW, the bank
-flops 2.22 uW, the buffers behind the gates 0.012 uW and the clusters
-0.47 uW, all leakage but the gates': 21.7 uW of release 1.3's 85.60 mW.
-The gates' clock pins add eight loads to the ``clk`` tree, within its
-figure. Release 1.3 as a whole draws 0.23 mW more than release 1.2's
-85.36 mW over the frames, from its own layout, and stays under the goal of
-89.4 mW.
+frames at the fast corner (run r14, on release 1.3's first layout) the
+bank gates draw 18.98 uW, the bank flops 2.22 uW, the buffers behind the
+gates 0.012 uW and the clusters 0.47 uW, all leakage but the gates': 21.7
+uW of 85.60 mW. The gates' clock pins add eight loads to the ``clk`` tree,
+within its figure. Release 1.3 as a whole (run r17) draws 86.09 mW over
+the frames, 0.73 mW more than release 1.2's 85.36 mW and 0.49 mW more than
+r14's layout, whose clock tree, a level shallower, drew 0.98 mW less by the
+sign-off's split; it stays under the goal of 89.4 mW.
 
 Loop hold (release 1.3.1)
 -------------------------

@@ -27,6 +27,7 @@ r15     e436436  trial, open     +0.721 ns   0          +0.104 ns   0         0 
 r16     498f1ef  release 1.3     +0.721 ns   0          +0.104 ns   0         0      2,210,421 um2
 r17     7c0a92d  sign-off pass   +0.594 ns   0          +0.099 ns   0         0      2,207,330 um2
 r18     22d0776  trial, pass     +0.594 ns   0          +0.099 ns   0         0      2,207,330 um2
+r19     f0a2e8c  sign-off pass   +0.593 ns   0          +0.099 ns   0         0      2,207,330 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -75,3 +76,7 @@ r18 is the metal-only trial on r17's database: version 15 and the register
 bit on bank 6, whose enable leaves its scan-enable leaf, SIGNOFF PASS with
 the frozen check on base layers and the supply grid's layers
 (``r18_trial_1v3.rst``).
+r19 is release 1.3.1, the loop hold made by moving connections on r17's
+database: SIGNOFF PASS with the frozen check on base layers and the supply
+grid's layers, 0 cells added, removed, resized or moved; its row gives
+release 1.3.1's figures (``r19_release_1v3v1.rst``).
