@@ -28,6 +28,8 @@ r16     498f1ef  release 1.3     +0.721 ns   0          +0.104 ns   0         0 
 r17     7c0a92d  sign-off pass   +0.594 ns   0          +0.099 ns   0         0      2,207,330 um2
 r18     22d0776  trial, pass     +0.594 ns   0          +0.099 ns   0         0      2,207,330 um2
 r19     f0a2e8c  sign-off pass   +0.593 ns   0          +0.099 ns   0         0      2,207,330 um2
+r20     696e1e4  releases 1.3,   +0.593 ns   0          +0.099 ns   0         0      2,207,330 um2
+                 1.3.1
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -80,3 +82,6 @@ r19 is release 1.3.1, the loop hold made by moving connections on r17's
 database: SIGNOFF PASS with the frozen check on base layers and the supply
 grid's layers, 0 cells added, removed, resized or moved; its row gives
 release 1.3.1's figures (``r19_release_1v3v1.rst``).
+r20 is ``make release`` of the five releases from a clean checkout: 1.0,
+1.1 and 1.2 byte for byte as before, 1.3 as r17 and 1.3.1 as r19, each
+SIGNOFF PASS with the release bars (``r20_release_1v3v1.rst``).
