@@ -149,12 +149,20 @@ set clock_trunk_taper_reroute 0
 # at least.
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set sram_clock_buffer sg13g2_buf_8
+set sram_clock_drivers 1
 # A tap drives the long way from the tree to its pair's two drivers
 set sram_tap_buffer sg13g2_buf_16
 set sram_clock_lead 0.35
 set sram_clock_lead_aim 0.45
 set sram_tap_skew 0.03
 set sram_tap_legalize 0
+# Highest level of the tree that a tap may hang on, counted from the root
+# net at level 1
+set sram_tap_top_level 1
+# Rows kept between taps within a reach along the rows (um); 0 leaves them
+# where they tap
+set sram_tap_rows_apart 0
+set sram_tap_reach 50.0
 
 # Repair behind the tree
 set hold_margin 0.1

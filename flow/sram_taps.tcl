@@ -108,17 +108,24 @@ for {set pair 0} {$pair < [dict size $channels] / 2} {incr pair} {
   set branch [lreverse [tree_ancestors [$nearest getNet]]]
   dict set branches $pair $branch
 
-  set drivers {}
+  # A release without the drivers lets the tap drive both macros' clock
+  # pins over its trunk, a buffer stage less between the tree and the SRAMs
+  set loads {}
   foreach channel $pair_channels place $places {
     set sram [dict get $channels $channel]
     foreach name $sram_clock_pins {
       [$sram findITerm $name] connect [lindex $branch 0]
     }
-    lappend drivers [clock_buffer $sram_clock_buffer [lmap name $sram_clock_pins {sram_pin $sram $name}] {*}$place \
-      sram_clock_driver_$channel sram_clock_$channel]
+    set pins [lmap name $sram_clock_pins {sram_pin $sram $name}]
+    if {$sram_clock_drivers} {
+      set driver [clock_buffer $sram_clock_buffer $pins {*}$place sram_clock_driver_$channel sram_clock_$channel]
+      lappend loads [sta::db_to_sta_pin [signal_input $driver]]
+    } else {
+      lappend loads {*}$pins
+    }
   }
-  set tap [clock_buffer $sram_tap_buffer [lmap driver $drivers {sta::db_to_sta_pin [signal_input $driver]}] \
-    {*}[nearest_pin [lindex $branch 0] $pair_x $pair_y] sram_clock_tap_$pair sram_clock_trunk_$pair]
+  set tap [clock_buffer $sram_tap_buffer $loads {*}[nearest_pin [lindex $branch 0] $pair_x $pair_y] \
+    sram_clock_tap_$pair sram_clock_trunk_$pair]
   dict set tap_inputs $pair [list $tap [signal_input $tap] $pair_x $pair_y]
 }
 
@@ -135,8 +142,41 @@ proc hang_tap {pair level} {
   }
   lassign [nearest_pin $net $pair_x $pair_y] x y
   $input connect $net
-  $tap setLocation [expr {$x - [[$tap getMaster] getWidth] / 2}] [expr {$y - [[$tap getMaster] getHeight] / 2}]
+  tap_place $tap $x $y
   return 1
+}
+
+# Taps apart
+# Taps of neighbouring pairs on one net stand at the same pin, and the
+# legalizer then sets them side by side on one supply rail, whose current
+# adds up. A release can keep each tap some rows away from the others
+# within a reach along the rows, so that no two share a rail there.
+proc tap_crowded {tap x y step reach} {
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $tap || ![string match sram_clock_tap_* [$other getName]]} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    if {abs($other_x - $x) < $reach && abs($other_y - $y) < $step} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tap_place {tap x y} {
+  set height [[$tap getMaster] getHeight]
+  set x [expr {$x - [[$tap getMaster] getWidth] / 2}]
+  set y [expr {$y - $height / 2}]
+  if {$::sram_tap_rows_apart > 0} {
+    set step [expr {$::sram_tap_rows_apart * $height}]
+    set reach [dbu $::sram_tap_reach]
+    set base $y
+    for {set k 1} {[tap_crowded $tap $x $y $step $reach]} {incr k} {
+      set y [expr {$base + (($k + 1) / 2) * ($k % 2 ? 1 : -1) * $step}]
+    }
+  }
+  $tap setLocation $x $y
 }
 
 # Estimates of the tapped tree
@@ -156,12 +196,14 @@ proc tap_estimate {} {
 # aim, so that no tap hangs higher than its pair needs
 dict for {pair branch} $branches {
   set planned ""
-  for {set level [expr {[llength $branch] - 1}]} {$level >= 1} {incr level -1} {
+  for {set level [expr {[llength $branch] - 1}]} {$level >= $sram_tap_top_level} {incr level -1} {
     if {![hang_tap $pair $level]} {
       continue
     }
     tap_estimate
     set leads [lmap channel [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {sram_clock_lead $channel [dict get $channels $channel] slow}]
+    puts [format "SRAMs %d and %d: level %d gives leads %.3f and %.3f ns" [expr {2 * $pair}] [expr {2 * $pair + 1}] \
+      $level {*}$leads]
     if {[tcl::mathfunc::min {*}$leads] >= $sram_clock_lead_aim} {
       set planned $level
       break
@@ -182,7 +224,8 @@ dict for {pair branch} $branches {
 # A tap slows every register below the tapped net. Where the taps add more
 # than the bar, the tap above the latest register climbs a level, which
 # spreads its load over more registers and takes it off the late branch,
-# until the bar holds or that tap is at the top.
+# until the bar holds or that tap is at the highest level that a release
+# allows.
 proc register_arrivals {} {
   set registers {}
   foreach iterm [dict get [clock_network [clock_port_net clk]] sinks] {
@@ -227,14 +270,14 @@ for {set round 0} {$round < 2 * [dict size $taps]} {incr round} {
       }
     }
   }
-  if {$climber eq "" || [dict get $levels $climber] <= 1} {
+  if {$climber eq "" || [dict get $levels $climber] <= $sram_tap_top_level} {
     break
   }
   set level [expr {[dict get $levels $climber] - 1}]
-  while {$level >= 1 && ![hang_tap $climber $level]} {
+  while {$level >= $sram_tap_top_level && ![hang_tap $climber $level]} {
     incr level -1
   }
-  if {$level < 1} {
+  if {$level < $sram_tap_top_level} {
     hang_tap $climber [dict get $levels $climber]
     break
   }
@@ -259,7 +302,7 @@ if {$best_skew - $skew_untapped > $sram_tap_skew} {
     dict for {pair planned} $planned_levels {
       set current [dict get $levels $pair]
       set best_level $current
-      for {set level 1} {$level <= $planned} {incr level} {
+      for {set level $sram_tap_top_level} {$level <= $planned} {incr level} {
         if {$level == $current || ![hang_tap $pair $level]} {
           continue
         }
