@@ -22,6 +22,10 @@ CHECKS_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 
 CURRENT_DENSITY = python3 checks/current_density.py $(CHECKS_LEFS) --def $(CHECKS_DEF) $(1)
 TM2_SPACING = TM2_DEF=$(1) $(OPENROAD) -threads $(CHECKS_THREADS) -no_splash -exit checks/tm2_spacing.tcl
+# SRAM lead window at the slow corner, ns; an empty ceiling leaves it open
+CLOCK_LEAD_MIN ?= 0.35
+CLOCK_LEAD_MAX ?=
+export CLOCK_LEAD_MIN CLOCK_LEAD_MAX
 CLOCK_REPORT = CLOCK_DEF=$(1) CLOCK_SDC=$(CHECKS_SDC) CLOCK_WORK=$(2) \
   $(OPENROAD) -threads $(CHECKS_THREADS) -no_splash -exit checks/clock_report.tcl
 SUPPLY_SOURCES = python3 checks/supply_sources.py $(CHECKS_LEFS) --def $(1) --check $(CHECKS_TOML)
@@ -102,6 +106,34 @@ clock-report-fails: $(CHECKS_PLACED_DEF)
 	  echo "the clock report passed a layout without a clock tree"; exit 1; \
 	fi
 	@grep '^FAIL' $(CHECKS_OUT)/clock_report_placed.log
+
+# Three bad windows, which stop the report before it reads the design: no
+# floor, a ceiling that is no number and a floor above the ceiling. Then the
+# routed layout against a window closed at its floor, which every lead of a
+# passing layout exceeds.
+.PHONY: clock-report-window-fails
+
+clock-report-window-fails: $(CHECKS_DEF)
+	@mkdir -p $(CHECKS_OUT)/window
+	@if env -u CLOCK_LEAD_MIN $(call CLOCK_REPORT,$<,$(CHECKS_OUT)/window) > $(CHECKS_OUT)/window/unset.log 2>&1; then \
+	  echo "the clock report ran without a floor"; exit 1; \
+	fi
+	@grep '^FAIL.*CLOCK_LEAD_MIN is not set' $(CHECKS_OUT)/window/unset.log
+	@if CLOCK_LEAD_MAX=0.5ns $(call CLOCK_REPORT,$<,$(CHECKS_OUT)/window) > $(CHECKS_OUT)/window/word.log 2>&1; then \
+	  echo "the clock report took a ceiling of 0.5ns"; exit 1; \
+	fi
+	@grep '^FAIL.*not a lead in ns' $(CHECKS_OUT)/window/word.log
+	@if CLOCK_LEAD_MIN=0.5 CLOCK_LEAD_MAX=0.4 $(call CLOCK_REPORT,$<,$(CHECKS_OUT)/window) \
+	    > $(CHECKS_OUT)/window/empty.log 2>&1; then \
+	  echo "the clock report took a floor above its ceiling"; exit 1; \
+	fi
+	@grep '^FAIL.*is empty' $(CHECKS_OUT)/window/empty.log
+	@if CLOCK_LEAD_MAX=$(CLOCK_LEAD_MIN) $(call CLOCK_REPORT,$<,$(CHECKS_OUT)/window) > $(CHECKS_OUT)/window/closed.log 2>&1; then \
+	  echo "the clock report passed SRAMs that lead by more than $(CLOCK_LEAD_MIN) ns"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECKS_OUT)/window/closed.log
+	@grep -q '^FAIL.*more than' $(CHECKS_OUT)/window/closed.log
+	@echo "$$(grep -c ' long$$' $(CHECKS_OUT)/window/closed.log) SRAMs beyond the ceiling of $(CLOCK_LEAD_MIN) ns"
 
 # Feed points of the sign-off configuration against the DEF's supply pins
 supply-sources: $(CHECKS_DEF)

@@ -1,7 +1,6 @@
 # Clock figures of a layout: utilization, skew, insertion delay and the SRAMs' early clock
 source [file join [file dirname [file normalize [info script]]] .. flow helpers.tcl]
 
-set sram_lead 0.35
 set lead_corner slow
 
 proc environment {name default} {
@@ -9,6 +8,38 @@ proc environment {name default} {
     return $::env($name)
   }
   return $default
+}
+
+# SRAM lead window
+# Each release names its window. We read it before the long run, so that an
+# unset floor or a bound that is no number stops the report at once; an
+# empty ceiling leaves the window open above.
+proc lead_bound {name open} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL clock_report: $name is not set"
+    exit 1
+  }
+  set value [string trim $::env($name)]
+  if {$value eq "" && $open} {
+    return ""
+  }
+  if {![regexp {^-?([0-9]+(\.[0-9]*)?|\.[0-9]+)$} $value]} {
+    puts "FAIL clock_report: $name is '$::env($name)', not a lead in ns"
+    exit 1
+  }
+  return [format %g [scan $value %f]]
+}
+
+set lead_min [lead_bound CLOCK_LEAD_MIN 0]
+set lead_max [lead_bound CLOCK_LEAD_MAX 1]
+if {$lead_max ne "" && $lead_max < $lead_min} {
+  puts "FAIL clock_report: the lead window $lead_min to $lead_max ns is empty"
+  exit 1
+}
+if {$lead_max eq ""} {
+  set window "at least $lead_min ns"
+} else {
+  set window "$lead_min to $lead_max ns"
 }
 
 set def_file [environment CLOCK_DEF ""]
@@ -174,6 +205,7 @@ set memories [lsort -dictionary -index 0 $memories]
 
 # Figures by corner
 set short {}
+set long {}
 foreach corner {slow fast} {
   puts "\ncorner $corner, rising edges, ns"
   set setup [clock_skews $corner setup]
@@ -223,7 +255,7 @@ foreach corner {slow fast} {
       [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {$high - $low}] [llength $arrivals]]
   }
 
-  puts [format "  SRAM clock against its wrapper registers, late arrivals, bar %.2f ns at %s" $sram_lead $lead_corner]
+  puts [format "  SRAM clock against its wrapper registers, late arrivals, window %s at %s" $window $lead_corner]
   puts [format "  %-44s %9s %9s %9s" macro macro registers lead]
   foreach memory $memories {
     lassign $memory name clock_pins wrapper_pins
@@ -247,9 +279,16 @@ foreach corner {slow fast} {
     }
     set lead [expr {$registers_earliest - $macro_latest}]
     set verdict ""
-    if {$corner eq $lead_corner && $lead < $sram_lead} {
-      set verdict " short"
-      lappend short $name
+    if {$corner eq $lead_corner} {
+      if {$lead < $lead_min} {
+        set verdict " short"
+        lappend short $name
+      } elseif {$lead_max ne "" && $lead > $lead_max} {
+        set verdict " long"
+        lappend long $name
+      } else {
+        set verdict " inside"
+      }
     }
     puts [format "  %-44s %9.3f %9.3f %9.3f%s" [string map {\\ {}} $name] $macro_latest $registers_earliest $lead $verdict]
   }
@@ -319,10 +358,18 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 puts [format "  %d register clock pins behind %d gates; worst gate output slew %.3f ns; %d spare bank gates shut" \
   $gated [expr {[llength $gates] - $banks}] $worst_slew $banks]
 
+set outside 0
 if {[llength $short] > 0} {
-  puts [format "\nFAIL clock_report: %d of %d SRAMs are clocked less than %.2f ns before their wrapper registers at %s" \
-    [llength $short] [llength $memories] $sram_lead $lead_corner]
+  puts [format "\nFAIL clock_report: %d of %d SRAMs are clocked less than %s ns before their wrapper registers at %s" \
+    [llength $short] [llength $memories] $lead_min $lead_corner]
+  set outside 1
+}
+if {[llength $long] > 0} {
+  puts [format "\nFAIL clock_report: %d of %d SRAMs are clocked more than %s ns before their wrapper registers at %s" \
+    [llength $long] [llength $memories] $lead_max $lead_corner]
+  set outside 1
+}
+if {$outside} {
   exit 1
 }
-puts [format "\nPASS clock_report: every SRAM is clocked at least %.2f ns before its wrapper registers at %s" \
-  $sram_lead $lead_corner]
+puts [format "\nPASS clock_report: every SRAM is clocked %s before its wrapper registers at %s" $window $lead_corner]

@@ -66,7 +66,7 @@ def make_copy(text, name, corner, from_ns):
     corner_line = key_line(lines, start, end, "corner")
     new_power = [f'corner = "{corner}"']
     if from_ns is not None:
-        new_power.append(f"from_ns = {from_ns}")
+        new_power.append(f"from_ns = {from_ns:g}")
     if corner_line is None:
         lines[start:start] = new_power
     else:
@@ -102,7 +102,7 @@ def main():
     parser.add_argument("config", help="the sign-off configuration")
     parser.add_argument("--window", choices=("frames", "whole"), required=True)
     parser.add_argument("--corner", choices=sorted(CORNERS), required=True)
-    parser.add_argument("--from-ns", type=int, default=FRAMES_FROM_NS,
+    parser.add_argument("--from-ns", type=float, default=FRAMES_FROM_NS,
                         help="start of the frames window (ns)")
     parser.add_argument("--out", required=True, help="the copy's path")
     parser.add_argument("--windowed", action="store_true",

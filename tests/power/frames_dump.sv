@@ -4,7 +4,7 @@
 module frames_dump;
 
   string   saif_path;
-  longint  from_ns;
+  real     from_ns;
   bit      dumping;
   realtime opened;
 
@@ -12,9 +12,9 @@ module frames_dump;
     if (!$value$plusargs("frames_saif=%s", saif_path)) begin
       $display("frames_dump: no +frames_saif=FILE, nothing dumped");
     end else begin
-      if (!$value$plusargs("frames_from_ns=%d", from_ns))
-        from_ns = 17000;
-      #(real'(from_ns) * 1ns);
+      if (!$value$plusargs("frames_from_ns=%f", from_ns))
+        from_ns = 17000.0;
+      #(from_ns * 1ns);
       $dumpfile(saif_path);
       $dumpvars(0, alwar_scc_tb.dut);
       opened = $realtime;
