@@ -34,11 +34,12 @@ include tools/eco.mk
 include tools/release_1v2.mk
 include tools/release_1v3.mk
 include tools/release_1v3v1.mk
+include tools/release_1v4.mk
 include checks/power.mk
 include checks/estimate.mk
 
-.PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 ci-layout ci-layout-1v2 \
-  ci-layout-1v3 \
+.PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 ci-function-1v4 ci-layout \
+  ci-layout-1v2 ci-layout-1v3 \
   cases cases-check docs-check bench signoff signoff-layouts signoff-1v0 signoff-own signoff-early release \
   readme-picture readme-picture-1v2 readme-picture-1v3 clean
 
@@ -73,9 +74,10 @@ signoff-early: $(LAYOUT)/3_4_place_detail.def
 # tools/eco.mk), for release 1.2, a new layout of release 1.1's design with
 # clock gates (see tools/release_1v2.mk), for release 1.3, release 1.2's
 # design with spare cells and the version in metal (see
-# tools/release_1v3.mk), and for release 1.3.1, a metal-only change on
-# release 1.3's layout (see tools/release_1v3v1.mk), one whole sign-off at
-# a time. A miss listed in
+# tools/release_1v3.mk), for release 1.3.1, a metal-only change on
+# release 1.3's layout (see tools/release_1v3v1.mk), and for release 1.4,
+# the 162.5 MHz speed grade laid out anew (see tools/release_1v4.mk), one
+# whole sign-off at a time. A miss listed in
 # signoff/pending, where there is one, leaves the verdict open.
 # The timing views and the LEF are built first, since the run compares them
 # with the committed ones. SIGNOFF_ARGS = --record rewrites runs/signoff.csv.
@@ -84,9 +86,9 @@ SIGNOFF_ARGS ?=
 FINAL := $(LAYOUT)/final
 
 signoff:
-	@echo "signoff: layouts of releases 1.0, 1.2 and 1.3 from $$(date +%T)"
-	$(MAKE) r13-src
-	$(MAKE) -j3 --output-sync=target signoff-layouts
+	@echo "signoff: layouts of releases 1.0, 1.2, 1.3 and 1.4 from $$(date +%T)"
+	$(MAKE) r14-src
+	$(MAKE) -j4 --output-sync=target signoff-layouts
 	@echo "signoff: release 1.0 from $$(date +%T)"
 	$(MAKE) signoff-1v0
 	@echo "signoff: release 1.1 from $$(date +%T)"
@@ -97,12 +99,14 @@ signoff:
 	$(MAKE) r13-signoff
 	@echo "signoff: release 1.3.1 from $$(date +%T)"
 	$(MAKE) r131-signoff
+	@echo "signoff: release 1.4 from $$(date +%T)"
+	$(MAKE) r14-signoff
 	@echo "signoff: done at $$(date +%T)"
 
-# Releases 1.2 and 1.3 need only committed files for their synthesis and
-# layout, so they build beside release 1.0's; release 1.3.1's change and
-# synthesis follow release 1.3's layout
-signoff-layouts: gds handoff-views r12-views r13-views
+# Releases 1.2, 1.3 and 1.4 need only committed files for their synthesis
+# and layout, so they build beside release 1.0's; release 1.3.1's change
+# and synthesis follow release 1.3's layout
+signoff-layouts: gds handoff-views r12-views r13-views r14-views
 	$(MAKE) --no-print-directory r131-synth r131-views
 
 signoff-1v0: gds handoff-views
@@ -125,9 +129,9 @@ signoff-own:
 # chains of releases 1.0 and 1.2. The patched copies come first, since
 # several of these build on them.
 ci:
-	$(MAKE) r131-src
-	$(MAKE) -j8 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 \
-	  ci-layout ci-layout-1v2 ci-layout-1v3 SIGNOFF_CORES=2
+	$(MAKE) r14-src
+	$(MAKE) -j9 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 \
+	  ci-function-1v4 ci-layout ci-layout-1v2 ci-layout-1v3 SIGNOFF_CORES=2
 
 ci-function: cases-check docs-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_CORES)
@@ -158,6 +162,13 @@ ci-function-1v3v1: r131-src
 	cd $(R131_SRC) && python3 model/make_cases.py --check
 	$(MAKE) --no-print-directory r131-function
 	$(MAKE) --no-print-directory r131-bench-fails
+
+# Release 1.4's bench, coverage and mutants on its patched copy, and the
+# locked vectors at 162.5 MHz, which must fail on the bench's planning alone
+ci-function-1v4: r14-src
+	cd $(R14_SRC) && python3 model/make_cases.py --check
+	$(MAKE) --no-print-directory r14-function
+	$(MAKE) --no-print-directory r14-bench-locked
 
 # Release 1.3's synthesis and layout through placement, the placed-design
 # check with its damaged copies and the spare count with its missing
