@@ -17,6 +17,8 @@ CLASSES = [
     ("lane_to_wrapper", r"^g_lane\[", r"^g_channel\["),
     ("bist", r"^u_memory_bist\.", r"."),
     ("bist", r".", r"^u_memory_bist\."),
+    ("frame_input", r"^in_", r"."),
+    ("frame_output", r".", r"^out_"),
     ("input_port", r"^[^/.]+$", r"."),
     ("output_port", r".", r"^[^/.]+$"),
     ("nco_cordic", r"^u_nco_bank\.", r"^u_nco_bank\."),
@@ -61,6 +63,7 @@ def path_unit(end):
 def read_slacks(table, check):
     """Rows of one check (setup or hold) of a sign-off timing table: slack, end pin, start pin."""
     delay = {"setup": "max", "hold": "min"}[check]
+    roles = (check, "output " + check)
     rows = []
     for number, line in enumerate(table.read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -69,7 +72,7 @@ def read_slacks(table, check):
         if len(fields) != 7:
             raise TableError(f"{table}:{number}: a slack row of {len(fields)} fields, not 7")
         _, kind, role, _, value, end, start = fields
-        if kind != delay or role != check:
+        if kind != delay or role not in roles:
             continue
         try:
             rows.append((float(value), end, start))

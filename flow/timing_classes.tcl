@@ -25,6 +25,8 @@ set classes {
   lane_to_wrapper    {^g_lane\[}                      {^g_channel\[}
   bist               {^u_memory_bist\.}               {.}
   bist               {.}                              {^u_memory_bist\.}
+  frame_input        {^in_}                           {.}
+  frame_output       {.}                              {^out_}
   input_port         {^[^/.]+$}                       {.}
   output_port        {.}                              {^[^/.]+$}
   nco_cordic         {^u_nco_bank\.}                  {^u_nco_bank\.}
