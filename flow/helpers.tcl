@@ -674,6 +674,14 @@ proc clock_trunks {} {
       lappend trunks [$net getName]
     }
   }
+
+  # A tap that drives its SRAMs' clock pins itself drives a leaf by the
+  # network's count, but its long net is a trunk
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match sram_clock_trunk_* [$net getName]] && [lsearch -exact $trunks [$net getName]] < 0} {
+      lappend trunks [$net getName]
+    }
+  }
   return $trunks
 }
 

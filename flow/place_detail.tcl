@@ -75,6 +75,80 @@ puts "$joined placed and repair cells joined the fences of the SRAM channels"
 detailed_placement
 check_placement -verbose
 
+# Version pairs beside their readers
+# The pair of each version bit stands beside its capture register from the
+# first placement on, but the gate that reads the pair may also read far
+# registers, and the placer can pull it away. A release can move each pair
+# next to that gate once the repairs have placed it; the spare table then
+# takes the pairs' new places.
+proc tie_readers {ties} {
+  set readers {}
+  foreach tie $ties {
+    foreach iterm [$tie getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          lappend readers [$load getInst]
+        }
+      }
+    }
+  }
+  return $readers
+}
+
+if {$version_pairs_to_readers} {
+  set pairs {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set ties [lmap half {u_high u_low} {$block findInst [format $version_cell_name $bit $half]}]
+    set readers [tie_readers $ties]
+    if {[llength $readers] != 1} {
+      error "version bit $bit has [llength $readers] readers, not one"
+    }
+    lassign [inst_center [lindex $readers 0]] x y
+    foreach tie $ties {
+      $tie setPlacementStatus PLACED
+      $tie setLocation [expr {$x - [[$tie getMaster] getWidth]}] [expr {$y - [[$tie getMaster] getHeight] / 2}]
+    }
+    lappend pairs $bit $ties [lindex $readers 0]
+  }
+  detailed_placement
+  check_placement -verbose
+  set table_lines {}
+  foreach {bit ties reader} $pairs {
+    lassign [inst_center $reader] reader_x reader_y
+    foreach tie $ties {
+      $tie setPlacementStatus FIRM
+      lassign [inst_center $tie] x y
+      set distance [expr {hypot($x - $reader_x, $y - $reader_y) / [dbu 1]}]
+      if {$distance > $version_reader_reach} {
+        error [format "version bit %d: %s stands %.1f um from its reader %s" $bit [$tie getName] $distance \
+          [$reader getName]]
+      }
+      lassign [$tie getLocation] left bottom
+      set orient [string map {R0 N MX FS MY FN R180 S} [$tie getOrient]]
+      lappend table_lines [format "version\t%d\t%s\t%s\t%.2f\t%.2f\t%s" $bit [$tie getName] \
+        [[$tie getMaster] getName] [um $left] [um $bottom] $orient]
+    }
+    puts [format "version bit %d: pair moved beside its reader %s" $bit [$reader getName]]
+  }
+
+  # The spare table of the first placement, with the pairs' new places
+  set table_file [report_file spares.tsv]
+  set stream [open $table_file]
+  set lines [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  set kept [lsearch -all -inline -not -regexp $lines {^version\t}]
+  if {[llength $lines] - [llength $kept] != 8} {
+    error "the spare table holds [expr {[llength $lines] - [llength $kept]}] version cells, not 8"
+  }
+  set stream [open $table_file w]
+  puts $stream [join [concat $kept $table_lines] "\n"]
+  close $stream
+}
+
 # Supply connections
 connect_supplies
 set missing [unconnected_supply_pins]

@@ -219,6 +219,8 @@ set spare_edge_clearance 80.0
 set spare_area_share 3.0
 set version_cell_name {}
 set version_capture_pattern {}
+set version_pairs_to_readers 0
+set version_reader_reach 10.0
 set mouth_density 0
 set mouth_middle_vias 0
 

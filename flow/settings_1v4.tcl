@@ -3,7 +3,7 @@
 
 # SRAM taps
 # At 6.1538 ns each SRAM's lead over its wrapper registers must lie inside
-# the window that the specification derives: at least 0.82 ns, where the
+# the window that the specification derives: at least 0.83 ns, where the
 # macro's slow-corner input hold is met by the lead itself, and at most
 # 3.0 ns, below the read capture's hold at the fast corner. The root net
 # takes no tap, and the level below it has room for few, so each tap
@@ -26,3 +26,10 @@ set sram_tap_skew 0.05
 # Metal1 rail, which then carried 82% of the current density bar at 1.25
 # times the power; two rows apart, no two share a rail.
 set sram_tap_rows_apart 2
+
+# Version pairs
+# The gate that reads version bit 3 also reads the trim snapshot, and the
+# placer took it 83 um from its pair, which the routed spare check refuses
+# (15 um). Once the repairs have placed it, each pair moves beside its
+# reader.
+set version_pairs_to_readers 1
