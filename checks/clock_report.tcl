@@ -256,10 +256,13 @@ foreach corner {slow fast} {
   }
 
   puts [format "  SRAM clock against its wrapper registers, late arrivals, window %s at %s" $window $lead_corner]
-  puts [format "  %-44s %9s %9s %9s" macro macro registers lead]
+  puts "  (lead: the earliest register less the latest macro pin, which the floor judges; widest: the latest"
+  puts "  register less the earliest macro pin, which the ceiling judges, since the read capture sees it)"
+  puts [format "  %-44s %9s %9s %9s %9s" macro macro registers lead widest]
   foreach memory $memories {
     lassign $memory name clock_pins wrapper_pins
     set macro_latest ""
+    set macro_earliest ""
     foreach pin $clock_pins {
       set arrival [late_rise_arrival $pin $corner]
       if {$arrival eq ""} {
@@ -269,28 +272,37 @@ foreach corner {slow fast} {
       if {$macro_latest eq "" || $arrival > $macro_latest} {
         set macro_latest $arrival
       }
+      if {$macro_earliest eq "" || $arrival < $macro_earliest} {
+        set macro_earliest $arrival
+      }
     }
     set registers_earliest ""
+    set registers_latest ""
     foreach pin $wrapper_pins {
       set arrival [late_rise_arrival $pin $corner]
       if {$arrival ne "" && ($registers_earliest eq "" || $arrival < $registers_earliest)} {
         set registers_earliest $arrival
       }
+      if {$arrival ne "" && ($registers_latest eq "" || $arrival > $registers_latest)} {
+        set registers_latest $arrival
+      }
     }
     set lead [expr {$registers_earliest - $macro_latest}]
+    set widest [expr {$registers_latest - $macro_earliest}]
     set verdict ""
     if {$corner eq $lead_corner} {
       if {$lead < $lead_min} {
         set verdict " short"
         lappend short $name
-      } elseif {$lead_max ne "" && $lead > $lead_max} {
+      } elseif {$lead_max ne "" && $widest > $lead_max} {
         set verdict " long"
         lappend long $name
       } else {
         set verdict " inside"
       }
     }
-    puts [format "  %-44s %9.3f %9.3f %9.3f%s" [string map {\\ {}} $name] $macro_latest $registers_earliest $lead $verdict]
+    puts [format "  %-44s %9.3f %9.3f %9.3f %9.3f%s" [string map {\\ {}} $name] $macro_latest $registers_earliest $lead \
+      $widest $verdict]
   }
 }
 

@@ -25,10 +25,10 @@ POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LIBERTY := --liberty $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --liberty $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 # Release 1.2's and 1.4's own configurations already count the frames, and
-# release 1.4's start at the same clock edge as the others', 14,384.5 ns at
-# 6.1538 ns
+# release 1.4's start just after the same clock edge as the others', at
+# 14,384.6 ns at 6.1538 ns
 POWER_WINDOWED := $(if $(filter 1.2 1.4,$(POWER_RELEASE)),--windowed)
-POWER_FROM_NS ?= $(if $(filter 1.4,$(POWER_RELEASE)),14384.5,17000)
+POWER_FROM_NS ?= $(if $(filter 1.4,$(POWER_RELEASE)),14384.6,17000)
 POWER_WINDOW = python3 checks/power_window.py $(1) --window $(2) --corner $(3) --out $(4) --from-ns $(POWER_FROM_NS) \
   $(POWER_WINDOWED)
 # The sub-makes read the makefile that this one was started with
