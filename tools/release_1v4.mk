@@ -17,13 +17,13 @@ R14_PATCHES := eco/1.4/rtl.patch eco/1.4/idcode.patch eco/1.4/period.patch eco/1
 R14_CONFIG := signoff/alwar_scc_1v4.toml
 R14_SETTINGS := $(R13_SETTINGS) flow/settings_1v4.tcl
 R14_SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc_1v4
-# Each SRAM leads its wrapper registers by 0.82 to 3.0 ns at the slow
+# Each SRAM leads its wrapper registers by 0.83 to 3.0 ns at the slow
 # corner (specification, section on the speed grade)
-R14_LEAD_MIN := 0.82
+R14_LEAD_MIN := 0.83
 R14_LEAD_MAX := 3.0
-# The frames window starts at the clock edge where release 1.3.1's does:
-# 2,337.5 periods of 6.1538 ns from time zero
-R14_FRAMES_FROM_NS := 14384.5
+# The frames window starts after the clock edge where release 1.3.1's does:
+# 2,337.5 periods of 6.1538 ns from time zero, 14,384.51 ns
+R14_FRAMES_FROM_NS := 14384.6
 R14_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(R14)/design.json'))['files']))")
 
 R14_SUBMAKE = $(MAKE) --no-print-directory STAMPS=$(R14_STAMPS) \
@@ -242,6 +242,12 @@ R14_PLANNING := \
   -e '^FAIL bist_fault: bench found no tck cycle for the start whose done falls after the next rising tck edge$$' \
   -e '^FAIL bist_fault: capture two tck periods after a new start read 0{15}, expected the old result [01]{15}$$'
 
+# The planning lines themselves, at least one in each run
+R14_PRIMARY := \
+  -e '^FAIL readback: .+: bench is too late for a snapshot at edge [0-9]+$$' \
+  -e '^FAIL hold[a-z_]*: bench read tone [0-7] only [0-9]+ times from edge [0-9]+ to [0-9]+$$' \
+  -e '^FAIL bist_fault: bench found no tck cycle for the start whose done falls after the next rising tck edge$$'
+
 # The bench's closing error and stop
 R14_CLOSING := \
   -e '%Error: [^ ]*alwar_scc_tb\.sv:[0-9]+: Assertion failed in alwar_scc_tb\.finish_bench: test [a-z_]+: [0-9]+ checks failed$$' \
@@ -282,6 +288,8 @@ r14-bench-locked-check:
 	  shown=$$(grep -c '^FAIL' $$log); \
 	  [ -n "$$counted" ] && [ "$$counted" = "$$shown" ] \
 	    || { echo "locked run $$run: $${counted:-no} checks counted, $$shown failure lines shown"; exit 1; }; \
+	  primary=$$(grep -c -E $(R14_PRIMARY) $$log); \
+	  [ "$$primary" -gt 0 ] || { echo "locked run $$run: no planning line, only followers"; exit 1; }; \
 	  others=$$(grep -E '^FAIL|%Error|%Fatal' $$log | grep -v -E $(R14_PLANNING) $(R14_CLOSING)); \
 	  [ -z "$$others" ] || { echo "locked run $$run:"; echo "$$others" | sed 's/^/  not a planning line: /'; exit 1; }; \
 	  echo "locked run $$run at $$period ns: BENCH FAIL on $$shown planning lines"; \
@@ -294,12 +302,12 @@ r14-bench-locked-damaged:
 	rm -rf $(R14_LOCKED)/wrong_trim $(R14_LOCKED)/no_verdict
 	mkdir -p $(R14_LOCKED)/wrong_trim $(R14_LOCKED)/no_verdict
 	awk '{ if ($$0 ~ /^[0-9]+ checks failed in test readback$$/) $$1 += 1; print } \
-	  /^FAIL readback: / && !planted { print "FAIL readback: tone 0 read trim 5"; planted = 1 }' \
+	  /^FAIL readback: / && !planted { print "FAIL readback: sweep: tone 0 read trim 5, which it never held from the Update-DR (cycle 4100) to the capture (cycle 4180); expected 7 from before the snapshot edge 4130"; planted = 1 }' \
 	  $(R14_LOCKED)/readback.log > $(R14_LOCKED)/wrong_trim/readback.log
 	cp $(R14_LOCKED)/hold.log $(R14_LOCKED)/bist_fault.log $(R14_LOCKED)/wrong_trim/
 	cp $(R14_LOCKED)/readback.log $(R14_LOCKED)/bist_fault.log $(R14_LOCKED)/no_verdict/
 	grep -v -x 'BENCH FAIL' $(R14_LOCKED)/hold.log > $(R14_LOCKED)/no_verdict/hold.log
-	@for damage in "wrong_trim:not a planning line: FAIL readback: tone 0 read trim 5" \
+	@for damage in "wrong_trim:not a planning line: FAIL readback: sweep: tone 0 read trim 5" \
 	    "no_verdict:locked run hold: ends in no verdict"; do \
 	  folder=$${damage%%:*}; reason=$${damage#*:}; \
 	  if cmp -s $(R14_LOCKED)/$$folder/readback.log $(R14_LOCKED)/readback.log \
