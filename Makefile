@@ -41,7 +41,7 @@ include checks/estimate.mk
 .PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 ci-function-1v4 ci-layout \
   ci-layout-1v2 ci-layout-1v3 \
   cases cases-check docs-check bench signoff signoff-layouts signoff-1v0 signoff-own signoff-early release \
-  readme-picture readme-picture-1v2 readme-picture-1v3 clean
+  readme-picture readme-picture-1v2 readme-picture-1v3 readme-picture-1v4 clean
 
 all: layout
 
@@ -211,6 +211,12 @@ readme-picture-1v3: $(R13_LAYOUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/layout_1v3.png PICTURE_RESOLUTION=4.0 \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(R13_LAYOUT)/logs/readme_picture.log 2>&1
 	@test -s doc/images/layout_1v3.png
+
+# Release 1.4's routed layout, committed beside it
+readme-picture-1v4: $(R14_LAYOUT)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/layout_1v4.png PICTURE_RESOLUTION=4.0 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(R14_LAYOUT)/logs/readme_picture.log 2>&1
+	@test -s doc/images/layout_1v4.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -143,14 +143,14 @@ reason = "IEEE 1149.1 resets the TAP directly from TRST; it is released with TMS
 
 # Power of the workload run at the fast corner (1.32 V), where the supply
 # current is highest, over the frames: from the same clock edge as release
-# 1.3.1's window. Release 1.3.1 starts at 17,000 ns, 2,335.5 periods of
-# 7.2727 ns after the bench's first clock edge (two periods in); at 6.1538 ns
-# that point is 6.1538 x (2 + 2,335.5) = 14,384.5 ns. Fed at the six
+# 1.3.1's window. Release 1.3.1 starts at 17,000 ns, 63 ps after the falling
+# edge 2,337.5 periods of 7.2727 ns from time zero; at 6.1538 ns that edge
+# is at 14,384.51 ns, and the window opens just after it. Fed at the six
 # TopMetal2 pins of each rail (north, south, east), none on the west edge.
 [power]
 mode = "func"
 corner = "fast_1p32V_m40C"
-from_ns = 14384.5
+from_ns = 14384.6
 # supply sources: begin (written by checks/supply_sources.py from the final DEF)
 sources.VDD = [
   ["TopMetal2", 555.12, 2515.04],   # north
