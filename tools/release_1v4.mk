@@ -17,9 +17,9 @@ R14_PATCHES := eco/1.4/rtl.patch eco/1.4/idcode.patch eco/1.4/period.patch eco/1
 R14_CONFIG := signoff/alwar_scc_1v4.toml
 R14_SETTINGS := $(R13_SETTINGS) flow/settings_1v4.tcl
 R14_SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc_1v4
-# Each SRAM leads its wrapper registers by 0.83 to 3.0 ns at the slow
+# Each SRAM leads its wrapper registers by 0.84 to 3.0 ns at the slow
 # corner (specification, section on the speed grade)
-R14_LEAD_MIN := 0.83
+R14_LEAD_MIN := 0.84
 R14_LEAD_MAX := 3.0
 # The frames window starts after the clock edge where release 1.3.1's does:
 # 2,337.5 periods of 6.1538 ns from time zero, 14,384.51 ns
