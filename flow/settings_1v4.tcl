@@ -3,7 +3,7 @@
 
 # SRAM taps
 # At 6.1538 ns each SRAM's lead over its wrapper registers must lie inside
-# the window that the specification derives: at least 0.83 ns, where the
+# the window that the specification derives: at least 0.84 ns, where the
 # macro's slow-corner input hold is met by the lead itself, and at most
 # 3.0 ns, below the read capture's hold at the fast corner. The root net
 # takes no tap, and the level below it has room for few, so each tap
