@@ -95,3 +95,19 @@ alwar_scc_1v3v1,setup_slack_ns,0.593356
 alwar_scc_1v3v1,synth_cells,51286
 alwar_scc_1v3v1,timed_endpoints,54910
 alwar_scc_1v3v1,wire_length_um,4.29129e+06
+alwar_scc_1v4,bench_frame_interval_cycles,24
+alwar_scc_1v4,bench_latency_cycles,31
+alwar_scc_1v4,bench_tones_per_channel,4
+alwar_scc_1v4,cell_area_um2,1.08799e+06
+alwar_scc_1v4,core_area_um2,3.6017e+06
+alwar_scc_1v4,die_area_um2,3.96598e+06
+alwar_scc_1v4,excepted_endpoints,7472
+alwar_scc_1v4,exceptions,22
+alwar_scc_1v4,hold_slack_ns,0.109673
+alwar_scc_1v4,max_delays_ns,224.461
+alwar_scc_1v4,period_ns,6.1538
+alwar_scc_1v4,power_mw,104.168
+alwar_scc_1v4,setup_slack_ns,0.355498
+alwar_scc_1v4,synth_cells,52157
+alwar_scc_1v4,timed_endpoints,54920
+alwar_scc_1v4,wire_length_um,4.34369e+06
