@@ -15,7 +15,10 @@ part in the change then tried to break the gating (scan shift and capture,
 BIST entry and exit, resets, four states, crossings, timing), which added
 G1 to G4. The plan of release 1.3 (spare cells and the version in metal,
 the production base) raised S1 to S4, and a reader who had no part in the
-change then tried to break the base, which added the cases from V1 on. The cases that held are listed after the table. Each row gives the
+change then tried to break the base, which added the cases from V1 on.
+The plan of release 1.4 (the 162.5 MHz speed grade) raised F1 to F5, its
+first runs F6 and F7, and a reader who had no part in the release then read
+the closed layout and its sign-off, which added W1 to W10. The cases that held are listed after the table. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -807,6 +810,188 @@ record in ``runs/``.
      - note
      - Kept; a later change that stitches the chains again must keep it.
      - the scan chain trace of the review (nine chains unchanged)
+   * - F1
+     - At 160 MHz (6.25 ns) the bench's ring clock, the multiple of half a
+       ``clk`` period nearest 40 ns, comes out 40.625 ns, 1.6% off
+       ``design.json``, which the bench check's 1% refuses.
+     - serious
+     - Release 1.4 runs at 162.5 MHz (6.1538 ns), where the ring clock is
+       6.5 and ``tck`` 8.125 periods, exactly 40 and 50 ns.
+     - the sign-off's ``bench`` on release 1.4's copy (``make r14-bench``,
+       run r21; run r22)
+   * - F2
+     - The power goal can break the current density bar on a new layout:
+       the worst Metal1 rails were 80.4% and 85.4% of the bar at 85 mW, so
+       at 110 mW they would exceed it.
+     - serious
+     - The current density check on every routed trial at 1.25 times its
+       power, release 1.3's rail measures at the channel mouths kept, and
+       the taps kept two rows apart after three of them, side by side on one
+       rail, took it to 82.0%.
+     - the check on trials 1 to 3 (51.9%/83.8%, 82.0%/83.1%, 59.0%/86.6%
+       for VDD/VSS, run r21) and on the final layout (58.4%/80.9%, run r22)
+   * - F3
+     - A lead window judged at the fast corner would let the taps come down
+       until the macros' slow-corner input hold fails.
+     - serious
+     - Hold timed at the slow and the fast corner in every mode; the
+       window's floor from the slow-corner hold of the data-in pins against
+       the wrapper flop's clock-to-output (0.84 ns at the new slews), its ceiling from the
+       read capture's hold at the fast corner (3.0 ns), the write side
+       looser (4.41 ns); the taps reach it without the root net
+       (specification, *Speed grade (release 1.4)*).
+     - the sign-off's ``slack`` at both corners and the clock report against
+       0.84 to 3.0 ns, with a closed window failing it (``make
+       clock-report-window-fails``); run r22
+   * - F4
+     - The gate-level BIST and four-state reset benches fix their period at
+       7.2727 ns, so BIST at speed would be judged at the old clock.
+     - serious
+     - ``eco/1.4/gate.patch`` sets 6.1538 ns; ``tck`` stays at 50 ns, 8.125
+       periods. These runs are zero-delay, so the at-speed evidence for
+       BIST is the bist mode's timing at 6.1538 ns.
+     - the own checks' ``gate-bist`` and ``gate-reset-x`` on release 1.4's
+       final netlist and the sign-off's bist ``slack`` (run r22)
+   * - F5
+     - The plan named the wrong worst paths; on r17 the lanes' sample hold
+       and the trims into the NCO increments each miss by about 0.53 ns at
+       6.1538 ns.
+     - serious
+     - The placed trial times every class (``make r14-placed-classes``):
+       after global placement the lanes' read enables into the wrappers
+       missed most (-0.963 ns), then the NCO increments into the phases
+       (-0.406 ns); synthesis at the new period and the placement's repair
+       met every class, and the routed layout keeps the sample hold at
+       +0.749 ns and the trims at +0.535 ns (run r22), the readback's
+       buffers still off their path.
+     - run r21 (placed classes, routed trials) and run r22
+   * - F6
+     - Release 1.3.1's bench and vectors fail three runs at 6.1538 ns on
+       their own planning: the readback run's NCOTRIM aims and the hold
+       run's reads per tone count ``clk`` edges for TAP work that takes
+       18% more of them, and ``bist_fault`` finds no idle pad that puts a
+       new start's ``done`` fall after the sampling ``tck`` edge.
+     - serious
+     - ``eco/1.4/cases.patch`` gives the readback run 39 frames more before
+       its first ``rst_n`` pulse and the hold run's last ``ring_rst_n``
+       stretch 7 periods more, with every check and aim kept;
+       ``eco/1.4/bench.patch`` has ``bist_fault`` check the capture's 15
+       zeros where no pad exists. The locked runs stay in CI as a listed
+       miss, where any failure other than planning fails.
+     - ``make r14-bench-locked`` (three runs, BENCH FAIL on planning lines
+       alone, a planted wrong trim caught) and the sign-off's ``bench``
+   * - F7
+     - Release 1.3's taps cannot give 0.82 ns below the root net: a level
+       further up gave SRAMs 0 and 1 0.850 ns on the estimate, the level
+       below the root takes only five taps under the fanout of 8, and one
+       level lower gave 0.67 to 0.79 ns.
+     - serious
+     - Each tap drives its pair's clock pins itself, a buffer stage less;
+       taps climb to 0.85 ns on the estimate, none on the root net; they
+       may add 0.05 ns to the registers' skew.
+     - the taps' report of each layout (``reports/4_2_sram_taps.rpt``) and
+       the clock report (run r22)
+   * - W1
+     - Version bit 3's tie pair stood 83.3 um from the gate that reads it
+       (the routed spare check allows 15 um): the gate also reads the trim
+       snapshot, and the placer pulled it away from the pair's strip by the
+       capture register.
+     - serious
+     - Once the repairs have placed the readers, each pair moves beside its
+       reader and the spare table takes the new places
+       (``version_pairs_to_readers``, release 1.4 only); bit 3's pair now
+       stands 3.8 um from its reader.
+     - ``make r14-spares`` (routed spare check and its damaged copies),
+       run r22
+   * - W2
+     - The window's floor was derived at release 1.3.1's SRAM clock-pin
+       slews (0.054 to 0.060 ns); release 1.4's taps give 0.069 to 0.323 ns,
+       and the macro's hold grows with them, so four macros need up to
+       0.833 ns.
+     - minor
+     - The floor is 0.84 ns, derived at the new slews; the routed leads are
+       0.913 to 1.119 ns (run r22).
+     - the clock report with 0.84 to 3.0 ns (run r22)
+   * - W3
+     - The clock report judged the window's ceiling with the smallest lead,
+       while the read capture's hold sees the largest.
+     - minor
+     - The ceiling judges the widest lead, the latest wrapper register over
+       the earliest macro pin; the report prints both.
+     - ``make clock-report-window-fails`` and the clock report (run r22)
+   * - W4
+     - The SRAM clock pins have the slowest edges of the block (0.32 ns at
+       the slow corner on SRAMs 4 and 5), which no bar covers: the
+       sign-off's clock slew check counts register pins only.
+     - minor
+     - Open. The Liberty's limit (0.476 ns at the typical corner) holds; a
+       bar for the macros' clock pins and shorter trunks, or the drivers
+       back, would remove it.
+     - the sign-off's electrical check (run r22)
+   * - W5
+     - Four tap trunks run 0.8 to 1.4 mm, two of them round the macros
+       through the core's east margin, since a tap stands at the tapped
+       net's pin nearest its pair by Manhattan distance.
+     - minor
+     - Open, with W4; the trunks carry the trunk rule and pass the trunk
+       check.
+     - the trunk check (run r22)
+   * - W6
+     - The trunk check and the tapered-trunk reroute no longer saw the tap
+       trunks, which drive macro pins only and so counted as leaves.
+     - minor
+     - A tap's net counts as a trunk by its name; the check found 426
+       trunks, the taps' among them.
+     - ``make route-check-trunks`` and its damaged copies (run r22)
+   * - W7
+     - The taps add 0.043 ns to the registers' skew, over the 0.03 ns of
+       release 1.3's settings.
+     - minor
+     - Release 1.4 allows 0.05 ns, with its reason in the specification;
+       the routed skew comes from channel 5's gated BIST registers on the
+       longest net of the level below the root, not from the taps.
+     - the taps' report and the clock report (run r22)
+   * - W8
+     - "No SRAM tap on the root net" holds in name only: the root net has
+       one load, and five taps hang on the next net, through which every
+       register's clock passes, at the fanout limit of 8.
+     - minor
+     - Stated so in the specification; any change to a tap moves every
+       register's insertion, and that net has no room for another load.
+     - the taps' report (run r22)
+   * - W9
+     - The frames window opened 7.5 ps before the falling edge after which
+       release 1.3.1's opens.
+     - note
+     - It opens at 14,384.6 ns, after the edge.
+     - the sign-off's power (run r22)
+   * - W10
+     - The bench changes lose reach: ``bist_fault`` would still pass if
+       ``done`` fell one edge late, and a trim capture straight after an
+       Update-DR (36 zeros) is no longer exercised. The locked-run check
+       took a follower line without its planning line, and its damaged
+       copy planted a line the bench never prints.
+     - note
+     - The check wants a planning line in each run and plants a wrong trim
+       in the bench's own words; the lost reach is listed as a weakness.
+     - ``make r14-bench-locked``
+
+What held in the review of release 1.4: timing at every corner and mode,
+the leads at both corners in func, bist and shift (0.99 to 1.17 ns at the
+slow corner by the reader's own timing on the sign-off's parasitics), hold
+into every macro input at the slow corner with every hold delay cell taken
+out of its path (0.232 ns at the least; the delay cells serve the fast
+corner), the read capture's setup and hold, the constraints, none easier
+than the limits or than release 1.3.1's, the footprint (the 818 pins and
+the outline as release 1.3's), the RTL (release 1.3.1's but the version),
+the vectors, which the model regenerates, the spare clusters and banks, the
+cluster room, the power and its window's frames, the drop and the current
+density, whose worst rail (86.6% of the bar, VSS at (799.06, 1315.44) um)
+is a rail end against SRAM 5 fed from one side, where the repairs put lane
+0's write-address buffers. The reader also notes that nothing checks the
+trunk rule's doubled spacing as routed, nor the clock nets'
+electromigration, in any release; that the trim crossing's unit bench keeps
+137.5 MHz; and that the vectors keep their 7,273 ps header.
 
 What held in the review of release 1.3.1: the metal change's netlist has
 the cells of release 1.3's, with only the 21 planned instances' pins moved

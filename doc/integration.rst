@@ -227,8 +227,9 @@ Clocks
 ==============  ============  ==============================================
 Clock           Period        Use
 ==============  ============  ==============================================
-``clk``         7.2727 ns     main clock, 137.5 MHz. Scan shift runs it at
-                              40 ns (25 MHz).
+``clk``         7.2727 ns     main clock, 137.5 MHz (6.1538 ns, 162.5 MHz,
+                              in release 1.4). Scan shift runs it at 40 ns
+                              (25 MHz).
 ``ring_clk``    40 ns         configuration ring, 25 MHz, and scan chain 8
 ``tck``         50 ns         TAP, 20 MHz
 ==============  ============  ==============================================
@@ -796,6 +797,47 @@ move:
 A change of the map that moves a held tone carries its hold bits to the new
 slots in the same image. After ``ring_rst_n`` the whole image, holds
 included, must be written again; after ``rst_n`` alone it stays.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 162.5 MHz speed grade of release 1.3.1: the same
+function, cycle for cycle at the ports, laid out anew on release 1.3's
+footprint (the same ports, pins, pin order and outline) and signed off with
+``clk`` at 6.1538 ns. Its IDCODE is ``0x6A5C0001``. The chip takes either
+grade with only its clock changed; what changes with the clock is below.
+
+- The clock. ``clk`` runs at 162.5 MHz (6.1538 ns) in the functional and
+  BIST modes; scan shift stays at 40 ns, ``ring_clk`` at 25 MHz and
+  ``tck`` at 20 MHz. The block closed timing with 0.2182 ns of setup
+  uncertainty on ``clk``, the same absolute margin as at 137.5 MHz (3.5% of
+  the new period), 50 ps of hold uncertainty and 5% derates, so the chip's
+  source keeps the same jitter budget. The insertion delays are those of
+  release 1.4's views.
+- The frame rate. A frame still takes 24 cycles, now 147.7 ns: 6.77 MS/s
+  per channel against 5.73 MS/s. The latency is 31 cycles, 190.8 ns. The
+  front end's input budget (2.9 ns after the edge) and the back end's
+  output budget (3.3 ns before the next edge) are absolute, as before, so
+  the chip's own frame-port timing keeps its numbers at the new clock.
+- The NCO plan. An increment is in units of the ``clk`` frequency over
+  ``2**32``: 162.5 MHz / 2**32 = 0.0378 Hz, against 0.0320 Hz. The same
+  tone frequency ``f`` takes the base ``round(f / 162.5 MHz * 2**32)``,
+  11/13 of the value that 137.5 MHz takes, and the same ring image on the
+  two grades gives tones at frequencies 13/11 apart. Firmware must write a
+  grade's own bases; ``NCOTRIM`` reads trims in the same units.
+- Memory BIST runs on ``clk``, so a run takes 2,566 edges, 15.8 us against
+  18.7 us. At 162.5 MHz a new start's ``done`` nearly always falls before
+  the ``tck`` edge that samples it, so a capture straight after a start
+  reads the 15 zeros of a run under way (the interface's *Release 1.4
+  (162.5 MHz)*); firmware that polls for the result reads it after
+  ``done`` rises, as before.
+- Power. Over the frames at the fast corner the block draws 104.17 mW (run
+  r22), 15.38 nJ a frame against release 1.3.1's 15.03 nJ; the supply pins
+  and their feed points are release 1.3's.
+- The views. ``views/1.4/`` holds release 1.4's LEF abstract and its slow
+  and fast Liberty views, each written in a session of its own; they carry
+  the new period's timing and are not interchangeable with release 1.3.1's.
+  The hand-off is ``build/1.4/handoff/``.
 
 Hand-off views
 --------------

@@ -340,7 +340,8 @@ one).
      - base
      - 0
      - base increment of NCO tone ``t`` in bits ``41+32t+31:41+32t``, in
-       units of 137.5 MHz / 2**32
+       units of the ``clk`` frequency over 2**32: 137.5 MHz / 2**32, and
+       162.5 MHz / 2**32 in release 1.4
      - from ``G``, the increment changes in cycle ``G + 1``
 
 Test access port
@@ -416,7 +417,7 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
      - 32 bits
      - ``0x1A5C0001`` in release 1.0, ``0x2A5C0001`` in release 1.1,
        ``0x3A5C0001`` in release 1.2, ``0x4A5C0001`` in release 1.3,
-       ``0x5A5C0001`` in release 1.3.1
+       ``0x5A5C0001`` in release 1.3.1, ``0x6A5C0001`` in release 1.4
    * - ``MBIST``
      - 1000
      - 15 bits
@@ -484,7 +485,8 @@ misses it. The frame port then refuses frames, and the run waits until the
 datapath is idle and the weight clear after ``rst_n`` has finished. The
 controller takes the idle datapath at edge ``i``, at least one edge after the
 request and at least 49 edges after the last accepted frame's capture edge.
-``done`` rises at edge ``i + 2566``, 18.7 us later, and the TAP sees it two or
+``done`` rises at edge ``i + 2566``, 18.7 us later (15.8 us at release 1.4's
+162.5 MHz), and the TAP sees it two or
 three ``tck`` edges after that. The specification's section *Memory BIST*
 gives the sequence.
 
@@ -516,7 +518,7 @@ flag and the tone of the word as well.
    * - 35:4
      - trim
      - ``trim[t]``, two's complement, in the units of ``base`` (137.5 MHz /
-       2**32). Ignored when shifted in.
+       2**32, 162.5 MHz / 2**32 in release 1.4). Ignored when shifted in.
 
 The register captures ``{trim, 1, tone}`` when a word is ready and 36 zeros
 otherwise. A word is ready when a request has been accepted since
@@ -854,3 +856,18 @@ What the hold does where requests meet:
 
 Release 1.3.1 raises the IDCODE to ``0x5A5C0001`` (version 5), in the
 metal connection of bit 0.
+
+Release 1.4 (162.5 MHz)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps release 1.3.1's interface, cycle for cycle at the ports,
+with ``clk`` at 162.5 MHz and its IDCODE at ``0x6A5C0001`` (version 6).
+The base increments and the trims count in units of 162.5 MHz / 2**32, and
+BIST takes 15.8 us. With ``clk`` at 6.1538 ns, a new start's ``done`` falls
+at the fourth ``clk`` edge after the falling ``tck`` edge of Update-DR, 18.5
+to 24.6 ns later, or at the fifth when the request misses the first edge,
+up to 30.8 ns later. The next rising ``tck`` edge comes 25 ns after the
+falling one, so an MBIST capture two ``tck`` periods after a start reads 15
+zeros, the case of a capture while ``done`` is low, unless the request takes
+the later edge and the fall lands after that ``tck`` edge; then it reads the
+old result, as at 137.5 MHz.

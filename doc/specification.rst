@@ -533,7 +533,9 @@ more, so the wrapper's read-capture register sits next to ``A_DOUT`` and
 loads every cycle with no select in front of it. The lane takes the word from
 that register one cycle later.
 
-We clock every macro at least 0.35 ns before its wrapper registers. This adds
+Release 1.4 derives these budgets again at 6.1538 ns (*Speed grade
+(release 1.4)*). We clock every macro at least 0.35 ns before its wrapper
+registers. This adds
 0.35 ns to the read, which then has 1.82 ns, and it covers most of the
 macro's input hold. The address hold in the macro's slow-corner Liberty
 tables grows with the slew of its clock, to about 1.1 ns at a 0.35 ns slew,
@@ -549,8 +551,9 @@ Clocking
 =============  ====================  ==================================
 Clock          Period                Relation
 =============  ====================  ==================================
-``clk``        7.2727 ns (137.5      main, 40 ns in the ``shift`` mode
-               MHz)
+``clk``        7.2727 ns (137.5      main, 40 ns in the ``shift`` mode;
+               MHz)                  6.1538 ns (162.5 MHz) in release
+                                     1.4
 ``ring_clk``   40 ns (25 MHz)        asynchronous to ``clk``
 ``tck``        50 ns (20 MHz)        asynchronous to ``clk``
 =============  ====================  ==================================
@@ -1544,6 +1547,258 @@ held tone stays at its trim while its spur may move, and the receiver's
 frequency plan must still keep spurs apart at the update rate of every gain
 pattern it uses.
 
+Speed grade (release 1.4)
+-------------------------
+
+Release 1.4 is release 1.3.1's function at 162.5 MHz: the same RTL,
+synthesized and laid out anew on release 1.3's footprint, with ``clk`` at
+6.1538 ns. It behaves cycle for cycle as release 1.3.1 at its ports, so a
+chip takes either grade with only its clock changed. A frame still takes 24
+cycles (6.77 MS/s per channel), the latency is 31 cycles (190.8 ns against
+225.5 ns), each channel cancels 4 tones at 20 dB, frame n's summed error
+steers frame n+2, and the ring's hold field and ``NCOTRIM`` work as before.
+``ring_clk`` (25 MHz), ``tck`` (20 MHz) and scan shift (25 MHz) keep their
+rates; memory BIST runs on ``clk``, so at 162.5 MHz. Its IDCODE is
+``0x6A5C0001``, drawn by the version tie pairs.
+
+The grade is 13 x 12.5 MHz, as 137.5 MHz is 11 x 12.5 MHz. The bench makes
+its ring clock a whole number of half ``clk`` periods and its ``tck`` a whole
+number of eighths, the nearest to 40 and 50 ns; at 6.1538 ns these are 6.5
+and 8.125 periods, exactly 40 and 50 ns. At 160 MHz the ring clock would
+come out 40.625 ns, 1.6% off, which the sign-off's bench check refuses.
+
+Clocks and margins
+~~~~~~~~~~~~~~~~~~
+
+The ``func`` and ``bist`` modes time ``clk`` at 6.1538 ns. Its setup
+uncertainty stays at 0.2182 ns: 3% of the new period would be 0.185 ns, but
+the source's jitter does not shrink with the period, so the constraints set
+the uncertainty to 3% of the period or 0.2182 ns, whichever is larger
+(``shift`` keeps 1.2 ns at 40 ns, ``ring_clk`` 1.2 ns and ``tck`` 1.5 ns).
+Hold uncertainty is 50 ps, the derates 5% early and late, and setup closes at
+the slow corner, hold at the slow and the fast corner, in every mode. The
+release's sign-off configuration holds the ``clk`` period to 6.1538 ns by a
+goal; the specification's limits bind 7.2727 ns at most.
+
+Register to register, a path has ``6.1538 - 0.2182 = 5.936 ns`` less the
+capture flop's setup and the skew between the two clock pins, 1.12 ns less
+than at 137.5 MHz. Synthesis maps for the new period. After global placement
+with ideal clocks 61 endpoints missed, by 0.963 ns at worst (the lanes'
+read enables into the wrappers' address registers, run r21); the placement's
+repair met them all, and the routed layout keeps 0.355 ns of setup at the
+slow corner (run r22).
+
+SRAM read and write
+~~~~~~~~~~~~~~~~~~~
+
+The lead ``L`` of an SRAM is the figure of the project's clock report: the
+earliest late arrival at its wrapper registers' clock pins less the latest
+late arrival at the macro's four clock pins, at the slow corner. Clocking a
+macro early moves its sampling of the inputs and its read earlier against
+the wrapper: a larger lead helps the macro's input hold and the read into
+the read-capture register, and costs the setup of the wrapper's registers
+into the macro one period later and the hold of the read-capture register.
+``delta`` is the difference between ``L`` and the lead that a check sees,
+from the derates on the two clock paths less the pessimism of their common
+part; it is read from each path of release 1.3.1's routed layout timed at
+6.1538 ns. The macro's Liberty gives, at the slews seen (clock 0.054 to 0.060
+ns at the slow corner, 0.023 to 0.028 ns at the fast one):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 16 16 16
+
+   * - Class
+     - Pins
+     - Hold, slow, ns
+     - Hold, fast, ns
+     - Setup, slow, ns
+   * - address
+     - ``A_ADDR``, ``B_ADDR``
+     - 0.62 to 0.79
+     - 0.27 to 0.32
+     - -0.55 to -0.42
+   * - data in
+     - ``B_DIN``
+     - 0.85 to 0.99
+     - 0.33 to 0.38
+     - -0.82 to -0.71
+   * - enables
+     - ``A_REN``, ``A_MEN``, ``B_WEN``, ``B_MEN``
+     - 0.24 to 0.38
+     - 0.11 to 0.17
+     - 0.16 to 0.57
+   * - BIST address
+     - ``A_BIST_ADDR``, ``B_BIST_ADDR``
+     - 0.59 to 0.78
+     - 0.26 to 0.32
+     - -0.55 to -0.40
+   * - BIST data in
+     - ``B_BIST_DIN``
+     - 0.81 to 0.92
+     - 0.31 to 0.35
+     - -0.81 to -0.70
+   * - BIST enables
+     - ``A_BIST_REN``, ``A_BIST_MEN``, ``B_BIST_WEN``, ``B_BIST_MEN``
+     - 0.19 to 0.38
+     - 0.10 to 0.17
+     - 0.24 to 0.61
+
+The read. The read-capture register takes the word at the edge after the
+macro's, which comes ``L`` early. With the datasheet's clock-to-output of
+5.32 ns and the 5% late derate, ``6.1538 - 0.2182 - 1.05 * 5.32 = 0.350 ns``
+plus ``L`` is left for the wire and the register's setup of about 0.32 ns.
+With the clock-to-output of 5.292 ns at the 4.9 fF seen:
+
+.. code-block:: text
+
+   L >= t_cq + t_wire + t_setup + u_setup - T + delta
+     =  5.557 + 0.001 + 0.322 + 0.2182 - 6.1538 + 0.122 = 0.07 ns
+
+The read sets a floor well under the window's, and its hold the ceiling: the
+register must not take the next word at the macro's own edge. This binds at
+the fast corner, where the macro's fastest clock-to-output is 1.792 ns and
+the register's hold -0.093 ns:
+
+.. code-block:: text
+
+   L(fast) <= t_cq + t_wire - t_hold - u_hold - delta
+           =  1.792 + 0.000 + 0.093 - 0.050 - 0.151 = 1.684 ns
+
+Over the twelve macros the fast lead is ``0.480 * L - 0.032`` ns to within
+0.031 ns, so 1.684 ns at the fast corner is ``L = 3.56`` ns at the slow one.
+
+The write. A wrapper register launches into the macro's setup at its next
+edge, which the macro takes ``L`` early:
+
+.. code-block:: text
+
+   L <= T - u_setup - t_setup - t_path - delta
+
+The address and data have negative setup, so the enables bind: 4.41 ns on
+``B_BIST_MEN`` and 4.51 ns on ``B_MEN``.
+
+The inputs' hold. A wrapper register that drives a macro input straight
+meets the macro's hold at the slow corner without a delay cell when
+
+.. code-block:: text
+
+   L >= t_hold + u_hold + delta - t_cq
+     =  0.989 + 0.050 + 0.103 - 0.324 = 0.82 ns
+
+on the worst data-in pin (``B_DIN`` of SRAM 6); the address needs 0.62 ns
+and the enables 0.11 ns. At the fast corner the data-in pin needs 0.341 ns,
+which is 0.81 ns at the slow corner. Hold is timed at both corners in every
+mode, so a lead that came down until the slow corner's hold failed would
+fail the sign-off even where the fast corner passed.
+
+The macro's hold grows with the slew at its clock pins. The figures above
+are at release 1.3.1's slews; release 1.4's taps drive the pins over their
+trunks (below), with slews of 0.069 to 0.323 ns at the slow corner, and the
+same sum then asks 0.72 to 0.833 ns, macro by macro (SRAM 8 the most). The
+window is therefore 0.84 to 3.0 ns at the slow corner: the floor from the
+macro's slow-corner
+input hold against the wrapper flop's clock-to-output, the ceiling the read
+capture's hold at the fast corner (3.56 ns) less 0.56 ns for the error of
+converting the fast lead, of which the write side (4.41 ns) leaves room.
+The floor judges the lead of the earliest wrapper register over the latest
+macro pin; the ceiling judges the widest, of the latest register over the
+earliest pin, which the read capture sees. The project's clock report holds
+every macro to both on the routed layout (``CLOCK_LEAD_MIN`` and
+``CLOCK_LEAD_MAX`` of release 1.4's make include).
+
+The taps. Release 1.3's taps hang a pair's two drivers on a ``buf_16`` at
+the deepest level that gives a lead of 0.45 ns, which at 6.1538 ns gave
+0.51 to 0.80 ns on the estimate, under the floor. The tree's root net
+carries a single buffer, and the net below it the tree's first three
+branches, through which every ``clk`` register's clock passes; a tap there
+costs a load of the eight that the Liberty allows. Release 1.4 lets each tap drive its pair's eight clock pins
+over its trunk itself, a buffer stage less, hangs no tap on the root net,
+and climbs until both macros lead by 0.85 ns on the estimate: SRAMs 0 and 1,
+4 to 11 tap the level below the root and SRAMs 2 and 3 the level after it.
+The stages' own bar stands at 0.80 ns, since their extraction read the
+longer trunk of SRAMs 2 and 3 0.1 ns slower than the clock report's; the
+clock report holds the final layout to the window. The taps may add 0.05 ns
+to the registers' skew (release 1.3: 0.03 ns), since five of them share one
+net, and they stand two rows apart within 50 um along the rows: side by side
+on one Metal1 rail, three of them had taken that rail to 82% of the current
+bar. The routed leads are 0.913 to 1.119 ns at the slow corner, the widest
+1.032 to 1.242 ns (run r22). Five taps on the net below the root hold it at
+the fanout limit, so the rule of no tap on the root net is one of name: any
+change to a tap moves every register's insertion, and that net takes no
+further load. The taps stand at the tapped net's pin nearest their pair, so
+four trunks run 0.8 to 1.4 mm, two of them round the macros, and the
+macros' clock pins see up to 0.32 ns of slew at the slow corner, the
+slowest edges of the block, inside the Liberty's limit (design review, W4
+and W5).
+
+Ports
+~~~~~
+
+The frame ports keep their absolute budgets, which belong to the front end
+and the back end: an input arrives 2.9 ns after the edge, which leaves
+``6.1538 - 2.9 - 0.2182 = 3.04 ns`` (4.15 ns at 137.5 MHz) for the way to
+its register in the west band, and an output must be valid 3.3 ns before
+the next edge, which leaves ``6.1538 - 3.3 - 0.2182 = 2.64 ns`` for the
+output register's clock-to-output and the way to the pin. The ring ports
+keep 45% of the ring's period and the TAP ports 50% of ``tck``'s, as before.
+
+Power and the supply
+~~~~~~~~~~~~~~~~~~~~
+
+The switching power grows with the clock. Release 1.3.1's 86.10 mW over the
+frames scales to 101.8 mW at 162.5 MHz, and release 1.4's goal adds 8% for
+the sizing that speed costs: at most 110 mW over the frames at the fast
+corner. The window starts at the clock edge where release 1.3.1's does.
+Release 1.3.1's window starts at 17,000 ns, 63 ps after the falling edge
+2,337.5 periods from time zero (the bench's first rising edge is two
+periods in); at 6.1538 ns that edge is at 14,384.51 ns, and release 1.4's
+window opens just after it, at 14,384.6 ns. Both grades are then compared
+over the same frames, and the energy per frame is power times 24 periods.
+
+At 1.25 times 110 mW and 1.32 V the block draws 104 mA from each rail. The
+current density bar is 0.35 of the LEF's DC limit at 1.25 times the
+simulated power (*Power*), and a first layout of release 1.3 had reached
+85.4% of it at 85.6 mW, so every trial of release 1.4 is checked against it,
+not only the final layout. Release 1.3's measures at the channel mouths
+stand (45% density at global placement, the middle column of rail vias). In the final layout (run r22) the block draws 104.17 mW over the
+frames, 15.38 nJ a frame against release 1.3.1's 15.03 nJ, with 0.43% of
+static drop; the worst Metal1 rail carries 80.9% of the bar, a VSS rail end
+west of SRAM 5 that has no via for its last 26 um and feeds lane 0's
+write-address buffers, the worst strap 53.5% and the worst via 26.0%.
+
+RTL, tests and views
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL changes in its version field alone. The bench, its vectors and the
+model are release 1.3.1's; the patches in ``eco/1.4/`` set the period in
+``design.json`` and the constraints, the version and the benches' IDCODE
+checks, the gate-level BIST and reset benches' period (``tck`` stays at 50
+ns, 8.125 ``clk`` periods), and three test plans that release 1.3.1's
+vectors and bench fix for 137.5 MHz:
+
+- The readback run aims NCOTRIM snapshots at ``clk`` edges around two
+  ``rst_n`` pulses, and its TAP scans before the first pulse span 18% more
+  edges at 162.5 MHz than the vectors leave: the first pulse comes 39
+  frames later (``READBACK_FRAMES``), with the same aims around each pulse.
+- The hold run's ``ring_rst_n`` case reads each tone at least twice in its
+  last stretch, which is 18% shorter in time: that stretch runs 117 periods
+  instead of 110 (``HOLD_RING_PERIODS``).
+- The ``bist_fault`` run captures the MBIST register two ``tck`` periods
+  after a new start and wants the old result, which needs the start's
+  ``done`` fall (at the fourth ``clk`` edge after the falling ``tck`` edge
+  of Update-DR) to come after the next rising ``tck`` edge, 25 ns later. At
+  6.1538 ns the fourth edge lies 18.5 to 24.6 ns after it for every pad of
+  idle cycles, so the capture must read 15 zeros, as the interface states
+  for a capture while ``done`` is low. The bench now picks a pad at which
+  even a request one edge late (the fifth edge) lets ``done`` fall before
+  that ``tck`` edge, checks the zeros there, and still checks the old
+  result where a pad for it exists.
+
+The locked vectors and bench still run at 6.1538 ns in CI (``make
+r14-bench-locked``): each of the three runs fails on the bench's planning
+alone, and the check fails on any other failure line.
+
 RTL freeze
 ----------
 
@@ -1590,6 +1845,14 @@ hold scenarios of the bench's ``hold`` run, each of which fails on release
 1.3's RTL. The RTL, model, vectors and bench are patches in ``eco/1.3.1/``
 on release 1.3's copy, and the layout is a metal-only change on release
 1.3's routed database.
+
+Release 1.4 is the fifth change. Its reason is the speed grade (*Speed
+grade (release 1.4)*): the RTL changes its version field alone, and the
+patches in ``eco/1.4/`` on release 1.3.1's copy set the period and the
+constraints, the benches' IDCODE and period, and the three test plans that
+release 1.3.1's vectors and bench fix for 137.5 MHz. The layout is a full
+one on release 1.3's footprint under settings whose defaults keep the
+earlier layouts.
 
 Known limitations
 -----------------

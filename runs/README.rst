@@ -30,6 +30,9 @@ r18     22d0776  trial, pass     +0.594 ns   0          +0.099 ns   0         0 
 r19     f0a2e8c  sign-off pass   +0.593 ns   0          +0.099 ns   0         0      2,207,330 um2
 r20     696e1e4  releases 1.3,   +0.593 ns   0          +0.099 ns   0         0      2,207,330 um2
                  1.3.1
+r21     d37864d  placed trial,   -0.963 ns   -4.47 ns   n/a         n/a       n/a    2,152,516 um2
+                 release 1.4
+r22     e65a809  sign-off pass   +0.355 ns   0          +0.110 ns   0         0      2,243,190 um2
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -85,3 +88,10 @@ release 1.3.1's figures (``r19_release_1v3v1.rst``).
 r20 is ``make release`` of the five releases from a clean checkout: 1.0,
 1.1 and 1.2 byte for byte as before, 1.3 as r17 and 1.3.1 as r19, each
 SIGNOFF PASS with the release bars (``r20_release_1v3v1.rst``).
+r21 is release 1.4's placed trial at 6.1538 ns, by path class and unit
+after global placement (its row) and after the placement's repair, with
+three routed trials that set release 1.4's tap and version settings
+(``r21_trials_1v4.rst``).
+r22 is release 1.4, the 162.5 MHz speed grade laid out anew on release
+1.3's footprint, signed off with ``--record``: SIGNOFF PASS; its row gives
+release 1.4's figures (``r22_release_1v4.rst``, with ``r22_paths.rst``).
