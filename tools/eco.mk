@@ -24,7 +24,7 @@ ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_NETLIST=$(ECO)/synth/alwar_scc.v LAYOU
 # the same targets; so this file's rules stand only outside them.
 ifeq ($(filter $(ECO)/synth,$(SYNTH_DIR))$(filter $(ECO_LAYOUT),$(LAYOUT)),)
 
-$(eval $(call content_rule,eco_sources,$(ECO_PATCHES) flow/eco_design.py $(shell find $(ECO_COPIED) -type f | sort)))
+$(eval $(call content_rule,eco_sources,$(ECO_PATCHES) flow/eco_design.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)))
 $(eval $(call content_rule,eco_cones,flow/eco_cones.py $(ECO_REGISTERS)))
 $(eval $(call content_rule,eco_netlist,flow/eco_netlist.tcl flow/eco_apply.tcl))
 $(eval $(call content_rule,eco_patch,flow/eco_patch.tcl flow/eco_apply.tcl))
