@@ -33,6 +33,8 @@ r20     696e1e4  releases 1.3,   +0.593 ns   0          +0.099 ns   0         0 
 r21     d37864d  placed trial,   -0.963 ns   -4.47 ns   n/a         n/a       n/a    2,152,516 um2
                  release 1.4
 r22     e65a809  sign-off pass   +0.355 ns   0          +0.110 ns   0         0      2,243,190 um2
+r23     40da16b  releases 1.0    +0.355 ns   0          +0.110 ns   0         0      2,243,190 um2
+                 to 1.4
 ======  =======  ==============  ==========  =========  ==========  ========  =====  ===============
 
 r01 gives the synthesis timer's slack before any repair. Overflow and DRC
@@ -95,3 +97,6 @@ three routed trials that set release 1.4's tap and version settings
 r22 is release 1.4, the 162.5 MHz speed grade laid out anew on release
 1.3's footprint, signed off with ``--record``: SIGNOFF PASS; its row gives
 release 1.4's figures (``r22_release_1v4.rst``, with ``r22_paths.rst``).
+r23 is ``make release`` of the six releases from a clean checkout: 1.0 to
+1.3.1 byte for byte as before and 1.4 as r22, each SIGNOFF PASS with the
+release bars (``r23_release_1v4.rst``).
