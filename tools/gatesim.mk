@@ -17,7 +17,7 @@ GATE_RESET_ORDERS ?= rst_n ring_rst_n trst_n trst_n,ring_rst_n,rst_n
 GATE_STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 GATE_KIT_MODELS := $(GATE_STDCELL)/verilog/sg13g2_udp.v $(GATE_STDCELL)/verilog/sg13g2_stdcell.v
 GATE_LIBERTY := $(GATE_STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-GATE_SRAM_MODEL := tb/sram_2p_256x32_model.sv
+GATE_SRAM_MODEL := $(SRAM_MODEL)
 GATE_RTL_FILES ?= $(RTL_FILES)
 GATE_BENCHES := tests/gate
 

@@ -144,13 +144,13 @@ $(LAYOUT)/final.odb: $(call content_stamp,flow_final) $(LAYOUT)/5_4_fill.odb $(c
 # GDS holds empty corner and edge cells of its bit array.
 IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 IHP_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MASTER := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_EMPTY_CELLS ?= RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PYTHON_EXE ?= python3
 GDS_MERGE = $(PYTHON_EXE) flow/gds_merge.py --top alwar_scc --map $(IHP_PLATFORM)/sg13g2.map \
   --lef $(IHP_PLATFORM)/lef/sg13g2_tech.lef --lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
   --lef $(IHP_REF)/sg13g2_sram/lef/$(SRAM_MASTER).lef \
   --gds $(IHP_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(IHP_REF)/sg13g2_sram/gds/$(SRAM_MASTER).gds \
-  --allow-empty 'RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+  --allow-empty '$(SRAM_EMPTY_CELLS)'
 
 gds: $(LAYOUT)/final.gds
 

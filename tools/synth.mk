@@ -5,7 +5,7 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 SYNTH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_LIBS := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+              $(SYNTH_KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC ?= constraints/flow.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/alwar_scc.v
@@ -37,7 +37,7 @@ $(SYNTH_DIR)/settings: synth-settings
 
 $(SYNTH_NETLIST): $(call content_stamp,synth_inputs) $(SYNTH_DIR)/settings
 	rm -rf $(SYNTH_DIR)/stages
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_SRAM=$(SRAM_MASTER) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/counts.txt

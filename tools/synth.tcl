@@ -9,7 +9,7 @@ if {$out eq "" || $lanes eq "" || $sdc eq "" || ![llength $rtl]} {
 file mkdir $out
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram $::env(SYNTH_SRAM)
 
 # Libraries
 # The standard cells come first, since the first library sets the units.
