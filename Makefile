@@ -8,6 +8,9 @@ LANES ?= 2
 SIGNOFF_CONFIG := signoff/alwar_scc.toml
 SIGNOFF_CORES ?= 8
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# Weight SRAM and its bench model; the derivative's make include gives its own
+SRAM_MASTER ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_MODEL ?= tb/sram_2p_256x32_model.sv
 
 # Content stamps
 # A stamp is rewritten only when the content of its files changes, so a
@@ -35,6 +38,7 @@ include tools/release_1v2.mk
 include tools/release_1v3.mk
 include tools/release_1v3v1.mk
 include tools/release_1v4.mk
+include tools/release_sp.mk
 include checks/power.mk
 include checks/estimate.mk
 

@@ -18,7 +18,7 @@ CHECKS_THREADS := 4
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+  --lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MASTER).lef
 
 CURRENT_DENSITY = python3 checks/current_density.py $(CHECKS_LEFS) --def $(CHECKS_DEF) $(1)
 TM2_SPACING = TM2_DEF=$(1) $(OPENROAD) -threads $(CHECKS_THREADS) -no_splash -exit checks/tm2_spacing.tcl

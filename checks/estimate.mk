@@ -21,7 +21,7 @@ ESTIMATE_THREADS := 4
 
 ESTIMATE_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ESTIMATE_BENCH = $(ESTIMATE_SOURCE)/tb/alwar_scc_tb.sv
-ESTIMATE_MODELS = $(ESTIMATE_SOURCE)/tb/sram_2p_256x32_model.sv $(ESTIMATE_SOURCE)/tests/gate/sg13g2_slgcp_1.v
+ESTIMATE_MODELS = $(ESTIMATE_SOURCE)/$(SRAM_MODEL) $(ESTIMATE_SOURCE)/tests/gate/sg13g2_slgcp_1.v
 ESTIMATE_VECTORS ?= $(ESTIMATE_SOURCE)/tests/cases/workload.vec
 ESTIMATE_DUMP := tests/power/frames_dump.sv
 ESTIMATE_COPY = $(ESTIMATE_OUT)/layout

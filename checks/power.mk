@@ -23,7 +23,7 @@ POWER_IR ?= $(call POWER_OUT,$(POWER_DENSITY_RUN))/ir
 
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LIBERTY := --liberty $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  --liberty $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+  --liberty $(POWER_KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 # Release 1.2's and 1.4's own configurations already count the frames, and
 # release 1.4's start just after the same clock edge as the others', at
 # 14,384.6 ns at 6.1538 ns
