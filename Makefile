@@ -39,6 +39,8 @@ include tools/release_1v3.mk
 include tools/release_1v3v1.mk
 include tools/release_1v4.mk
 include tools/release_sp.mk
+include tools/release_sp_function.mk
+include tools/trunk_spacing.mk
 include checks/power.mk
 include checks/estimate.mk
 
