@@ -24,8 +24,8 @@ built = "build/sp/views/alwar_scc.lef"
 
 [[coverage.exclude]]
 module = "weight_memory"
-text = ["if (rd_en) begin", "end else if (wr_en) begin"]
-reason = "the clock gate opens only with this load, so the else arm needs scan_en high"
+text = ["end else if (wr_en) begin"]
+reason = "the clock gate opens only with these loads, so the else arm needs scan_en high"
 
 [[coverage.exclude]]
 module = "frequency_loop"
