@@ -115,6 +115,20 @@ if {abs($aspect - $aspect_ratio) > 0.001} {
 }
 verdict [expr {$outline_from_lef eq "" ? "utilization at the floorplan" : "outline as released"}] $problems
 
+# Spares beside the planned utilization, which counts none
+set spare_area 0.0
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+    incr spares
+  }
+}
+if {$spares > 0} {
+  puts [format "     with %d spare cells of %.0f um2, %.2f%% at the floorplan" $spares $spare_area \
+    [expr {100 * ($floorplan_area + $spare_area) / $core_area}]]
+}
+
 # SRAM column
 set problems {}
 set macros {}
@@ -220,6 +234,53 @@ foreach inst [$block getInsts] {
   }
 }
 verdict "keep-outs and blockages" $problems
+
+# Channel fences
+# Where a release gives the fences their area, each pair's fence reaches
+# that far west of its SRAMs' keep-out and holds the pair's wrappers
+if {$fence_area > 0} {
+  set problems {}
+  set extension [fence_extension]
+  for {set pair 0} {$pair < 6 && [llength $macros] == 12} {incr pair} {
+    set upper [[lindex $macros [expr {2 * $pair}] 0] getBBox]
+    set lower [[lindex $macros [expr {2 * $pair + 1}] 0] getBBox]
+    set group [$block findGroup "channel_${pair}_wrappers"]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+      lappend problems "pair $pair has no fence"
+      continue
+    }
+    set boxes [[$group getRegion] getBoundaries]
+    set planned [list [expr {[$upper xMin] - $halo - $extension}] [expr {[$lower yMax] + $halo}] \
+      [$upper xMax] [expr {[$upper yMin] - $halo}]]
+    set drawn [lmap box $boxes {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    if {$drawn ne [list $planned]} {
+      lappend problems "the fence of pair $pair is [join [lmap box $boxes {box_text $box}] {, }], planned\
+        [format "(%.3f %.3f) (%.3f %.3f)" {*}[lmap value $planned {um $value}]]"
+      continue
+    }
+    if {[[$group getRegion] getRegionType] ne "EXCLUSIVE"} {
+      lappend problems "the fence of pair $pair is not exclusive"
+    }
+    lassign $planned x1 y1 x2 y2
+    set area [expr {[um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+    set cells 0.0
+    foreach inst [$group getInsts] {
+      set cells [expr {$cells + [master_area [$inst getMaster]]}]
+    }
+    puts [format "     fence of pair %d: %.0f um2, %.1f um west of the keep-out, density %.1f%%" $pair $area \
+      [um $extension] [expr {100 * $cells / $area}]]
+    if {$area < $fence_area} {
+      lappend problems [format "the fence of pair %d holds %.0f um2, planned %.0f" $pair $area $fence_area]
+    }
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [regexp {^g_channel\\?\[(\d+)\\?\]\.u_weight_memory\.} [$inst getName] -> channel]
+          && $channel / 2 == $pair && [$inst getGroup] ne $group} {
+        lappend problems "[$inst getName] is outside the fence of pair $pair"
+      }
+    }
+  }
+  verdict "channel fences" $problems
+}
 
 # Pin order
 set problems {}

@@ -437,13 +437,27 @@ proc macro_column {} {
   return [list [expr {$top - $column}] $top]
 }
 
-# West edge of the SRAM keep-outs
+# West edge of the SRAM keep-outs, or of the channel fences where a release
+# takes them further west
 proc column_west {} {
   set west [[[ord::get_db_block] getCoreArea] xMax]
   dict for {index sram} [sram_channels] {
     set west [expr {min($west, [[$sram getBBox] xMin] - [dbu $::macro_halo])}]
   }
-  return $west
+  return [expr {$west - [fence_extension]}]
+}
+
+# Reach of each channel fence west of its SRAMs' keep-out, in database
+# units: none unless a release gives the fences their area, and then what
+# that area takes, in whole sites
+proc fence_extension {} {
+  if {$::fence_area <= 0} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $::sram_master]
+  set height [expr {$::channel_height - 2 * $::macro_halo}]
+  set width [expr {$::fence_area / $height - [um [$master getWidth]] - $::macro_halo}]
+  return [expr {max(0, int(ceil($width / $::track_pitch_x)) * [dbu $::track_pitch_x])}]
 }
 
 # Registers by clock
@@ -1212,15 +1226,15 @@ proc hold_spares {state} {
   }
 }
 
-# Mouths of the SRAM channels: the first stretch of each channel from the
-# west, where every wire of a pair's wrappers leaves
+# Mouths of the SRAM channels: the first stretch of each channel's fence
+# from the west, where every wire of a pair's wrappers leaves
 proc channel_mouth_boxes {} {
   set channels [sram_channels]
   set boxes {}
   for {set pair 0} {$pair < 6} {incr pair} {
     set upper [[dict get $channels [expr {2 * $pair}]] getBBox]
     set lower [[dict get $channels [expr {2 * $pair + 1}]] getBBox]
-    set x1 [expr {[$upper xMin] - [dbu $::macro_halo]}]
+    set x1 [expr {[$upper xMin] - [dbu $::macro_halo] - [fence_extension]}]
     lappend boxes [list $x1 [$lower yMax] [expr {$x1 + [dbu $::channel_mouth]}] [$upper yMin]]
   }
   return $boxes

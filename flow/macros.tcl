@@ -48,13 +48,15 @@ dict for {index inst} $channels {
 
 # The wrappers go into the channel of their pair, next to the SRAM pins
 # that they drive and sample. The fence is exclusive, since the placer
-# ignores an inclusive one.
+# ignores an inclusive one. Where a release gives the fences their area,
+# each reaches west of its SRAMs until it holds that area.
+set extension [fence_extension]
 for {set pair 0} {$pair < 6} {incr pair} {
   set upper [[dict get $channels [expr {2 * $pair}]] getBBox]
   set lower [[dict get $channels [expr {2 * $pair + 1}]] getBBox]
   set region [odb::dbRegion_create $block "channel_$pair"]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {[$upper xMin] - $halo}] [expr {[$lower yMax] + $halo}] \
+  odb::dbBox_create $region [expr {[$upper xMin] - $halo - $extension}] [expr {[$lower yMax] + $halo}] \
     [$upper xMax] [expr {[$upper yMin] - $halo}]
   set group($pair) [odb::dbGroup_create $region "channel_${pair}_wrappers"]
 }
@@ -157,6 +159,13 @@ set line [format "column x %.3f to %.3f, y %.3f to %.3f, halo %.1f um" [um $x] [
   [um $bottom] [um $top] $macro_halo]
 puts $line
 puts $macro_report $line
+if {$extension > 0} {
+  set fence [lindex [[$block findRegion channel_0] getBoundaries] 0]
+  set line [format "fences x %.3f to %.3f, %.2f um west of the keep-out, %.0f um2 each" [um [$fence xMin]] \
+    [um [$fence xMax]] [um $extension] [expr {[um [$fence dx]] * [um [$fence dy]]}]]
+  puts $line
+  puts $macro_report $line
+}
 close $macro_report
 
 save_stage 2_3_macros

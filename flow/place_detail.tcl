@@ -211,6 +211,25 @@ for {set pair 0} {$pair < 6} {incr pair} {
   puts $line
   puts $summary $line
 }
+
+# Fence density
+# Where the fences reach west of the SRAMs, each fence's cells over its area
+if {$fence_area > 0} {
+  foreach fence [channel_fences] {
+    lassign $fence group x1 y1 x2 y2
+    set area 0.0
+    set members 0
+    foreach inst [$group getInsts] {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+      incr members
+    }
+    set line [format "fence %s: %d cells of %.0f um2 in %.0f um2, density %.1f%%, %.1f um west of the SRAMs' keep-out" \
+      [$group getName] $members $area [expr {[um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}] \
+      [expr {100 * $area / ([um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]])}] [um [fence_extension]]]
+    puts $line
+    puts $summary $line
+  }
+}
 close $summary
 
 save_stage 3_4_place_detail

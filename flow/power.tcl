@@ -5,6 +5,21 @@ open_stage 2_5_taps
 set block [ord::get_db_block]
 connect_supplies
 
+# TopMetal1 straps
+# The first pair stands the offset inside the core. A release can move the
+# pairs so that one ends at the SRAM column's keep-out, the first pair
+# still at least the offset inside the core: the rails beside the SRAMs end
+# there, and each then has a via near its end.
+proc tm1_strap_offset {} {
+  if {!$::tm1_at_column} {
+    return $::tm1_offset
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set keep_out [um [expr {[column_west] + [fence_extension] - [$core xMin]}]]
+  set offset [expr {$keep_out - 1.5 * $::tm1_width - $::tm1_spacing}]
+  return [expr {$offset - floor(($offset - $::tm1_offset) / $::tm1_pitch) * $::tm1_pitch}]
+}
+
 # Ring, rails and straps over the core
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE
@@ -12,7 +27,7 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -
   -core_offsets $ring_offset
 add_pdn_stripe -grid core_grid -layer Metal1 -width $followpin_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
-  -pitch $tm1_pitch -offset $tm1_offset -extend_to_core_ring
+  -pitch $tm1_pitch -offset [tm1_strap_offset] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
   -pitch $tm2_pitch -offset $tm2_offset -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
@@ -40,7 +55,7 @@ set mouth_boxes {}
 for {set pair 0} {$pair < 6} {incr pair} {
   set upper [[dict get $channels [expr {2 * $pair}]] getBBox]
   set lower [[dict get $channels [expr {2 * $pair + 1}]] getBBox]
-  set x1 [expr {[$upper xMin] - [dbu $macro_halo]}]
+  set x1 [expr {[$upper xMin] - [dbu $macro_halo] - [fence_extension]}]
   lappend mouth_boxes [list $x1 [$lower yMax] [expr {$x1 + [dbu $channel_mouth]}] [$upper yMin]]
 }
 set removed 0
@@ -228,6 +243,8 @@ foreach line [list \
   [format "rails       Metal1 width %.2f along the rows" $followpin_width] \
   [format "straps      TopMetal1 vertical width %.2f spacing %.2f pitch %.2f, rail vias %d columns at most" \
     $tm1_width $tm1_spacing $tm1_pitch $rail_via_columns] \
+  {*}[expr {$tm1_at_column ? [list [format "straps      TopMetal1 offset %.2f, a pair ending at the SRAM column's keep-out" \
+    [tm1_strap_offset]]] : {}}] \
   [format "mouths      no rail vias in the first %.0f um of each SRAM channel, %d taken out" $channel_mouth $removed] \
   [format "straps      TopMetal2 horizontal width %.2f spacing %.2f pitch %.2f" $tm2_width $tm2_spacing $tm2_pitch] \
   [format "SRAM grid   Metal5 horizontal width %.2f spacing %.2f pitch %.2f" $macro_m5_width $macro_m5_spacing $macro_m5_pitch]] {

@@ -216,6 +216,7 @@ set spare_banks_per_site 2
 set spare_bank_enable tie
 set spare_sample_step 20.0
 set spare_edge_clearance 80.0
+set spare_core_inset 0
 set spare_area_share 3.0
 set version_cell_name {}
 set version_capture_pattern {}
@@ -223,6 +224,17 @@ set version_pairs_to_readers 0
 set version_reader_reach 10.0
 set mouth_density 0
 set mouth_middle_vias 0
+
+# Channel fences and the straps at the SRAM column
+# A pair's fence spans its SRAMs and the keep-out west of them. A release
+# with narrower SRAMs gives each fence its area (um2), and the fence then
+# reaches west of the SRAMs to hold it; the channel mouth, the spare
+# corridor and the bank sites move with its west end. A release can also
+# set the TopMetal1 straps so that a pair ends at the column's keep-out,
+# where the rails beside the SRAMs end, so that each of those rails has a
+# via near its end.
+set fence_area 0
+set tm1_at_column 0
 
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   foreach release_settings $::env(LAYOUT_SETTINGS) {

@@ -85,7 +85,9 @@ proc channel_middle {x y keep_outs} {
 
 # A point just west of the SRAM column moves further west: the wires
 # between the lanes and the channels run north there and into the channel
-# mouths, and a fixed cluster in their way overflowed the global routes
+# mouths, and a fixed cluster in their way overflowed the global routes.
+# Where the channel fences reach west of the SRAMs, the mouths and so the
+# corridor stand west of the fences.
 proc edge_clearance {x y keep_outs} {
   set west ""
   foreach box $keep_outs {
@@ -94,6 +96,7 @@ proc edge_clearance {x y keep_outs} {
       set west $x1
     }
   }
+  set west [expr {$west - [fence_extension]}]
   set clearance [dbu $::spare_edge_clearance]
   if {$x < $west && $x > $west - $clearance} {
     return [expr {$west - $clearance}]
@@ -103,8 +106,10 @@ proc edge_clearance {x y keep_outs} {
 
 # Grid points at no more than the pitch over the core, less those on an
 # SRAM; then, while a sample of the cell area lies beyond the reach, a
-# point at the farthest one. A kind that stays out of the SRAM column takes
-# one line of points along its west edge instead of the grid.
+# point at the farthest one, kept the inset from the core's edges where a
+# release sets one, so that a cluster's strip fits in the rows there. A
+# kind that stays out of the SRAM column takes one line of points along its
+# west edge instead of the grid.
 proc spare_points {pitch reach samples {west_only 0}} {
   set core [[ord::get_db_block] getCoreArea]
   set columns [expr {$west_only ? 1 : int(ceil(double([$core dx]) / $pitch))}]
@@ -136,6 +141,12 @@ proc spare_points {pitch reach samples {west_only 0}} {
     } else {
       set point [list [edge_clearance $x $y $keep_outs] [channel_middle $x $y $keep_outs]]
     }
+    if {$::spare_core_inset > 0} {
+      lassign $point point_x point_y
+      set inset [dbu $::spare_core_inset]
+      set point [list [expr {min(max($point_x, [$core xMin] + $inset), [$core xMax] - $inset)}] \
+        [expr {min(max($point_y, [$core yMin] + $inset), [$core yMax] - $inset)}]]
+    }
     if {[lindex [farthest_sample [list [list $x $y]] [list $point]] 0] > $reach} {
       error [format "no point within %.0f um of the cell area at (%.1f, %.1f) um" [um $reach] [um $x] [um $y]]
     }
@@ -144,16 +155,17 @@ proc spare_points {pitch reach samples {west_only 0}} {
   return [list $points $grid]
 }
 
-# The west edge of the SRAM column, less the clearance, for a point that
-# lies east of it
+# The west edge of the SRAM column, or of the channel fences where they
+# reach further, less the clearance, for a point that lies east of it
 proc west_of_column {x keep_outs} {
   set west [lindex [lsort -integer [lmap box $keep_outs {lindex $box 0}]] 0]
-  set limit [expr {$west - [dbu $::spare_edge_clearance]}]
+  set limit [expr {$west - [fence_extension] - [dbu $::spare_edge_clearance]}]
   return [expr {min($x, $limit)}]
 }
 
-# Rows of the core with every fixed cell and SRAM keep-out taken
-proc free_rows {} {
+# Rows of the core with every fixed cell and SRAM keep-out taken, and the
+# channel fences too where asked
+proc free_rows {{outside_fences 0}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set rows [box_rows [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
@@ -165,6 +177,21 @@ proc free_rows {} {
     if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Where the channel fences reach west of the SRAMs, their west ends stand
+  # in the open cell area, and no strip may cross one: a fence takes only
+  # cells that lie wholly inside it. The edge takes the sites that it cuts,
+  # and a strip that must stay out of the fences finds them taken whole.
+  if {$outside_fences || [fence_extension] > 0} {
+    set site [dict get [lindex $rows 0] site]
+    set origin [dict get [lindex $rows 0] origin]
+    foreach fence [channel_fences] {
+      lassign $fence group x1 y1 x2 y2
+      set west [snap_down $x1 $origin $site]
+      set east [expr {$outside_fences ? $x2 : ($west == $x1 ? $west : $west + $site)}]
+      lappend taken [list $west $y1 $east $y2]
     }
   }
   for {set index 0} {$index < [llength $rows]} {incr index} {
@@ -291,12 +318,15 @@ proc place_spares {} {
       lappend cells [new_cell $master ${prefix}_$tie]
     }
     fix_strip rows $cells $x $y $prefix
+    set group [fence_at $x $y]
+    if {[fence_extension] > 0} {
+      set group [fence_at {*}[inst_center [lindex $cells 0]]]
+    }
     foreach {tie master pin} $::spare_cluster_ties {
       set net [new_net ${prefix}_${tie}_net]
       [[$block findInst ${prefix}_$tie] findITerm $pin] connect $net
       tie_pins $net [lmap load [dict get $::spare_cluster_loads $tie] {string cat ${prefix}_ $load}]
     }
-    set group [fence_at $x $y]
     foreach inst $cells {
       if {$group ne ""} {
         $group addInst $inst
@@ -432,9 +462,12 @@ proc place_spares {} {
 # Each pair of the IDCODE's version field stands side by side, with the
 # capture register of its bit fixed beside it, where the first placement
 # put that register; the capture logic between them then stays close.
+# Where the channel fences reach west of the SRAMs into the cell area, the
+# units' moves can leave a capture register in one, and the strip then
+# takes the nearest place outside the fences.
 proc place_version_cells {} {
   set block [ord::get_db_block]
-  set rows [free_rows]
+  set rows [free_rows [expr {[fence_extension] > 0}]]
   set table {}
   for {set bit 0} {$bit < 4} {incr bit} {
     set high [$block findInst [format $::version_cell_name $bit u_high]]
