@@ -680,7 +680,7 @@ any start state:
   more edges, and the wrappers' pins follow one edge later, so ``BIST_EN`` is
   low at every macro within six edges. The macro also needs its quiet cycle
   after that edge. Eight cycles keep this whole exit inside the reset, ahead
-  of the weight clear, whose first write reaches the pins at ``e0 + 3``.
+  of the weight clear, whose first write reaches the pins at ``e0 + 4``.
 - ``ring_rst_n`` passes a two-stage synchronizer in each domain, and the
   synchronous clear acts at the third edge, or the fourth if the assertion
   misses one. On the ``ring_clk`` side this clears the request flag, and the

@@ -138,9 +138,32 @@ mode = "func"
 corner = "fast_1p32V_m40C"
 from_ns = 17000
 # supply sources: begin (written by checks/supply_sources.py from the final DEF)
+sources.VDD = [
+  ["TopMetal2", 476.64, 2150.24],   # north
+  ["TopMetal2", 876.64, 2150.24],   # north
+  ["TopMetal2", 476.64, 4.0],       # south
+  ["TopMetal2", 876.64, 4.0],       # south
+  ["TopMetal2", 1338.84, 695.36],   # east
+  ["TopMetal2", 1338.84, 1395.36],  # east
+]
+sources.VSS = [
+  ["TopMetal2", 466.64, 2150.24],   # north
+  ["TopMetal2", 866.64, 2150.24],   # north
+  ["TopMetal2", 466.64, 4.0],       # south
+  ["TopMetal2", 866.64, 4.0],       # south
+  ["TopMetal2", 1330.84, 775.36],   # east
+  ["TopMetal2", 1330.84, 1375.36],  # east
+]
 # supply sources: end
 
 # Power over the frames: at most release 1.3.1's 86.10 mW
 [[goal]]
 figure = "power_mw"
 max = 86.10
+
+# The outline that 53% starting utilization gives the frozen netlist of
+# the derivative: 1346.40 x 2154.24 um, 2,900,469 um2, held within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 2871465
+max = 2929473
