@@ -41,11 +41,12 @@ include tools/release_1v4.mk
 include tools/release_sp.mk
 include tools/release_sp_function.mk
 include tools/trunk_spacing.mk
+include tools/sram_energy.mk
 include checks/power.mk
 include checks/estimate.mk
 
-.PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 ci-function-1v4 ci-layout \
-  ci-layout-1v2 ci-layout-1v3 \
+.PHONY: all ci ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 ci-function-1v4 ci-function-sp \
+  ci-layout ci-layout-1v2 ci-layout-1v3 ci-layout-sp \
   cases cases-check docs-check bench signoff signoff-layouts signoff-1v0 signoff-own signoff-early release \
   readme-picture readme-picture-1v2 readme-picture-1v3 readme-picture-1v4 clean
 
@@ -92,8 +93,8 @@ SIGNOFF_ARGS ?=
 FINAL := $(LAYOUT)/final
 
 signoff:
-	@echo "signoff: layouts of releases 1.0, 1.2, 1.3 and 1.4 from $$(date +%T)"
-	$(MAKE) r14-src
+	@echo "signoff: layouts of releases 1.0, 1.2, 1.3 and 1.4 and of ALWAR-SCC-SP 1.0 from $$(date +%T)"
+	$(MAKE) r14-src sp-src
 	$(MAKE) -j4 --output-sync=target signoff-layouts
 	@echo "signoff: release 1.0 from $$(date +%T)"
 	$(MAKE) signoff-1v0
@@ -107,12 +108,15 @@ signoff:
 	$(MAKE) r131-signoff
 	@echo "signoff: release 1.4 from $$(date +%T)"
 	$(MAKE) r14-signoff
+	@echo "signoff: ALWAR-SCC-SP 1.0 from $$(date +%T)"
+	$(MAKE) sp-signoff
+	$(MAKE) route-check-trunk-spacing-released
 	@echo "signoff: done at $$(date +%T)"
 
-# Releases 1.2, 1.3 and 1.4 need only committed files for their synthesis
-# and layout, so they build beside release 1.0's; release 1.3.1's change
-# and synthesis follow release 1.3's layout
-signoff-layouts: gds handoff-views r12-views r13-views r14-views
+# Releases 1.2, 1.3 and 1.4 and the derivative need only committed files for
+# their synthesis and layout, so they build beside release 1.0's; release
+# 1.3.1's change and synthesis follow release 1.3's layout
+signoff-layouts: gds handoff-views r12-views r13-views r14-views sp-views
 	$(MAKE) --no-print-directory r131-synth r131-views
 
 signoff-1v0: gds handoff-views
@@ -135,9 +139,9 @@ signoff-own:
 # chains of releases 1.0 and 1.2. The patched copies come first, since
 # several of these build on them.
 ci:
-	$(MAKE) r14-src
-	$(MAKE) -j9 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 \
-	  ci-function-1v4 ci-layout ci-layout-1v2 ci-layout-1v3 SIGNOFF_CORES=2
+	$(MAKE) r14-src sp-src
+	$(MAKE) -j11 --output-sync=target ci-function ci-function-1v1 ci-function-1v2 ci-function-1v3 ci-function-1v3v1 \
+	  ci-function-1v4 ci-function-sp ci-layout ci-layout-1v2 ci-layout-1v3 ci-layout-sp SIGNOFF_CORES=2
 
 ci-function: cases-check docs-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_CORES)
@@ -175,6 +179,22 @@ ci-function-1v4: r14-src
 	cd $(R14_SRC) && python3 model/make_cases.py --check
 	$(MAKE) --no-print-directory r14-function
 	$(MAKE) --no-print-directory r14-bench-locked
+
+# The derivative's bench, coverage and mutants on its patched copy, its SRAM
+# model against the kit's, and the write-on-read copy that the locked bench
+# must fail
+ci-function-sp: sp-src
+	cd $(SP_SRC) && python3 model/make_cases.py --check
+	$(MAKE) --no-print-directory sp-function
+	$(MAKE) --no-print-directory sp-model-check
+	$(MAKE) --no-print-directory sp-collision
+
+# The derivative's synthesis and layout through placement, the placed-design
+# check with its damaged copies and the spare count with its missing
+# cluster, and the new part's IDCODE
+ci-layout-sp:
+	$(MAKE) --no-print-directory sp-layout-check
+	$(MAKE) --no-print-directory sp-idcode
 
 # Release 1.3's synthesis and layout through placement, the placed-design
 # check with its damaged copies and the spare count with its missing
