@@ -18,7 +18,8 @@ the production base) raised S1 to S4, and a reader who had no part in the
 change then tried to break the base, which added the cases from V1 on.
 The plan of release 1.4 (the 162.5 MHz speed grade) raised F1 to F5, its
 first runs F6 and F7, and a reader who had no part in the release then read
-the closed layout and its sign-off, which added W1 to W10. The cases that held are listed after the table. Each row gives the
+the closed layout and its sign-off, which added W1 to W10. The plan of
+ALWAR-SCC-SP 1.0 (the single-port derivative) raised D1 to D3. The cases that held are listed after the table. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -975,6 +976,42 @@ record in ``runs/``.
      - The check wants a planning line in each run and plants a wrong trim
        in the bench's own words; the lost reach is listed as a weakness.
      - ``make r14-bench-locked``
+   * - D1
+     - With the single-port macro a pair's fence, drawn from the macros'
+       width and keep-out, shrinks from 56,626 to 33,731 um2 for the same
+       wrapper content, about 60 to 65% dense against the 45% that release
+       1.3 holds at the channel mouths for the rail current; the column
+       leaves no room for wider channels.
+     - serious
+     - Each fence keeps its area by reaching 286.56 um west of the macros
+       (``fence_area``); the mouth cap, the mouth's rail vias, the spare
+       corridor and the bank sites move to its west end, and the banks'
+       reach is checked again (808.9 um at most against 850).
+     - the placed-design check with each fence's density and a copy with
+       a short fence (``make sp-layout-check``); the current density on
+       every routed trial (runs r24 and r25)
+   * - D2
+     - The plan sized the core from the cells with the spares, but the
+       floorplan script sums the synthesized netlist before the spares
+       are placed, and the placed-design check fails outside 53% +/- 0.5%
+       on that sum, so such a core would read 52.2% and fail.
+     - serious
+     - The core is sized from the synthesized netlist (53.02%), with the
+       spares reported beside it (53.72%).
+     - the placed-design check's utilization (runs r24 and r25)
+   * - D3
+     - A read-after-write rule in the macro model is empty (at the pins a
+       write is complete at its edge) or, given a write latency, fails
+       March C-, where element 2 ends by writing word 255 and element 3
+       reads it in the next cycle.
+     - serious
+     - The model flags only a cycle with ``MEN`` high and both a read and
+       a write, qualified by ``MEN``; the write-before-read order rests on
+       the specification's proof from the schedule, the bench's bit-exact
+       compare and the wrapper's assertion on its requests.
+     - the locked bench on the derivative (``make sp-function``), the
+       write-on-read copy (``make sp-collision``), the model against the
+       kit's (``make sp-model-check``)
 
 What held in the review of release 1.4: timing at every corner and mode,
 the leads at both corners in func, bist and shift (0.99 to 1.17 ns at the

@@ -839,6 +839,42 @@ grade with only its clock changed; what changes with the clock is below.
   the new period's timing and are not interchangeable with release 1.3.1's.
   The hand-off is ``build/1.4/handoff/``.
 
+ALWAR-SCC-SP 1.0
+----------------
+
+ALWAR-SCC-SP 1.0 is a part of its own: release 1.3.1's function, cycle for
+cycle at the ports, with single-port weight SRAMs on a smaller outline, at
+137.5 MHz. The ports, their names, directions and timing budgets, the modes
+and the clocks are release 1.3.1's; the chip sees a new footprint.
+
+- The outline. The block is 1346.40 um wide by 2154.24 um high (2,900,469
+  um2, 27% less than release 1.3's 3,965,977 um2), 1.6 to 1 with its long
+  edge west. The core runs from (45.12, 45.36) to (1301.28, 2105.46), and
+  the SRAM column from x = 884.64 to 1301.28 and y = 67.73 to 2083.09, channel
+  0 at the north end. The LEF abstract blocks every layer over the whole
+  outline, as before.
+- The pins. The 782 frame pins stand on the west edge on Metal3 in release
+  1.3's order (``in_valid``, ``out_valid``, then channels 0 to 11 from north
+  to south), from y = 2081.94 down to 68.88 um, 2.52 to 2.94 um apart (2.58
+  on average), each channel's inputs, gain and outputs level with its
+  macro. The 34 north pins are on Metal2 from x = 534.72 (``clk``) to
+  864.96 um (``scan_out[8]``); ``ring_clk`` is at 554.88 and ``tck`` at
+  614.88 um. Take the coordinates from ``views/sp/alwar_scc.lef``: every pin
+  has moved against release 1.3.
+- The supply pins. Six TopMetal2 pins for each rail, none on the west edge:
+  ``VDD`` at x = 476.64 and 876.64 um on the north (y = 2150.24) and south
+  (y = 4.0) edges and at y = 695.36 and 1395.36 um on the east edge (x =
+  1338.84); ``VSS`` at x = 466.64 and 866.64 um north and south and at y =
+  775.36 and 1375.36 um east (x = 1330.84). The chip's straps must reach
+  all twelve.
+- The IDCODE reads ``0x1A5C1001``: part number ``0xA5C1``, version 1. Test
+  programs that check the part number must accept the new one.
+- Firmware is unchanged: the ring image, the NCO plan (137.5 MHz / 2**32),
+  the hold field, ``NCOTRIM`` and the BIST procedure are release 1.3.1's.
+- The views. ``views/sp/`` holds the derivative's LEF abstract and its slow
+  and fast Liberty views; they are not interchangeable with release
+  1.3.1's. The hand-off is ``build/sp/handoff/``.
+
 Hand-off views
 --------------
 

@@ -417,7 +417,8 @@ The instruction register has 4 bits, shifts in bit 0 first and captures
      - 32 bits
      - ``0x1A5C0001`` in release 1.0, ``0x2A5C0001`` in release 1.1,
        ``0x3A5C0001`` in release 1.2, ``0x4A5C0001`` in release 1.3,
-       ``0x5A5C0001`` in release 1.3.1, ``0x6A5C0001`` in release 1.4
+       ``0x5A5C0001`` in release 1.3.1, ``0x6A5C0001`` in release 1.4;
+       ``0x1A5C1001`` in ALWAR-SCC-SP 1.0
    * - ``MBIST``
      - 1000
      - 15 bits
@@ -442,6 +443,12 @@ bit 0. Release 1.1 raises the version from 1 to 2. From release 1.3 on the
 version field is drawn in metal: each bit comes from a pair of tie cells,
 so that a metal-only change can raise it (specification, *Spare cells and
 the metal-programmable version (release 1.3)*).
+
+ALWAR-SCC-SP, the derivative with single-port weight SRAMs, is a part of
+its own: its part number is ``0xA5C1``, in the RTL, and its versions count
+again from 1, drawn by the same tie pairs. ALWAR-SCC-SP 1.0 reads
+``0x1A5C1001``; a host tells the two parts apart by bits 27:12, and the
+derivative's version 1 from release 1.0's by the same field.
 
 Every data register shifts toward bit 0, with ``tdi`` entering its top bit
 and ``tdo`` showing bit 0.
@@ -871,3 +878,15 @@ falling one, so an MBIST capture two ``tck`` periods after a start reads 15
 zeros, the case of a capture while ``done`` is low, unless the request takes
 the later edge and the fall lands after that ``tck`` edge; then it reads the
 old result, as at 137.5 MHz.
+
+ALWAR-SCC-SP 1.0
+~~~~~~~~~~~~~~~~
+
+ALWAR-SCC-SP 1.0 keeps release 1.3.1's interface, cycle for cycle at the
+ports, at 137.5 MHz, with its IDCODE at ``0x1A5C1001`` (part ``0xA5C1``,
+version 1). Frames, the ring and its image, the hold field, ``NCOTRIM``,
+``MBIST`` and its 15-bit register, the BIST run of 2,560 operations in
+18.7 us and the outcomes where requests meet are release 1.3.1's. The weights
+now live in single-port macros, which the schedule never asks for a read
+and a write in one cycle (specification, *ALWAR-SCC-SP 1.0 (single-port
+derivative)*); nothing of that shows at the ports.

@@ -1799,6 +1799,523 @@ The locked vectors and bench still run at 6.1538 ns in CI (``make
 r14-bench-locked``): each of the three runs fails on the bench's planning
 alone, and the check fails on any other failure line.
 
+ALWAR-SCC-SP 1.0 (single-port derivative)
+-----------------------------------------
+
+ALWAR-SCC-SP is a cost-down part of its own: release 1.3.1's design with the
+twelve two-port weight SRAMs replaced by single-port
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros, at 137.5 MHz, laid out anew on
+a smaller outline. The two-port macros (702.83 x 136.97 um, 1.155 mm2 for
+twelve) were about 60% of the cells and macros and set the die; the
+single-port ones take 416.64 x 118.78 um, 0.594 mm2 for twelve, and the die
+shrinks from 3.97 to 2.90 mm2. The schedule never needed two ports: a
+macro's reads and its write-backs fall in different cycles, and memory BIST
+does one operation a cycle.
+
+The derivative behaves as release 1.3.1 cycle for cycle at its ports, as
+the bench and the model judge it: a frame every 24 cycles, latency 31
+cycles, 4 tones per channel at 20 dB, frame n's error steering frame n+2,
+the ring's hold field, ``NCOTRIM``, and memory BIST through the TAP at
+speed with the same 15-bit register, the same March C- of 2,560 operations
+and the same quiet cycles around ``BIST_EN``. The top module and its ports
+are release 1.3.1's. Its IDCODE is ``0x1A5C1001``: part number ``0xA5C1``
+in the RTL and version 1, drawn by the version tie pairs.
+
+Weight memory on one port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ALWAR-SCC-SP keeps each channel's weights in one
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 by 118.78 um) in place of the
+two-port macro of *Memory use*. The word, its address ``{gain_j, map[k]}``
+and the number of accesses stay as they were: in an updating frame each
+macro is read ``T`` times and written ``T`` times. What changes is that the
+reads, the write-backs, the weight clear and the BIST run now share one set
+of pins per mode. The schedule of *Schedule* already keeps them apart, so
+neither the sequencer nor the lanes change, and the ports see release 1.3.1's
+function cycle for cycle.
+
+The macro and its pins
+^^^^^^^^^^^^^^^^^^^^^^
+
+The macro has a single port, A, with a functional pin set and a BIST pin set
+of the same kind, and ``A_BIST_EN`` chooses between them. Its 186 signal pins
+sit on one long edge, as the two-port macro's did. By the datasheet's
+operation tables, with ``A_BIST_EN`` low and ``A_MEN`` high, ``A_REN`` alone
+reads, ``A_WEN`` alone writes, and both together write and put the written
+word on ``A_DOUT`` (write-through). With ``A_MEN`` low nothing happens. While
+``A_BIST_EN`` is high the functional set does nothing and the BIST set works
+by the same table, and the other way round. The datasheet forbids a read, a
+write or a write-through in the cycle before and the cycle after
+``A_BIST_EN`` changes, since that pin also switches the macro's clock. An
+access takes one cycle: a word read at edge ``c`` is on ``A_DOUT`` within
+cycle ``c``, and a word written at edge ``c`` is in the array from that edge
+on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pin
+     - Driven by
+   * - ``A_CLK``, ``A_BIST_CLK``
+     - ``clk``, ahead of the wrapper registers (*SRAM timing*)
+   * - ``A_MEN``
+     - read enable or write enable register, and not ``test_mode``
+   * - ``A_REN``, ``A_WEN``
+     - read enable register, write enable register
+   * - ``A_ADDR``
+     - address register
+   * - ``A_DIN``
+     - write data register
+   * - ``A_BM``, ``A_BIST_BM``
+     - tied to all ones
+   * - ``A_DLY``
+     - tied to 1, as the datasheet requires
+   * - ``A_BIST_EN``
+     - BIST_EN register
+   * - ``A_BIST_MEN``
+     - BIST read or BIST write register, and not ``test_mode``
+   * - ``A_BIST_REN``, ``A_BIST_WEN``
+     - BIST read register, BIST write register
+   * - ``A_BIST_ADDR``
+     - BIST address register
+   * - ``A_BIST_DIN``
+     - BIST data register, on all 32 bits
+   * - ``A_DOUT``
+     - read-capture register
+
+We never use write-through: no cycle has both enables of one set high. The
+bench's model of the macro flags a cycle in which ``A_MEN`` (or
+``A_BIST_MEN``) is high together with both the read and the write enable of
+its set. It qualifies by the memory enable because a scan shift loads random
+values into the enable registers while ``test_mode`` holds both memory
+enables low.
+
+The wrapper
+^^^^^^^^^^^
+
+Each wrapper keeps its ports, so the lanes, the sequencer and the BIST
+controller drive it as before. Its functional pins come from four
+registers:
+
+- the read enable, loaded with ``rd_en``, and the write enable, loaded with
+  the write request, both on the free clock with the datapath reset;
+- one address register, which loads the clear address, the read address
+  or the write-back address, in that order of priority, wherever one of the
+  three requests is high;
+- the write data register, which loads zero for the clear or the lane's
+  write data wherever the write request is high.
+
+The write request is a lane's ``wr_en`` or the wrapper's own copy of the
+sequencer's clear request, so a weight clear is a write like any other. A
+request in cycle ``c`` reaches the pins at edge ``c + 1`` and the array at
+edge ``c + 2``, for reads and writes alike, which is the timing of
+*Schedule*: read request at ``s + 1``, pins at ``s + 2``, read at ``s + 3``;
+write-back request at ``s + T + 9``, pins at ``s + T + 10``, write at
+``s + T + 11``. The read-capture register stays beside ``A_DOUT`` and loads
+in every cycle, as *SRAM timing* requires.
+
+Where release 1.3.1 had a read address and a write address, the wrapper now
+has one address, 8 registers fewer per wrapper and 96 fewer in the block.
+It still has three clock gates: the access gate opens with ``rd_en`` or the
+write request and clocks the address, the write gate opens with the write
+request and clocks the data, and the BIST gate of *Gates and their enables*
+is unchanged. Each gated register keeps its ``if`` on the loads that open
+its gate. In the workload's frames with two lanes the address loads at 8
+edges in 24 (four reads and four write-backs) and the data at 4.
+
+The wrapper asserts that ``rd_en`` and the write request are never high in
+the same cycle while the datapath reset is released. The simulator checks
+this in every bench run; synthesis ignores it.
+
+Exclusion and order, LANES 2 and 3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each macro serves one channel slot ``j`` of one lane, and the lane's
+``rd_en`` and ``wr_en`` each select at most one of its channel slots, so a
+macro sees only the slots ``s = j*T + k`` of its own channel slot. For a frame captured
+at edge 0, from the slot pipeline of *Schedule*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 19 19
+
+   * - Channel slot ``j``
+     - General
+     - ``LANES`` = 2
+     - ``LANES`` = 3
+   * - read requests, cycles
+     - ``jT + 1`` to ``jT + T``
+     - ``4j + 1`` to ``4j + 4``
+     - ``6j + 1`` to ``6j + 6``
+   * - reads in the array, edges
+     - ``jT + 3`` to ``jT + T + 2``
+     - ``4j + 3`` to ``4j + 6``
+     - ``6j + 3`` to ``6j + 8``
+   * - write-back requests, cycles
+     - ``jT + T + 9`` to ``jT + 2T + 8``
+     - ``4j + 13`` to ``4j + 16``
+     - ``6j + 15`` to ``6j + 20``
+   * - writes in the array, edges
+     - ``jT + T + 11`` to ``jT + 2T + 10``
+     - ``4j + 15`` to ``4j + 18``
+     - ``6j + 17`` to ``6j + 22``
+   * - next frame's first read in the array, edge
+     - ``jT + 27`` or later
+     - ``4j + 27``
+     - ``6j + 27``
+   * - edges from the last read to the first write
+     - 9
+     - 9
+     - 9
+   * - edges from the last write to the next frame's first read
+     - ``17 - 2T`` or more
+     - 9
+     - 5
+   * - cycles with an access, of 24
+     - ``2T``
+     - 8
+     - 12
+
+Four facts follow.
+
+- *No read meets a write within a frame.* The last read request of channel
+  slot ``j`` is in cycle ``jT + T`` and its first write-back request in cycle
+  ``jT + T + 9``. Both go to the array two edges later, so the same nine
+  edges separate them there.
+- *No read meets a write across frames.* Accepted frames are at least 24
+  edges apart (*Frame timer*). The next frame's read requests start in cycle
+  ``jT + 25`` or later, after this frame's last write-back request in cycle
+  ``jT + 2T + 8`` (``4j + 16`` or ``6j + 20``). The frame before ended its
+  write-back requests by cycle ``jT + 2T - 16``, before this frame's first
+  read request in ``jT + 1``. Frames further apart are further apart still.
+- *Every write-back lands before the next frame reads its word.* The last
+  write of channel slot ``j`` is at edge ``jT + 2T + 10`` and the next
+  frame's first read of any word of that macro at ``jT + 27`` or later: 9
+  edges later with two lanes and 5 with three. Words that another gain
+  state or another map names are covered too, since this bound holds for
+  every slot of the next frame. Within a frame every read of the channel
+  (the last at ``jT + T + 2``) comes before its first write (at
+  ``jT + T + 11``). Two slots that name the same tone therefore both read
+  the old word, and the later slot's write-back is the one that stays, as
+  in release 1.3.1. A frame that does not update issues its reads and no
+  write-backs, which only removes writes.
+- *The weight clear never meets a read.* The sequencer's clear requests are
+  in cycles ``e0 + 2`` to ``e0 + 257``, the wrappers' copies in cycles
+  ``e0 + 3`` to ``e0 + 258``, and the array writes at edges ``e0 + 5`` to
+  ``e0 + 260``. The first frame is accepted at edge ``e0 + 260`` at the
+  earliest, once the clear has finished, and its first read request is in
+  cycle ``e0 + 261``. At the wrapper's inputs two cycles without a request
+  separate the clear from the first read, and in the array the first read,
+  at edge ``e0 + 263``, comes three edges after the last clear write. A
+  lane's write-back cannot meet the clear either, since no frame runs
+  before ``e0 + 260``. ``rst_n`` clears the lanes' request registers and
+  slot flags and the wrapper's enables at once, so no access of a frame
+  that the reset cuts short survives into the clear.
+
+With two lanes a macro is idle in 16 cycles of 24, and with three in 12.
+
+DOUT in and after a write
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The three sources do not say the same thing.
+
+- The datasheet defines ``A_DOUT`` only through reads. Its timing diagram
+  shows ``A_DOUT`` unknown before and during a plain write, the word read
+  after a read, the written word after a write-through, and that word kept
+  through a cycle with no operation. It does not show a plain write that
+  follows a read, so it neither promises nor excludes that the output holds
+  through a write.
+- The kit's Verilog model loads its output register on a read with the
+  word and on a write-through with the written word. On a plain write, and
+  in every cycle with the memory enable low, it keeps the output. In the
+  model ``A_DOUT`` thus holds the last word read through a write and the
+  idle cycles after it, and changes only at the next read or write-through.
+- The Liberty has one timing arc to ``A_DOUT``, from the rising edge of
+  ``A_CLK``, with no condition, so timing assumes that the output may
+  change after every edge, writes included.
+
+We rely on none of this. A word read at edge ``r`` is taken by the
+read-capture register at edge ``r + 1`` and used only from there: by the
+lane's input register at the next edge (``s + 5`` for a read at ``s + 3``),
+and by the BIST compare in cycle ``r + 1``. What ``A_DOUT`` shows after any
+later edge, a read's or a write's, reaches the capture register at
+``r + 2`` at the earliest, and nothing takes it there for the read of
+``r``. The capture at ``r + 1`` only needs ``A_DOUT`` to stay until its hold
+time after that edge, also when the macro writes at ``r + 1``. That is the
+same hold check as for two reads in a row, which release 1.3.1 already
+met: the macro's least clock-to-output, less the 0.35 ns or more by which
+its clock leads the capture register's, against that register's hold. In
+the functional schedule a write follows a read of the same macro by nine
+edges at the least, so only BIST puts a write right after a read.
+
+BIST on one port
+^^^^^^^^^^^^^^^^
+
+The run goes through the ``A_BIST_*`` pins alone, with the functional pins
+idle and ignored while ``A_BIST_EN`` is high. The controller issues one
+March operation per cycle and never a read and a write together: element 0
+only writes, the paired elements read in their first cycle and write in
+their second, and element 5 only reads. The wrapper's ``A_BIST_MEN`` is high
+for either, ``A_BIST_REN`` for a read and ``A_BIST_WEN`` for a write. The
+expected value, the three-stage compare pipeline and the fail flag are
+those of *Memory BIST*.
+
+With ``i`` the first edge at which the controller samples ``datapath_idle``
+high, and the wrappers' pin registers one edge behind the controller:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Edge or cycle at the macro
+     - Event
+   * - cycle ``L + 40`` on, with ``L`` the last capture
+     - no functional enable high (the last write at edge ``L + 38`` with
+       two lanes and ``L + 40`` with three); ``i`` is ``L + 49`` or later
+   * - cycles ``i + 1``, ``i + 2``
+     - quiet: every enable low
+   * - edge ``i + 2``
+     - ``A_BIST_EN`` rises
+   * - edges ``i + 4`` to ``i + 2563``
+     - the 2,560 March operations in the array (``A_BIST_MEN`` high in
+       cycles ``i + 3`` to ``i + 2562``)
+   * - cycles ``i + 2563``, ``i + 2564``
+     - quiet: every enable low
+   * - edge ``i + 2564``
+     - ``A_BIST_EN`` falls
+   * - edge ``i + 2567``
+     - earliest capture of a frame, once ``bist_active`` has fallen at
+       ``i + 2566``; its first read reaches the array at ``i + 2570``
+
+Frames are refused from the request on, and ``datapath_idle`` waits 48
+cycles after the last capture, so the last functional write is at least ten
+cycles before the first quiet cycle. A reset during the run drops
+``A_BIST_EN`` through ABORT_ENABLE and ABORT_QUIET, with one quiet cycle on
+each side, within the eight cycles that ``rst_n`` has to last
+(*Resets*). The reset holds the functional enables low meanwhile, and the
+clear's first write reaches the array only at ``e0 + 5``.
+
+One port brings two things that the two-port macro did not have. A read
+pair reads a word and writes the same word in the next cycle: the read of
+controller cycle ``c`` is in the array at ``c + 2``, its write at ``c + 3``,
+and the capture register takes the read at ``c + 3``, at the write's own
+edge, which the hold check above covers. Twice a read also follows a write
+of the same word in the next cycle: element 2 ends by writing word 255 and
+element 3 begins by reading it, and element 4 ends by writing word 0 and
+element 5 begins by reading it. The macro completes a write at its edge, so
+these reads see the new value, and the bench's model of the macro has no
+write latency that could fail them. The compare works as before: the
+expected value and the compare flag of controller cycle ``c`` reach the end
+of their pipeline in cycle ``c + 3``, together with the word captured at
+``c + 3``, and a mismatch sets the fail flag at ``c + 4``.
+
+Outline
+~~~~~~~
+
+The outline follows the derivative's own netlist, as release 1.0's followed
+its netlist (*Floorplan*): the floorplan script sums the synthesized cells
+and macros, before the spares are placed, and sizes a 1.6 to 1 core at 53%
+within its margins of 45.12 um. The derivative's netlist has 51,618 cells
+of 778,085 um2 and twelve macros of 49,489 um2 each, 593,862 um2 in all, so
+1,371,947 um2 over 0.53 asks for a core of 2,588,579 um2. In whole steps of
+2.4 um of die width that gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ALWAR-SCC-SP 1.0
+     - Release 1.3
+   * - die, um
+     - 1346.40 x 2154.24
+     - 1574.40 x 2519.04
+   * - die area
+     - 2,900,469 um2
+     - 3,965,977 um2
+   * - core, um
+     - 1256.16 x 2060.10 (2,617 sites, 545 rows)
+     - 1484.16 x 2426.76 (3,092 sites, 642 rows)
+   * - macros
+     - 593,862 um2
+     - 1,155,200 um2
+   * - starting utilization
+     - 53.02%, 53.72% with the spares
+     - 53.74%, 54.29% with the spares
+
+The spares (18,307 um2, 2.35% of the cell area) stand beside the figure and
+do not size the core: the placed-design check reads the utilization as the
+floorplan script does and fails outside 53% +/- 0.5%, so a core sized with
+them would read 52.2% (design review, D2). The die is 27% smaller than
+release 1.3's, and its area stands in the derivative's sign-off
+configuration as a goal within 1% of 2,900,469 um2, inside the 2.85 to
+3.10 mm2 that the derivative's limits allow.
+
+SRAM column and fences
+~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve macros stand in one column on the east edge, channel 0 north,
+in six pairs that face each other across their channel as before (upper
+R0, lower MX, pins on the south edge): 12 x 118.78 um of macros, six
+channels of 90 um and five backs of 10 um make 2015.36 um, in a core of
+2060.10 um, at x 884.64 to 1301.28 um. Drawn as before, from the macros'
+width and their keep-out, a pair's fence would hold 421.64 x 80 = 33,731
+um2 against 56,626 um2 beside the two-port macros, for the same wrapper
+registers, clock gates and BIST logic, about 60 to 65% dense where release
+1.3 caps the channel mouths at 45% for the rail current (design review, D1).
+The column leaves no room for wider channels, so each fence keeps its area
+by reaching west of the macros: ``fence_area`` gives 56,626 um2, and the
+fence runs from x 593.08 to 1301.28 um, 286.56 um west of the keep-out. The
+mouth's density cap (45%) and its rail-via rule move with the fence's west
+end, and so do the spare corridor and the bank sites, which stand 80 um
+west of the fences.
+
+In the placed layout the wrappers stay at the macro pins: 334 to 340 of a
+pair's 340 wrapper registers lie between the macros, 56 to 58% dense
+there, and the fence as a whole is 34% dense. The western part of each
+fence is nearly empty and serves as routing room where the channel opens,
+and the mouth cap costs nothing.
+
+Spares follow release 1.3's rules on the new floorplan: 128 gate clusters
+(102 on the 141.4 um grid and 26 added), every point of the cell area
+within 99.3 um of a cluster; ten banks of eight flops at five sites along x
+= 513 um, every point within 808.9 um of a site (rule 850 um, the farthest
+at the channels' east end); the version pairs beside their readers. The
+sample points at the core's edges move 15 um inside (``spare_core_inset``),
+since the corners east of the column's ends have no row long enough for a
+cluster at the edge itself. The table is ``flow/spares_sp.tsv``.
+
+Pins
+~~~~
+
+The west edge carries the 782 frame pins in release 1.3's order, channels
+0 to 11 from north to south, 2.58 um apart, each channel's input, gain and
+output level with its macro. The north edge carries the ring, TAP, clock
+and scan ports, with ``clk`` moved to the centre of its sinks after the
+first placement as in release 1.0. The integration notes give the
+coordinates.
+
+Grid and rail current
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.3's on the new die: the TopMetal1 and TopMetal2 ring,
+TopMetal1 straps of 6 um in pairs at a 50 um pitch, TopMetal2 straps of 10
+um at 100 um, Metal5 stripes over the macros crossing their Metal4 supply
+pins, and six TopMetal2 pins for each rail, two each on the north, east and
+south edges and none on the west. One thing is new. Release 1.4's worst
+rail (80.9% of the current-density bar) was a Metal1 rail that ends at the
+SRAM column 26 um from its nearest via, fed from one side only. In the
+derivative the TopMetal1 straps start 71.52 um from the core's west edge,
+so that a pair ends at the column's keep-out (``tm1_at_column``), and every
+rail that ends at the column has a via within 3.0 um (VDD) or 12.7 um
+(VSS) of its end.
+
+SRAM clock and lead window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair hangs on a tap that drives its four clock pins (``A_CLK`` and
+``A_BIST_CLK`` of each macro) itself, as in release 1.4, and no tap stands
+on the root net. At 7.2727 ns the window of the lead ``L`` (*SRAM read and
+write* of the speed grade) is, at the slow corner:
+
+- floor 0.68 ns: the worst input of the worst macro (``A_DIN[31]`` of SRAM
+  11) holds 0.869 ns after the macro's edge, plus 50 ps of hold uncertainty
+  and 0.090 ns of early and late derate, against the wrapper flop's least
+  clock-to-output of 0.336 ns; the lead meets that hold by itself at
+  0.673 ns, and the twelve macros need 0.623 to 0.671 ns;
+- ceiling 3.2 ns: the read capture's hold at the fast corner allows a fast
+  lead of 1.728 ns (``A_DOUT``'s least clock-to-output of 1.765 ns, the
+  capture flop's hold of -0.091 ns, less 50 ps and 0.078 ns of derate). The
+  twelve macros give a fast lead of ``0.464 L - 0.041`` ns within 0.007 ns,
+  so 3.81 ns at the slow corner, of which 0.6 ns is left for extrapolating
+  the fit. The write side allows about 6 ns.
+
+Three pairs (SRAMs 0/1, 8/9 and 10/11) tap the net below the root buffer and
+three a level lower, aiming at 0.72 ns on the estimate. The stages hold the
+taps to 0.64 ns, since their extraction reads leads up to 0.08 ns lower
+than the clock report, which holds the final layout to the window.
+
+Power of the weight SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro's Liberty gives the energy of a clock edge by the state of its
+enables: at the fast corner 34.03 pJ for a read (``MEN``, ``REN``, not
+``WEN``) and 41.26 pJ for a write (``MEN``, ``WEN``, not ``REN``), the same
+in the single-port and the two-port files. Both parts do four reads and
+four writes on each macro per frame, so their SRAMs draw the same power:
+counted edge by edge from the workload run by the state the pins stand in,
+21.46 mW for release 1.3.1's twelve macros and 21.45 mW for the
+derivative's over the frames (``make sram-energy``, ``checks/sram_energy.py``).
+
+The sign-off's power check knows each pin's toggle rate and the share of
+time it is high, not the pins' joint states, and takes the share of a state
+as the product of its pins' shares. For release 1.3.1's read port, high on
+``MEN`` and ``REN`` together in 4 cycles of 24, that gives 1/36 where the
+run has 1/6, and likewise for the write port: its SRAMs read 4.42 mW. The
+single-port macro's ``MEN`` is high for either access, 8 cycles of 24, and
+the product comes nearer the truth: about 7.4 mW. The check's figure for
+release 1.3.1's macros is reproduced from the run's pin shares to 0.0002%,
+so this is how it counts. Its power figure thus reads each release's SRAMs
+low, by 17.0 mW for release 1.3.1 (103.14 mW against its 86.10 mW) and by
+about 14.1 mW for the derivative, and it reads the derivative's SRAMs 3.0
+mW higher than release 1.3.1's for the same accesses.
+
+The derivative's goal is release 1.3.1's power over the frames. We compare
+the two on the same count: every group of the sign-off's power that it
+judges right (clock, registers, logic) stands lower in the derivative than
+in release 1.3.1, and the SRAMs draw the same. The sign-off's own figure
+misses the goal by the SRAMs' difference in its count, which stands as a
+pending row whose reason names the check (``signoff/pending``), so the
+derivative is signed off open on this one item.
+
+The drop and the current density are judged at the sign-off's power, so
+they miss the SRAMs' 14.1 mW too. Scaled with every current by the
+corrected total over the sign-off's, the derivative's worst rail stays
+under the bar; the released layouts were judged the same way.
+
+Tests, views and what changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changes in the weight wrapper and the IDCODE alone (patches in
+``eco/sp/`` on release 1.3.1's copy). The locked bench and vectors run
+unchanged at 7.2727 ns; only the bench's IDCODE checks and the macro model
+are new:
+
+- ``tb/sram_1p_256x32_model.sv`` models the single-port macro from its
+  datasheet and Liberty: the pin sets chosen by ``A_BIST_EN``, reads,
+  writes and write-through under ``MEN``, the bit mask, an output that
+  changes only on a read or a write-through, a write complete at its own
+  edge, the quiet cycles around a ``BIST_EN`` change, ``A_DLY`` tied high,
+  and release 1.0's fault plusarg. It flags a cycle with ``MEN`` high and
+  both a read and a write, qualified by ``MEN`` because scan shift loads
+  random enables while ``test_mode`` holds ``MEN`` low. It has no
+  write-latency rule (design review, D3).
+- ``make sp-model-check`` runs it against the kit's own model in a random
+  co-simulation (reads, writes, masks, the BIST pins, ``BIST_EN``
+  switching), comparing ``A_DOUT`` each cycle where the kit's model gives a
+  known value; copies with the mask ignored, the BIST pins never chosen, a
+  plain write shown on ``A_DOUT``, a stuck bit, and the model's own rules
+  broken each fail.
+- ``make sp-collision`` moves the lanes' write-back twelve edges later, onto
+  the next frame's reads of the same macro: the workload run ends in BENCH
+  FAIL on the model's read-and-write message at all twelve macros.
+- ``make sp-idcode`` reads the IDCODE through the TAP on the synthesized
+  netlist, and release 1.3.1's RTL fails it on the IDCODE alone; the version
+  swap reads ``0x5A5C1001`` from a copy with version bit 2's pair swapped.
+- The gate-level scan, four-state reset and BIST runs take the derivative's
+  netlists and model (``make sp-gate``, and the own checks on the routed
+  netlist); a copy of the model whose check leaves out ``MEN`` fails the
+  scan run.
+
+The constraints are release 1.3.1's. The layout settings are
+``flow/settings_sp.tcl``, after release 1.2's and 1.3's: the single-port
+macro, its own outline and pins, fences drawn to their area, the straps
+ending at the column, the spare points inside the core's edges and the
+SRAM taps of the lead window; each new behaviour stands behind a setting
+whose default keeps releases 1.0 to 1.4 byte for byte. The views are in
+``views/sp/``.
+
 RTL freeze
 ----------
 
@@ -1853,6 +2370,15 @@ constraints, the benches' IDCODE and period, and the three test plans that
 release 1.3.1's vectors and bench fix for 137.5 MHz. The layout is a full
 one on release 1.3's footprint under settings whose defaults keep the
 earlier layouts.
+
+ALWAR-SCC-SP 1.0 is a derivative on release 1.3.1's copy. Its reason is the
+cost of the die: the two-port weight SRAMs set it, and the schedule needs
+one port (*ALWAR-SCC-SP 1.0 (single-port derivative)*). The RTL change is
+the weight wrapper on the single-port macro and the IDCODE's part number,
+as patches in ``eco/sp/``; its failing test is the write-on-read copy that
+the locked bench must fail through the macro model's check. The layout is
+a full one on its own outline under settings whose defaults keep the
+releases' layouts.
 
 Known limitations
 -----------------
