@@ -45,7 +45,7 @@ SP_SUBMAKE = $(MAKE) --no-print-directory STAMPS=$(SP_STAMPS) \
   SRAM_EMPTY_CELLS='$(SP_EMPTY_CELLS)' ESTIMATE_FROM_NS=$(SP_FRAMES_FROM_NS) POWER_FROM_NS=$(SP_FRAMES_FROM_NS) \
   CLOCK_LEAD_MIN=$(SP_LEAD_MIN) CLOCK_LEAD_MAX=$(SP_LEAD_MAX)
 
-.PHONY: sp-src sp-synth sp-bench sp-function sp-layout sp-layout-check sp-placed-classes sp-early sp-route sp-gds \
+.PHONY: sp-src sp-synth sp-bench sp-function sp-sram-energy sp-layout sp-layout-check sp-placed-classes sp-early sp-route sp-gds \
   sp-views sp-spare-table sp-spares-placed sp-spares sp-cluster-room sp-version-swap sp-equivalence sp-own \
   sp-handoff sp-signoff
 
@@ -217,14 +217,27 @@ sp-equivalence: sp-layout
 # the four reset orders, BIST through the TAP with faults in channels 0, 5
 # and 11; current density over the frames, TopMetal2 spacing, the clock
 # report against the lead window and its failing windows, feed points, the
-# power report and the trim path; the clock trunks, the placed design, the
-# spares and the version swap
+# power report and the trim path; the clock trunks with their doubled
+# spacing, the placed design, the spares and the version swap
 sp-own: sp-gds
 	@$(SP_SUBMAKE) gate-scan gate-scan-broken-caught gate-reset-x gate-bist GATE_NETLIST=$(SP_LAYOUT)/final.v
 	@$(SP_SUBMAKE) checks checks-fail clock-report-window-fails trim-path
-	@$(SP_SUBMAKE) route-check-trunks route-check-trunks-damaged layout-check
+	@$(SP_SUBMAKE) route-check-trunks route-check-trunks-damaged route-check-trunk-spacing \
+	  route-check-trunk-spacing-damaged layout-check
 	@$(MAKE) --no-print-directory sp-spares sp-spares-placed sp-cluster-room
 	@$(MAKE) --no-print-directory sp-version-swap SP_SWAP_NETLIST=$(SP_LAYOUT)/final.v
+	@$(MAKE) --no-print-directory sp-sram-energy
+
+# The SRAMs' power by the joint state of their pins, for the derivative
+# against its sign-off's figure and for release 1.3.1, which the power goal
+# names; the sign-off's power check reads each from the pins' separate
+# probabilities
+sp-sram-energy: $(SP)/design.json $(R131)/design.json
+	@$(MAKE) --no-print-directory sram-energy SRAM_ENERGY_SRC=$(SP_SRC) \
+	  $(if $(wildcard $(SP_SIGNOFF_OUT)/power/instances.tsv),SRAM_ENERGY_SIGNOFF=$(SP_SIGNOFF_OUT))
+	@$(MAKE) --no-print-directory sram-energy SRAM_ENERGY_SRC=$(R131_SRC) \
+	  $(if $(wildcard $(R131_SIGNOFF_OUT)/power/instances.tsv),SRAM_ENERGY_SIGNOFF=$(R131_SIGNOFF_OUT))
+	@$(MAKE) --no-print-directory sram-energy-fails
 
 sp-handoff: sp-gds
 	@$(SP_SUBMAKE) handoff
