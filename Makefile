@@ -191,9 +191,11 @@ ci-function-sp: sp-src
 
 # The derivative's synthesis and layout through placement, the placed-design
 # check with its damaged copies and the spare count with its missing
-# cluster, and the new part's IDCODE
+# cluster, the gate-level runs on the placed netlist, and the new part's
+# IDCODE
 ci-layout-sp:
 	$(MAKE) --no-print-directory sp-layout-check
+	$(MAKE) --no-print-directory sp-gate
 	$(MAKE) --no-print-directory sp-idcode
 
 # Release 1.3's synthesis and layout through placement, the placed-design
