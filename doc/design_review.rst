@@ -427,9 +427,15 @@ record in ``runs/``.
      - moderate
      - None in the design: the flops' clear acts on the level in silicon,
        and the only gate-side cure, opening the gates on ``rst_n``, would
-       make an enable read the reset synchronizer. The bench and the
-       sign-off's runs start from zeros, and a simulation that starts from
-       random values must give ``rst_n`` a falling edge. Known limitation.
+       make an enable read the reset synchronizer. The sign-off's bench
+       runs start from zeros, and its gate-level runs from random values
+       check each flop's clear once at time zero. An RTL simulation that
+       starts from random values must give the datapath reset
+       synchronizer's output a falling edge, so ``rst_n`` must be high for
+       two ``clk`` edges before it falls; otherwise even the weight clear
+       can be skipped (``clear_done`` and ``init_done`` starting at 1 shut
+       its gate). Known limitation; seen again on release 1.3.1's and the
+       derivative's RTL (seeds 1, 5 and 6 of ten, workload run).
      - probe of the review (not in the project's runs); the sign-off's
        ``bench`` and ``gatesim``
    * - G2

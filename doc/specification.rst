@@ -2392,7 +2392,9 @@ Known limitations
   already low gives the registers behind a closed gate no falling edge of
   the reset, so they keep their start values until their gate opens. The
   flops' clear acts on the level in silicon; a simulation from random
-  values must give ``rst_n`` a falling edge (design review, G1).
+  values must hold ``rst_n`` high for two ``clk`` edges before it falls,
+  so that the datapath reset synchronizer's output falls too (design
+  review, G1).
 - Release 1.2's coverage leaves out the else arms of its gated registers'
   enables, which only ``scan_en`` reaches, and one arm of the BIST
   controller that ``rst_n`` reaches in its RESULT state, which the bench
