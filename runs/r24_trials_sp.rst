@@ -105,7 +105,7 @@ Routed layout
 Global route without overflow, no router marker, antenna or wiring fault;
 64,287 cells without fill (1,026,199 um2); hold repair added 1,517 cells at
 the tree and 1,465 in the repairs after routing (2,987 named ``hold*``,
-882 delay cells; 567 of them last on a macro input net, the fast corner's
+882 delay cells; 557 of them drive a macro input net, the fast corner's
 input hold with the flow's 0.1 ns margin). The partial sign-off: setup
 +0.498 ns at the slow corner (``u_frequency_loop.integral_operand[9]`` to
 ``trim[131]``), hold +0.107 ns at the fast corner (lane 0's weight delay)
