@@ -19,7 +19,9 @@ change then tried to break the base, which added the cases from V1 on.
 The plan of release 1.4 (the 162.5 MHz speed grade) raised F1 to F5, its
 first runs F6 and F7, and a reader who had no part in the release then read
 the closed layout and its sign-off, which added W1 to W10. The plan of
-ALWAR-SCC-SP 1.0 (the single-port derivative) raised D1 to D3. The cases that held are listed after the table. Each row gives the
+ALWAR-SCC-SP 1.0 (the single-port derivative) raised D1 to D3, and a reader
+who had no part in the derivative then read its closed layout and sign-off
+(run r25), which added K1 to K8. The cases that held are listed after the table. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -1018,6 +1020,96 @@ record in ``runs/``.
      - the locked bench on the derivative (``make sp-function``), the
        write-on-read copy (``make sp-collision``), the model against the
        kit's (``make sp-model-check``)
+   * - K1
+     - The lead floor (0.68 ns) is the slow corner's input hold. At the
+       fast corner the macros' inputs need 0.26 to 0.30 ns of fast lead
+       for zero slack, 0.65 to 0.73 ns at the slow corner by the leads'
+       fit, and the repairs work to a 0.1 ns margin: 557 delay and buffer
+       cells drive macro input nets (371 of the 384 ``A_DIN`` pins).
+       Without their delay every input keeps 0.053 ns at the fast corner,
+       so they serve the margin.
+     - moderate
+     - Stated: the specification's floor is the slow corner's, and the
+       cells stand. A floor at both corners with the margin asks about
+       0.95 ns at the slow corner, which no tap below the root reaches.
+     - the sign-off's hold at every corner (run r25); the reader's timing
+       without the cells (not in the project's runs)
+   * - K2
+     - The fences reach west as planned (D1), but the placer keeps the
+       wrappers at the macro pins: between the macros the fences are 60
+       to 68% dense (61 to 84% in 160 um windows), their western 287 um
+       holds 2 to 7%, and the mouth rules stand in that empty part. The
+       exclusive fences close about 137,550 um2 to other logic, and the
+       placed-design check reports each fence's average only.
+     - moderate
+     - Stated; the rails between the macros have a via every 50 um under
+       the TopMetal1 straps that cross the column, global routing has no
+       overflow, and the worst rail is elsewhere (61% of the bar). A
+       density figure between the macros in the placed-design check is
+       open.
+     - the current density and routing of run r25
+   * - K3
+     - The power goal is open, and the drop and current-density checks run
+       at the sign-off's power, about 14 mW low, all of it in the SRAM
+       column.
+     - moderate
+     - The pending row names the check; the SRAM energy check counts the
+       joint states (101.3 mW against release 1.3.1's 103.1 mW). With the
+       column's currents scaled by three the reader found about 50% of the
+       bar on Metal5 over the macros and 55% at the east TopMetal2 pins;
+       the project's own checks have not been run again that way.
+     - ``make sp-sram-energy`` (run r25)
+   * - K4
+     - The lead ceiling (3.2 ns) extrapolates the fit of the fast lead from
+       twelve points between 0.79 and 0.95 ns to 3.81 ns, and the fit's
+       slope moves from 0.435 to 0.485 between stages.
+     - minor
+     - Stated; the widest lead is 1.10 ns at the slow corner and 0.52 ns
+       at the fast corner, against the read capture's fast limit of 1.728
+       ns, and the read capture's fast hold keeps 1.34 ns.
+     - the clock report and the sign-off's hold (run r25)
+   * - K5
+     - Three SRAM tap trunks are long: 1,151 um (SRAMs 10 and 11), 1,061 um
+       (SRAMs 0 and 1) and 828 um.
+     - note
+     - As release 1.4's W5; the macros' clock pins see 0.05 to 0.13 ns of
+       slew at the slow corner.
+     - the clock report (run r25)
+   * - K6
+     - ``A_BIST_EN`` and ``A_DLY`` have no timing arc in the kit's Liberty,
+       so nothing times ``A_BIST_EN``.
+     - note
+     - The controller's quiet cycles around a change, which the macro model
+       checks in every run, gate-level runs included.
+     - ``bist``, ``bist_fault`` and the gate-level BIST runs
+   * - K7
+     - A read and a write request in one cycle would write the lane's data
+       at the read's address without any sign in silicon.
+     - note
+     - The schedule's proof excludes it; the wrapper's assertion and the
+       model's check flag it in every simulation.
+     - ``make sp-collision``
+   * - K8
+     - The fences hold 56,656 um2 against the planned 56,626 um2.
+     - note
+     - Rounding to the row grid; no change.
+     - the floorplan report (run r25)
+
+What held in the review of ALWAR-SCC-SP 1.0: setup and hold into and out
+of every macro at every corner (by the reader's timing at least 0.322 ns
+of hold at the slow corner and 0.127 ns at the fast; read capture setup
+1.99 ns and hold 1.34 ns; write setup 3.19 ns); the leads (0.789 to 1.032
+ns, widest 0.873 to 1.097 ns) and the clock pins' slews; the root net's one
+load and the tapped nets' loads under 8; drop (0.39% and 0.38%) and current
+density (61%, 42%, 22.7%); every one of the 408 rail ends at the column
+with a via within 12.72 um; the grid's straps over the column and the
+macros; the 782 west pins in order, each channel's band level with its
+macro; the spares (bank reach 808.9 um, cluster reach 99.3 um, version
+pairs 3.8 um from their capture logic); the utilization and the die area;
+the wrapper against the datasheet (``MEN``, ``WEN``, ``REN``, ``test_mode``,
+``A_DLY``, the bit masks, both clock pins on one trunk), the quiet cycles
+and March C- with no read and write in one cycle; the kit's model holding
+``A_DOUT`` through a write; the committed views against the rebuilt ones.
 
 What held in the review of release 1.4: timing at every corner and mode,
 the leads at both corners in func, bist and shift (0.99 to 1.17 ns at the
