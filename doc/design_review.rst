@@ -1044,10 +1044,12 @@ record in ``runs/``.
      - moderate
      - Stated; the rails between the macros have a via every 50 um under
        the TopMetal1 straps that cross the column, global routing has no
-       overflow, and the worst rail is elsewhere (61% of the bar). A
-       density figure between the macros in the placed-design check is
-       open.
-     - the current density and routing of run r25
+       overflow, and the worst rail is elsewhere (61% of the bar). The
+       placed-design check now reports each fence's density between the
+       SRAMs and west of them (55.2 to 57.2% and 1.4 to 4.5% on the placed
+       layout); no bar holds them.
+     - the current density and routing of run r25; ``make
+       sp-layout-check``
    * - K3
      - The power goal is open, and the drop and current-density checks run
        at the sign-off's power, about 14 mW low, all of it in the SRAM

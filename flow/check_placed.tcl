@@ -269,6 +269,29 @@ if {$fence_area > 0} {
     }
     puts [format "     fence of pair %d: %.0f um2, %.1f um west of the keep-out, density %.1f%%" $pair $area \
       [um $extension] [expr {100 * $cells / $area}]]
+
+    # The wrappers stay at the SRAM pins, so the average hides the part
+    # between the SRAMs; every placed cell counts there, fenced or not
+    set west [expr {[$upper xMin] - $halo}]
+    set parts [list "between the SRAMs" [list $west $y1 $x2 $y2] "west of them" [list $x1 $y1 $west $y2]]
+    set densities {}
+    foreach {name part} $parts {
+      lassign $part px1 py1 px2 py2
+      set used 0.0
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+          continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= $px1 && $x < $px2 && $y >= $py1 && $y < $py2} {
+          set used [expr {$used + [master_area [$inst getMaster]]}]
+        }
+      }
+      lappend densities $name [expr {100 * $used / ([um [expr {$px2 - $px1}]] * [um [expr {$py2 - $py1}]])}]
+    }
+    puts [format "       %s %.1f%%, %s %.1f%%" {*}$densities]
     if {$area < $fence_area} {
       lappend problems [format "the fence of pair %d holds %.0f um2, planned %.0f" $pair $area $fence_area]
     }
