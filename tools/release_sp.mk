@@ -45,7 +45,7 @@ SP_SUBMAKE = $(MAKE) --no-print-directory STAMPS=$(SP_STAMPS) \
   SRAM_EMPTY_CELLS='$(SP_EMPTY_CELLS)' ESTIMATE_FROM_NS=$(SP_FRAMES_FROM_NS) POWER_FROM_NS=$(SP_FRAMES_FROM_NS) \
   CLOCK_LEAD_MIN=$(SP_LEAD_MIN) CLOCK_LEAD_MAX=$(SP_LEAD_MAX)
 
-.PHONY: sp-src sp-synth sp-bench sp-function sp-sram-energy sp-layout sp-layout-check sp-placed-classes sp-early sp-route sp-gds \
+.PHONY: sp-src sp-synth sp-bench sp-function sp-sram-energy sp-joint-power sp-layout sp-layout-check sp-placed-classes sp-early sp-route sp-gds \
   sp-views sp-spare-table sp-spares-placed sp-spares sp-cluster-room sp-version-swap sp-equivalence sp-own \
   sp-handoff sp-signoff
 
@@ -227,6 +227,7 @@ sp-own: sp-gds
 	@$(MAKE) --no-print-directory sp-spares sp-spares-placed sp-cluster-room
 	@$(MAKE) --no-print-directory sp-version-swap SP_SWAP_NETLIST=$(SP_LAYOUT)/final.v
 	@$(MAKE) --no-print-directory sp-sram-energy
+	@$(MAKE) --no-print-directory sp-joint-power
 
 # The SRAMs' power by the joint state of their pins, for the derivative
 # against its sign-off's figure and for release 1.3.1, which the power goal
@@ -238,6 +239,29 @@ sp-sram-energy: $(SP)/design.json $(R131)/design.json
 	@$(MAKE) --no-print-directory sram-energy SRAM_ENERGY_SRC=$(R131_SRC) \
 	  $(if $(wildcard $(R131_SIGNOFF_OUT)/power/instances.tsv),SRAM_ENERGY_SIGNOFF=$(R131_SIGNOFF_OUT))
 	@$(MAKE) --no-print-directory sram-energy-fails
+
+# Drop and current density with the SRAMs by joint pin state
+# The sign-off's power reads each macro's accesses from the pins' separate
+# probabilities. A copy of the configuration adds to each macro the power
+# that the joint count finds above that figure (the power check's own key
+# for a macro's power), the power and drop checks run on it alone, and the
+# current density check reads their currents.
+SP_JOINT := $(SP)/joint
+SP_JOINT_OUT := $(BUILD)/signoff/alwar_scc_sp_joint
+SP_ENERGY_REPORT := $(BUILD)/sram_energy/sp/sram_energy.txt
+
+sp-joint-power: $(SP)/design.json
+	@test -s $(SP_ENERGY_REPORT) || { echo "joint power: no $(SP_ENERGY_REPORT); run make sp-sram-energy"; exit 1; }
+	@mkdir -p $(SP_JOINT)
+	@added=$$(awk '$$1 == "all" && $$2 == "12" && NF == 6 { printf "%.4f", ($$3 - $$4) / 12; found = 1 } \
+	    END { if (!found) exit 1 }' $(SP_ENERGY_REPORT)) \
+	  || { echo "joint power: no total line in $(SP_ENERGY_REPORT)"; exit 1; }; \
+	  awk -v added=$$added '{ print } /^\[power\]$$/ { print "macro_mw.$(SP_SRAM) = " added; done = 1 } \
+	    END { if (!done) exit 1 }' $(SP_CONFIG) > $(SP_JOINT)/alwar_scc_sp.toml \
+	  || { echo "joint power: $(SP_CONFIG) has no [power] table"; exit 1; }; \
+	  echo "joint power: $$added mW added to each $(SP_SRAM)"
+	signoff run $(SP_JOINT)/alwar_scc_sp.toml --only power,ir --out $(SP_JOINT_OUT) -j $(SIGNOFF_CORES)
+	@$(SP_SUBMAKE) current-density CHECKS_IR=$(SP_JOINT_OUT)/ir CHECKS_OUT=$(SP_JOINT)
 
 sp-handoff: sp-gds
 	@$(SP_SUBMAKE) handoff
