@@ -1056,11 +1056,11 @@ record in ``runs/``.
        column.
      - moderate
      - The pending row names the check; the SRAM energy check counts the
-       joint states (101.3 mW against release 1.3.1's 103.1 mW). With the
-       column's currents scaled by three the reader found about 50% of the
-       bar on Metal5 over the macros and 55% at the east TopMetal2 pins;
-       the project's own checks have not been run again that way.
-     - ``make sp-sram-energy`` (run r25)
+       joint states (101.3 mW against release 1.3.1's 103.1 mW), and the
+       power and drop checks run again with each macro's missing power
+       added: drop 0.42%, worst rail 59.8%, strap 50.6% and via 25.3% of
+       the bar.
+     - ``make sp-sram-energy`` and ``make sp-joint-power`` (run r25)
    * - K4
      - The lead ceiling (3.2 ns) extrapolates the fit of the fast lead from
        twelve points between 0.79 and 0.95 ns to 3.81 ns, and the fit's

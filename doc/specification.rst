@@ -2270,9 +2270,14 @@ pending row whose reason names the check (``signoff/pending``), so the
 derivative is signed off open on this one item.
 
 The drop and the current density are judged at the sign-off's power, so
-they miss the SRAMs' 14.1 mW too. Scaled with every current by the
-corrected total over the sign-off's, the derivative's worst rail stays
-under the bar; the released layouts were judged the same way.
+they miss the SRAMs' 14.1 mW too. ``make sp-joint-power`` runs the power
+and drop checks again on a copy of the derivative's configuration that
+adds to each macro the 1.172 mW that the joint count finds above the
+sign-off's figure (the power check's own key for a macro's power), and the
+current-density check reads their currents: at 101.30 mW the drop is 0.42%
+and the worst rail, strap and via carry 59.8%, 50.6% and 25.3% of the bar.
+The released layouts were judged at their sign-offs' power and have not
+been judged again this way.
 
 Tests, views and what changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

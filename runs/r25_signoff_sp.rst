@@ -67,6 +67,15 @@ total is 87.235 - 7.387 + 21.453 = 101.301 mW. Release 1.3.1's twelve
 macros draw 21.456 mW by joint state against the 4.422 mW that its
 sign-off (run r19) reads, 103.138 mW in all. The four bad inputs fail.
 
+After the run, ``make sp-joint-power`` (the make include of commit e39d497,
+now part of the own checks) ran the power and drop checks on a copy of the
+configuration with 1.1722 mW added to each SRAM, the joint count's excess
+over the sign-off's figure: power 101.30 mW (macros 21.48 mW), drop 0.42%
+(5.56 mV), and by the current-density check the worst Metal1 rail at 59.8%
+of the bar (VDD at (572.74, 1787.94) um), the worst strap at 50.6%
+(TopMetal2 by the east VSS pin at y = 775.36 um) and the worst via at 25.3%;
+it passed.
+
 ``make route-check-trunk-spacing-released`` on the released layouts of
 releases 1.0 to 1.4: no trunk segment short of the rule's doubled spacing
 in any, as ``checks/trunk_spacing_released.txt`` records (nearest
