@@ -25,7 +25,9 @@ TM2_SPACING = TM2_DEF=$(1) $(OPENROAD) -threads $(CHECKS_THREADS) -no_splash -ex
 # SRAM lead window at the slow corner, ns; an empty ceiling leaves it open
 CLOCK_LEAD_MIN ?= 0.35
 CLOCK_LEAD_MAX ?=
-export CLOCK_LEAD_MIN CLOCK_LEAD_MAX
+# A release may hold the widest lead at the fast corner too; empty leaves it
+CLOCK_LEAD_FAST_MAX ?=
+export CLOCK_LEAD_MIN CLOCK_LEAD_MAX CLOCK_LEAD_FAST_MAX
 CLOCK_REPORT = CLOCK_DEF=$(1) CLOCK_SDC=$(CHECKS_SDC) CLOCK_WORK=$(2) \
   $(OPENROAD) -threads $(CHECKS_THREADS) -no_splash -exit checks/clock_report.tcl
 SUPPLY_SOURCES = python3 checks/supply_sources.py $(CHECKS_LEFS) --def $(1) --check $(CHECKS_TOML)
@@ -134,6 +136,12 @@ clock-report-window-fails: $(CHECKS_DEF)
 	@grep '^FAIL' $(CHECKS_OUT)/window/closed.log
 	@grep -q '^FAIL.*more than' $(CHECKS_OUT)/window/closed.log
 	@echo "$$(grep -c ' long$$' $(CHECKS_OUT)/window/closed.log) SRAMs beyond the ceiling of $(CLOCK_LEAD_MIN) ns"
+ifneq ($(strip $(CLOCK_LEAD_FAST_MAX)),)
+	@if CLOCK_LEAD_FAST_MAX=0.1 $(call CLOCK_REPORT,$<,$(CHECKS_OUT)/window) > $(CHECKS_OUT)/window/fast.log 2>&1; then \
+	  echo "the clock report passed SRAMs that lead by more than 0.1 ns at the fast corner"; exit 1; \
+	fi
+	@grep '^FAIL.*more than 0.1 ns before their wrapper registers at fast' $(CHECKS_OUT)/window/fast.log
+endif
 
 # Feed points of the sign-off configuration against the DEF's supply pins
 supply-sources: $(CHECKS_DEF)

@@ -42,6 +42,14 @@ if {$lead_max eq ""} {
   set window "$lead_min to $lead_max ns"
 }
 
+# A release may also hold the widest lead at the fast corner, where the
+# read capture's hold binds, instead of trusting the slow corner's ceiling
+# alone; unset or empty leaves the fast corner unjudged
+set lead_fast_max ""
+if {[info exists ::env(CLOCK_LEAD_FAST_MAX)]} {
+  set lead_fast_max [lead_bound CLOCK_LEAD_FAST_MAX 1]
+}
+
 set def_file [environment CLOCK_DEF ""]
 set sdc_file [environment CLOCK_SDC constraints/func.sdc]
 set work [environment CLOCK_WORK [file dirname [file normalize $def_file]]]
@@ -206,6 +214,7 @@ set memories [lsort -dictionary -index 0 $memories]
 # Figures by corner
 set short {}
 set long {}
+set long_fast {}
 foreach corner {slow fast} {
   puts "\ncorner $corner, rising edges, ns"
   set setup [clock_skews $corner setup]
@@ -300,6 +309,13 @@ foreach corner {slow fast} {
       } else {
         set verdict " inside"
       }
+    } elseif {$lead_fast_max ne ""} {
+      if {$widest > $lead_fast_max} {
+        set verdict " long"
+        lappend long_fast $name
+      } else {
+        set verdict " inside"
+      }
     }
     puts [format "  %-44s %9.3f %9.3f %9.3f %9.3f%s" [string map {\\ {}} $name] $macro_latest $registers_earliest $lead \
       $widest $verdict]
@@ -381,7 +397,15 @@ if {[llength $long] > 0} {
     [llength $long] [llength $memories] $lead_max $lead_corner]
   set outside 1
 }
+if {[llength $long_fast] > 0} {
+  puts [format "\nFAIL clock_report: %d of %d SRAMs are clocked more than %s ns before their wrapper registers at fast" \
+    [llength $long_fast] [llength $memories] $lead_fast_max]
+  set outside 1
+}
 if {$outside} {
   exit 1
 }
 puts [format "\nPASS clock_report: every SRAM is clocked %s before its wrapper registers at %s" $window $lead_corner]
+if {$lead_fast_max ne ""} {
+  puts [format "PASS clock_report: no SRAM is clocked more than %s ns before its wrapper registers at fast" $lead_fast_max]
+}

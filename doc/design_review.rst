@@ -1066,10 +1066,11 @@ record in ``runs/``.
        twelve points between 0.79 and 0.95 ns to 3.81 ns, and the fit's
        slope moves from 0.435 to 0.485 between stages.
      - minor
-     - Stated; the widest lead is 1.10 ns at the slow corner and 0.52 ns
-       at the fast corner, against the read capture's fast limit of 1.728
-       ns, and the read capture's fast hold keeps 1.34 ns.
-     - the clock report and the sign-off's hold (run r25)
+     - The clock report holds the widest lead at the fast corner too, to
+       1.7 ns (``CLOCK_LEAD_FAST_MAX``), and a ceiling of 0.1 ns there must
+       fail it; the widest fast lead is 0.52 ns, and the read capture's
+       fast hold keeps 1.34 ns.
+     - the clock report and its failing windows (``make sp-own``)
    * - K5
      - Three SRAM tap trunks are long: 1,151 um (SRAMs 10 and 11), 1,061 um
        (SRAMs 0 and 1) and 828 um.

@@ -2229,7 +2229,9 @@ write* of the speed grade) is, at the slow corner:
   capture flop's hold of -0.091 ns, less 50 ps and 0.078 ns of derate). The
   twelve macros give a fast lead of ``0.464 L - 0.041`` ns within 0.007 ns,
   so 3.81 ns at the slow corner, of which 0.6 ns is left for extrapolating
-  the fit. The write side allows about 6 ns.
+  the fit. The write side allows about 6 ns. Since the fit runs far past
+  its data, the clock report also holds the widest lead at the fast corner
+  itself to 1.7 ns.
 
 Three pairs (SRAMs 0/1, 8/9 and 10/11) tap the net below the root buffer and
 three a level lower, aiming at 0.72 ns on the estimate. The stages hold the

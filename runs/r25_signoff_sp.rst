@@ -76,6 +76,11 @@ of the bar (VDD at (572.74, 1787.94) um), the worst strap at 50.6%
 (TopMetal2 by the east VSS pin at y = 775.36 um) and the worst via at 25.3%;
 it passed.
 
+The clock report with the fast ceiling of 1.7 ns (checks of commit
+following e39d497, now part of the own checks) passed on the same layout:
+the widest fast leads are 0.433 to 0.524 ns, and a fast ceiling of 0.1 ns
+fails all twelve SRAMs.
+
 ``make route-check-trunk-spacing-released`` on the released layouts of
 releases 1.0 to 1.4: no trunk segment short of the rule's doubled spacing
 in any, as ``checks/trunk_spacing_released.txt`` records (nearest
