@@ -29,6 +29,9 @@ SP_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con
 # less 0.6 ns for extrapolating that fit)
 SP_LEAD_MIN := 0.68
 SP_LEAD_MAX := 3.2
+# The widest lead is also held at the fast corner itself to the read
+# capture's 1.728 ns, rounded down, since the slow ceiling extrapolates
+SP_LEAD_FAST_MAX := 1.7
 # The frames window of release 1.3.1, at the same clock
 SP_FRAMES_FROM_NS := 17000
 
@@ -43,7 +46,7 @@ SP_SUBMAKE = $(MAKE) --no-print-directory STAMPS=$(SP_STAMPS) \
   CHECKS_SDC=$(SP_SRC)/constraints/func.sdc \
   GATE_DIR=$(SP)/gate GATE_CHAIN_REPORT=$(SP_LAYOUT)/reports/3_2_scan_chains.rpt GATE_BENCHES=$(SP_SRC)/tests/gate \
   SRAM_EMPTY_CELLS='$(SP_EMPTY_CELLS)' ESTIMATE_FROM_NS=$(SP_FRAMES_FROM_NS) POWER_FROM_NS=$(SP_FRAMES_FROM_NS) \
-  CLOCK_LEAD_MIN=$(SP_LEAD_MIN) CLOCK_LEAD_MAX=$(SP_LEAD_MAX)
+  CLOCK_LEAD_MIN=$(SP_LEAD_MIN) CLOCK_LEAD_MAX=$(SP_LEAD_MAX) CLOCK_LEAD_FAST_MAX=$(SP_LEAD_FAST_MAX)
 
 .PHONY: sp-src sp-synth sp-bench sp-function sp-sram-energy sp-joint-power sp-layout sp-layout-check sp-placed-classes sp-early sp-route sp-gds \
   sp-views sp-spare-table sp-spares-placed sp-spares sp-cluster-room sp-version-swap sp-equivalence sp-own \
