@@ -62,3 +62,12 @@ set sram_clock_lead 0.64
 
 # Version pairs beside their readers, as in release 1.4
 set version_pairs_to_readers 1
+
+# Hold repair margin
+# With the flow's 0.1 ns, 557 delay and buffer cells stood on macro input
+# nets, and without their delay every input still kept 0.053 ns at the fast
+# corner: they served the margin alone. The flow's extraction read hold
+# within 3 ps of the sign-off's on this layout, so half the margin is
+# enough; a trial with 0.05 ns had 1,357 hold cells instead of 2,987, 0.52
+# mW less power, and 0.076 ns of hold at the sign-off.
+set hold_margin 0.05
