@@ -21,7 +21,8 @@ first runs F6 and F7, and a reader who had no part in the release then read
 the closed layout and its sign-off, which added W1 to W10. The plan of
 ALWAR-SCC-SP 1.0 (the single-port derivative) raised D1 to D3, and a reader
 who had no part in the derivative then read its closed layout and sign-off
-(run r25), which added K1 to K8. The cases that held are listed after the table. Each row gives the
+(run r25), which added K1 to K8; run r26 signed off the layout that K1
+changed. The cases that held are listed after the table. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -1029,11 +1030,14 @@ record in ``runs/``.
        Without their delay every input keeps 0.053 ns at the fast corner,
        so they serve the margin.
      - moderate
-     - Stated: the specification's floor is the slow corner's, and the
-       cells stand. A floor at both corners with the margin asks about
+     - The derivative repairs hold to 0.05 ns (the flow's extraction read
+       hold within 3 ps of the sign-off's): 326 cells on macro input nets
+       and 1,357 hold cells in all instead of 2,987, hold +0.076 ns at the
+       sign-off. The specification states that the floor is the slow
+       corner's; a floor at both corners with the 0.1 ns margin asks about
        0.95 ns at the slow corner, which no tap below the root reaches.
-     - the sign-off's hold at every corner (run r25); the reader's timing
-       without the cells (not in the project's runs)
+     - the sign-off's hold at every corner (runs r25 and r26); the
+       reader's timing without the cells (not in the project's runs)
    * - K2
      - The fences reach west as planned (D1), but the placer keeps the
        wrappers at the macro pins: between the macros the fences are 60
@@ -1056,11 +1060,11 @@ record in ``runs/``.
        column.
      - moderate
      - The pending row names the check; the SRAM energy check counts the
-       joint states (101.3 mW against release 1.3.1's 103.1 mW), and the
+       joint states (100.8 mW against release 1.3.1's 103.1 mW), and the
        power and drop checks run again with each macro's missing power
-       added: drop 0.42%, worst rail 59.8%, strap 50.6% and via 25.3% of
+       added: drop 0.42%, worst rail 59.6%, strap 50.4% and via 25.1% of
        the bar.
-     - ``make sp-sram-energy`` and ``make sp-joint-power`` (run r25)
+     - ``make sp-sram-energy`` and ``make sp-joint-power`` (run r26)
    * - K4
      - The lead ceiling (3.2 ns) extrapolates the fit of the fast lead from
        twelve points between 0.79 and 0.95 ns to 3.81 ns, and the fit's

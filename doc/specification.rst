@@ -2238,6 +2238,15 @@ three a level lower, aiming at 0.72 ns on the estimate. The stages hold the
 taps to 0.64 ns, since their extraction reads leads up to 0.08 ns lower
 than the clock report, which holds the final layout to the window.
 
+The floor is the slow corner's. At the fast corner the macros' inputs
+need 0.26 to 0.30 ns of fast lead for their hold, 0.65 to 0.73 ns at the
+slow corner by the leads' fit, which SRAMs 10 and 11 do not quite get, so
+the hold repair puts delay on some macro inputs. With the flow's margin of
+0.1 ns it put 557 cells there, which served the margin alone; the
+derivative repairs hold to 0.05 ns (the flow's extraction read hold within
+3 ps of the sign-off's), which leaves 326 of them and 1,357 hold cells in
+all, against 2,987.
+
 Power of the weight SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2276,8 +2285,9 @@ they miss the SRAMs' 14.1 mW too. ``make sp-joint-power`` runs the power
 and drop checks again on a copy of the derivative's configuration that
 adds to each macro the 1.172 mW that the joint count finds above the
 sign-off's figure (the power check's own key for a macro's power), and the
-current-density check reads their currents: at 101.30 mW the drop is 0.42%
-and the worst rail, strap and via carry 59.8%, 50.6% and 25.3% of the bar.
+current-density check reads their currents: at 100.78 mW the drop is 0.42%
+and the worst rail, strap and via carry 59.6%, 50.4% and 25.1% of the bar
+(run r26).
 The released layouts were judged at their sign-offs' power and have not
 been judged again this way.
 

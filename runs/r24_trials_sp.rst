@@ -148,3 +148,16 @@ trunks with two damaged copies failing; the routed spares with five
 damaged copies failing; the cluster room (63.7% at most, the placed copy
 failing); the version swap, read as ``0x5A5C1001`` where ``0x1A5C1001`` is
 expected; the proof of the placed netlist; the early sign-off.
+
+Hold margin trial
+-----------------
+
+After run r25 (design review K1), a trial in a build folder of its own
+with the hold repair's margin at 0.05 ns instead of the flow's 0.1 ns
+(``hold_margin``), on the same netlist and settings otherwise: 1,357 cells
+named ``hold*`` instead of 2,987, of which 326 drive a macro input net
+instead of 557; a partial sign-off (``--only slack,power,electrical``)
+read setup +0.509 ns, hold +0.076 ns at the fast corner and 86.715 mW over
+the frames (87.235 mW in run r25), with the electrical checks passing.
+``flow/settings_sp.tcl`` took the margin at commit e4c07b3, and the main
+build rebuilt the trial's layout byte for byte (final DEF md5 a1f6aac8).

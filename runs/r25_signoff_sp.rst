@@ -7,7 +7,8 @@ layout that ``make sp-views`` built from committed files (final DEF md5
 9b9a7277, the same as run r24's last layout); the own checks ran from the
 make include of commit 9e7633e, which adds the trunks' doubled spacing and
 the SRAM energy. ``runs/r25_paths.rst`` holds the worst paths of each mode
-and the exceptions.
+and the exceptions. Run r26 replaced its figures after the hold margin of
+design review K1.
 
 Verdict
 -------
