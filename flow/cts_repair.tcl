@@ -71,6 +71,16 @@ set earlier [instance_names]
 set placed [master_counts]
 repair_design
 repair_timing -setup -skip_last_gasp {*}$repair_timing_options
+# Power recovery: the setup and design repairs size cells up and never give
+# the spare slack back, so cells on paths with slack may be sized down again
+# before the hold repair
+if {$recover_power > 0} {
+  set sized [instance_masters]
+  repair_timing -recover_power $recover_power {*}$repair_timing_options
+  set recovered [changed_masters $sized [instance_masters]]
+} else {
+  set recovered {}
+}
 set repaired [master_counts]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 set held [master_counts]
@@ -93,6 +103,9 @@ foreach {label before after} [list "setup and design repair" $placed $repaired "
   set added [added_repeaters $before $after]
   lappend lines [format "%s: %+d buffers and delay cells (%s); delay cells %d before, %d after" \
     $label [tcl::mathop::+ 0 {*}[dict values $added]] $added [delay_cells $before] [delay_cells $after]]
+}
+if {$recover_power > 0} {
+  lappend lines "power recovery at $recover_power% of the paths with slack: [llength $recovered] cells of another size"
 }
 lappend lines {*}[clock_figures]
 lappend lines "$trunks trunk nets with the rule $clock_trunk_rule"

@@ -46,6 +46,13 @@ set lifted [lift_fences]
 set earlier [instance_names]
 repair_design
 repair_timing -setup -skip_last_gasp {*}$repair_timing_options
+# Power recovery on the extracted wires, which show the slack that the
+# placement's estimate held back
+if {$recover_power > 0} {
+  set sized [instance_masters]
+  repair_timing -recover_power $recover_power -setup_margin $recover_power_margin {*}$repair_timing_options
+  set recovered [changed_masters $sized [instance_masters]]
+}
 repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 unset_dont_touch $tree
 unset_dont_touch $tree_nets
@@ -122,6 +129,9 @@ if {$added + $resized + $moved + $removed == 0} {
 }
 close $report
 lappend lines "changes: $added cells added, $resized resized, $moved moved, $removed removed; $joined joined and $gathered brought into the channel fences"
+if {$recover_power > 0} {
+  lappend lines "power recovery at $recover_power% of the paths with slack: [llength $recovered] cells of another size"
+}
 if {$clock_trunk_taper_reroute} {
   lappend lines "tapered trunks routed again: [llength $tapered] ([join $tapered {, }])"
 }

@@ -1049,6 +1049,25 @@ proc write_summary {stage lines} {
 }
 
 # Instances by master
+# Each instance's master, and the instances whose master differs between two
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc changed_masters {before after} {
+  set changed {}
+  dict for {name master} $before {
+    if {[dict exists $after $name] && [dict get $after $name] ne $master} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
 proc master_counts {} {
   set counts {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -166,6 +166,12 @@ set sram_tap_reach 50.0
 
 # Repair behind the tree
 set hold_margin 0.1
+# Power recovery behind the setup repair: the share of the paths with
+# setup slack whose cells may be sized down; 0 leaves the sizes as the
+# setup repair left them
+set recover_power 0
+# and the setup slack that the recovery on the routed wires keeps (ns)
+set recover_power_margin 0.0
 set port_buffer sg13g2_buf_4
 
 # Routing
