@@ -71,3 +71,16 @@ set version_pairs_to_readers 1
 # enough; a trial with 0.05 ns had 1,357 hold cells instead of 2,987, 0.52
 # mW less power, and 0.076 ns of hold at the sign-off.
 set hold_margin 0.05
+
+# Power recovery
+# The setup and design repairs left 553 scan flops and about 1,900 gates a
+# size up, and the routed design of run r26 kept 0.509 ns of setup at the
+# sign-off. Cells on paths with slack are sized down behind the setup
+# repair and again on the routed wires, where the recovery keeps 0.05 ns of
+# setup on the flow's extraction, since without a margin it ran 3 ps short
+# and was taken back whole. Trials (run r27): behind the setup repair alone
+# 1,686 cells changed size and the power check read 86.100 mW; with the
+# routed recovery 1,718 more, 85.639 mW, and 0.060 ns of setup on the
+# flow's extraction.
+set recover_power 100
+set recover_power_margin 0.05
