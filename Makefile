@@ -109,7 +109,7 @@ signoff:
 	@echo "signoff: release 1.4 from $$(date +%T)"
 	$(MAKE) r14-signoff
 	@echo "signoff: ALWAR-SCC-SP 1.0 from $$(date +%T)"
-	$(MAKE) sp-signoff $(if $(filter --release,$(SIGNOFF_ARGS)),SIGNOFF_ARGS=)
+	$(MAKE) sp-signoff
 	$(MAKE) route-check-trunk-spacing-released
 	@echo "signoff: done at $$(date +%T)"
 
@@ -125,9 +125,8 @@ signoff-1v0: gds handoff-views
 	$(MAKE) signoff-own
 
 # Release: the whole run with the release bars, where nothing may be open,
-# then the own checks and the hand-off. ALWAR-SCC-SP 1.0 is not released
-# while its power goal stands open (signoff/pending), so the release run
-# signs it off without the release bars.
+# then the own checks and the hand-off, for releases 1.0 to 1.4 and
+# ALWAR-SCC-SP 1.0.
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 
