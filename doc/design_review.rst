@@ -22,7 +22,8 @@ the closed layout and its sign-off, which added W1 to W10. The plan of
 ALWAR-SCC-SP 1.0 (the single-port derivative) raised D1 to D3, and a reader
 who had no part in the derivative then read its closed layout and sign-off
 (run r25), which added K1 to K8; run r26 signed off the layout that K1
-changed. The cases that held are listed after the table. Each row gives the
+changed, and run r28 the layout with the power recovery that closed K3's
+goal. The cases that held are listed after the table. Each row gives the
 failing case, its severity, what changed and the test or run that covers
 it. Bench runs are named by their ``+test`` argument; layout runs by their
 record in ``runs/``.
@@ -1033,10 +1034,11 @@ record in ``runs/``.
      - The derivative repairs hold to 0.05 ns (the flow's extraction read
        hold within 3 ps of the sign-off's): 326 cells on macro input nets
        and 1,357 hold cells in all instead of 2,987, hold +0.076 ns at the
-       sign-off. The specification states that the floor is the slow
+       sign-off (run r26); with the power recovery, 328 and 1,569, hold
+       +0.076 ns (run r28). The specification states that the floor is the slow
        corner's; a floor at both corners with the 0.1 ns margin asks about
        0.95 ns at the slow corner, which no tap below the root reaches.
-     - the sign-off's hold at every corner (runs r25 and r26); the
+     - the sign-off's hold at every corner (runs r25, r26 and r28); the
        reader's timing without the cells (not in the project's runs)
    * - K2
      - The fences reach west as planned (D1), but the placer keeps the
@@ -1059,12 +1061,17 @@ record in ``runs/``.
        at the sign-off's power, about 14 mW low, all of it in the SRAM
        column.
      - moderate
-     - The pending row names the check; the SRAM energy check counts the
-       joint states (100.8 mW against release 1.3.1's 103.1 mW), and the
-       power and drop checks run again with each macro's missing power
-       added: drop 0.42%, worst rail 59.6%, strap 50.4% and via 25.1% of
-       the bar.
-     - ``make sp-sram-energy`` and ``make sp-joint-power`` (run r26)
+     - The SRAM energy check counts the joint states, and the power and
+       drop checks run again with each macro's missing power added (run
+       r26: 100.8 mW against release 1.3.1's 103.1 mW). The repairs had
+       left 553 scan flops and about 1,900 gates a size up with 0.509 ns
+       of setup in hand, so the derivative now sizes cells on paths with
+       slack down again behind the setup repair and on the routed wires:
+       the goal passes at 85.64 mW on the sign-off's count (99.7 mW by
+       joint state), with drop 0.42%, worst rail 59.7%, strap 49.8% and
+       via 24.8% of the bar at the joint-state power, and setup +0.168 ns.
+     - the trials of run r27; the sign-off of run r28 with ``make
+       sp-sram-energy`` and ``make sp-joint-power``
    * - K4
      - The lead ceiling (3.2 ns) extrapolates the fit of the fast lead from
        twelve points between 0.79 and 0.95 ns to 3.81 ns, and the fit's

@@ -873,7 +873,8 @@ and the clocks are release 1.3.1's; the chip sees a new footprint.
   the hold field, ``NCOTRIM`` and the BIST procedure are release 1.3.1's.
 - The views. ``views/sp/`` holds the derivative's LEF abstract and its slow
   and fast Liberty views; they are not interchangeable with release
-  1.3.1's. The hand-off is ``build/sp/handoff/``.
+  1.3.1's, and come from the layout of run r28. The hand-off is
+  ``build/sp/handoff/``.
 
 Hand-off views
 --------------

@@ -2244,8 +2244,9 @@ slow corner by the leads' fit, which SRAMs 10 and 11 do not quite get, so
 the hold repair puts delay on some macro inputs. With the flow's margin of
 0.1 ns it put 557 cells there, which served the margin alone; the
 derivative repairs hold to 0.05 ns (the flow's extraction read hold within
-3 ps of the sign-off's), which leaves 326 of them and 1,357 hold cells in
-all, against 2,987.
+3 ps of the sign-off's), which left 326 of them and 1,357 hold cells in
+all, against 2,987 (run r26); with the power recovery below, 328 and 1,569
+(run r28).
 
 Power of the weight SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2272,22 +2273,30 @@ low, by 17.0 mW for release 1.3.1 (103.14 mW against its 86.10 mW) and by
 about 14.1 mW for the derivative, and it reads the derivative's SRAMs 3.0
 mW higher than release 1.3.1's for the same accesses.
 
-The derivative's goal is release 1.3.1's power over the frames. We compare
-the two on the same count: every group of the sign-off's power that it
-judges right (clock, registers, logic) stands lower in the derivative than
-in release 1.3.1, and the SRAMs draw the same. The sign-off's own figure
-misses the goal by the SRAMs' difference in its count, which stands as a
-pending row whose reason names the check (``signoff/pending``), so the
-derivative is signed off open on this one item.
+The derivative's goal is release 1.3.1's power over the frames, judged on
+the sign-off's count, where its SRAMs read 2.96 mW more than release
+1.3.1's for the same accesses. The logic makes up for it. The setup and
+design repairs size cells up on the placement's estimate of the wires,
+which reads setup about 0.5 ns lower than the sign-off on this layout, and
+left 553 scan flops and about 1,900 gates a size up where 0.509 ns of setup
+remained (run r26). The derivative sizes down cells on paths with setup
+slack behind the setup repair and again on the routed wires, where it
+keeps 0.05 ns of setup on the flow's extraction (settings
+``recover_power`` and ``recover_power_margin``). Run r27 tried it in
+steps: 86.100 mW with the first recovery alone, 85.639 mW with both.
+Signed off (run r28): 85.639 mW, with clock 13.28 mW, registers 36.91 mW
+and logic 28.04 mW against release 1.3.1's 14.56, 37.19 and 29.91 mW, and
+setup +0.168 ns at the slow corner. Counted with the SRAMs by joint state,
+the derivative draws 99.71 mW against release 1.3.1's 103.14 mW.
 
 The drop and the current density are judged at the sign-off's power, so
 they miss the SRAMs' 14.1 mW too. ``make sp-joint-power`` runs the power
 and drop checks again on a copy of the derivative's configuration that
 adds to each macro the 1.172 mW that the joint count finds above the
 sign-off's figure (the power check's own key for a macro's power), and the
-current-density check reads their currents: at 100.78 mW the drop is 0.42%
-and the worst rail, strap and via carry 59.6%, 50.4% and 25.1% of the bar
-(run r26).
+current-density check reads their currents: at 99.71 mW the drop is 0.42%
+and the worst rail, strap and via carry 59.7%, 49.8% and 24.8% of the bar
+(run r28; 100.78 mW, 59.6%, 50.4% and 25.1% on run r26's layout).
 The released layouts were judged at their sign-offs' power and have not
 been judged again this way.
 

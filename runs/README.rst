@@ -100,3 +100,16 @@ release 1.4's figures (``r22_release_1v4.rst``, with ``r22_paths.rst``).
 r23 is ``make release`` of the six releases from a clean checkout: 1.0 to
 1.3.1 byte for byte as before and 1.4 as r22, each SIGNOFF PASS with the
 release bars (``r23_release_1v4.rst``).
+r24 is ALWAR-SCC-SP 1.0's placed trial and its routed trials, which set
+the derivative's layout settings (``r24_trials_sp.rst``).
+r25 is the derivative's first whole sign-off with ``--record``: SIGNOFF
+OPEN on its power goal (``r25_signoff_sp.rst``, with ``r25_paths.rst``).
+r26 is the derivative's sign-off with the hold repair's margin at 0.05 ns:
+SIGNOFF OPEN on its power goal, 86.715 mW (``r26_signoff_sp.rst``, with
+``r26_paths.rst``).
+r27 is the derivative's power-recovery trials, behind the setup repair and
+on the routed wires, judged by the sign-off's power check alone
+(``r27_trials_sp_power.rst``).
+r28 is the derivative's sign-off with the power recovery, with
+``--record``: SIGNOFF PASS, 85.639 mW; its row gives the derivative's
+figures (``r28_signoff_sp.rst``, with ``r28_paths.rst``).

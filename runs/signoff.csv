@@ -114,16 +114,16 @@ alwar_scc_1v4,wire_length_um,4.34369e+06
 alwar_scc_sp,bench_frame_interval_cycles,24
 alwar_scc_sp,bench_latency_cycles,31
 alwar_scc_sp,bench_tones_per_channel,4
-alwar_scc_sp,cell_area_um2,1.01231e+06
+alwar_scc_sp,cell_area_um2,1.00504e+06
 alwar_scc_sp,core_area_um2,2.58782e+06
 alwar_scc_sp,die_area_um2,2.90047e+06
 alwar_scc_sp,excepted_endpoints,7504
 alwar_scc_sp,exceptions,22
-alwar_scc_sp,hold_slack_ns,0.076316
+alwar_scc_sp,hold_slack_ns,0.076243
 alwar_scc_sp,max_delays_ns,227.818
 alwar_scc_sp,period_ns,7.2727
-alwar_scc_sp,power_mw,86.7145
-alwar_scc_sp,setup_slack_ns,0.508979
+alwar_scc_sp,power_mw,85.6388
+alwar_scc_sp,setup_slack_ns,0.167509
 alwar_scc_sp,synth_cells,51606
 alwar_scc_sp,timed_endpoints,53946
-alwar_scc_sp,wire_length_um,3.96191e+06
+alwar_scc_sp,wire_length_um,3.97219e+06
