@@ -113,3 +113,8 @@ on the routed wires, judged by the sign-off's power check alone
 r28 is the derivative's sign-off with the power recovery, with
 ``--record``: SIGNOFF PASS, 85.639 mW; its row gives the derivative's
 figures (``r28_signoff_sp.rst``, with ``r28_paths.rst``).
+r29 is ``make release`` of the six releases and the derivative from a
+clean checkout: 1.0 to 1.4 byte for byte as before and SIGNOFF PASS with
+the release bars; the derivative as r28, failing only the record of a
+commit that predated r28's figures, then SIGNOFF PASS with the bars at the
+next commit in the same clone (``r29_release_sp.rst``).
