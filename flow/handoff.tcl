@@ -46,12 +46,12 @@ proc extract_corner {corner spef} {
 
 # Constraints without driving cells
 # The driving cell's delay would count into every arc of the view, and the
-# parent times its own drivers, so we read copies of the constraints that
-# leave set_driving_cell out.
-proc undriven_constraints {folder} {
+# parent times its own drivers, so we read copies of the release's
+# constraints that leave set_driving_cell out.
+proc undriven_constraints {source folder} {
   file mkdir $folder
   set dropped 0
-  foreach sdc [glob [file join $::flow_dir .. constraints *.sdc]] {
+  foreach sdc [glob [file join $source *.sdc]] {
     set kept {}
     foreach line [split [read_text $sdc] \n] {
       if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -100,7 +100,7 @@ read_spef $spef
 # The SPEF is read again after them, since a load set after the first
 # arrival query is timed wrongly until then.
 set ::clock_tree_built 1
-undriven_constraints [file join $work constraints]
+undriven_constraints [file dirname $::env(LAYOUT_SDC)] [file join $work constraints]
 read_constraints [file join $work constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 read_spef $spef

@@ -8,7 +8,8 @@ set mode $::env(HANDOFF_MODE)
 set spef $::env(HANDOFF_SPEF)
 set sdc $::env(HANDOFF_SDC)
 set figures $::env(HANDOFF_FIGURES)
-foreach input [list [layout_file final def] $spef] {
+set constraints [file join [file dirname $::env(LAYOUT_SDC)] $mode.sdc]
+foreach input [list [layout_file final def] $spef $constraints] {
   if {![file readable $input]} {
     error "cannot read $input"
   }
@@ -21,12 +22,12 @@ foreach lib $::corner_libs(slow) {
 }
 read_def [layout_file final def]
 
-# Constraints as sign-off reads them
+# The release's own constraints, as sign-off reads them
 # The SPEF is read again after the constraints, since a load set after the
 # first arrival query is timed wrongly until then.
 read_spef $spef
 set ::clock_tree_built 1
-read_constraints [file join $::flow_dir .. constraints $mode.sdc]
+read_constraints $constraints
 set_propagated_clock [all_clocks]
 read_spef $spef
 

@@ -3,7 +3,7 @@
 # as a team without our flow would read them.
 source [file join [file dirname [info script]] settings.tcl]
 
-foreach name {CHECK_SDC CHECK_NETLIST CHECK_SPEF CHECK_FIGURES} {
+foreach name {CHECK_SDC CHECK_NETLIST CHECK_SPEF CHECK_FIGURES CHECK_REFERENCE} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     error "$name must name a readable file"
   }
@@ -104,6 +104,63 @@ foreach figures [list $standalone $original] label {here "where written"} {
   puts [format "%s: clocks %d, setup slack %.4f ns, hold slack %.4f ns" $label \
     [dict get $figures clocks] [dict get $figures setup_slack] [dict get $figures hold_slack]]
 }
+
+# Clocks and case analysis against the release's own constraints
+# CHECK_REFERENCE holds those constraints resolved on the same netlist. A
+# line of either kind that we cannot read ends the check.
+proc constraint_terms {path} {
+  set terms {}
+  set stream [open $path]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    if {[regexp {^\s*create_clock\M} $line]} {
+      if {![regexp {\s-name\s+(\S+)} $line -> name] || ![regexp {\s-period\s+([\d.]+)} $line -> period]} {
+        close $stream
+        error "$path line $number: cannot read '$line'"
+      }
+      lappend terms [format "clock %s period %.4f" $name $period]
+    } elseif {[regexp {^\s*set_case_analysis\M} $line]} {
+      if {![regexp {^\s*set_case_analysis\s+(\S+)\s+(.+)$} $line -> value objects]} {
+        close $stream
+        error "$path line $number: cannot read '$line'"
+      }
+      set pattern {\[get_(pins|ports)\s+(\{[^\}]*\}|[^\s\[\]]+)\]}
+      set rest [regsub -all $pattern $objects {}]
+      if {![regexp {^[\s\[\]]*(list)?[\s\[\]]*$} $rest] || ![regexp $pattern $objects]} {
+        close $stream
+        error "$path line $number: cannot read '$line'"
+      }
+      foreach {match kind names} [regexp -all -inline $pattern $objects] {
+        foreach object [string trim $names "{}"] {
+          lappend terms "case $value on [string range $kind 0 end-1] $object"
+        }
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $terms]
+}
+
+set reference [constraint_terms $::env(CHECK_REFERENCE)]
+set written [constraint_terms $sdc]
+set problems {}
+if {[llength [lsearch -all -inline $reference "clock *"]] == 0} {
+  lappend problems "no clock in the release's constraints $::env(CHECK_REFERENCE)"
+}
+foreach term $reference {
+  if {[lsearch -exact $written $term] < 0} {
+    lappend problems "missing: $term"
+  }
+}
+foreach term $written {
+  if {[lsearch -exact $reference $term] < 0} {
+    lappend problems "not in the release's constraints: $term"
+  }
+}
+verdict "clocks and case analysis as in the release's constraints" $problems
+puts [format "release's constraints: %d clocks, %d pins and ports held by case analysis" \
+  [llength [lsearch -all -inline $reference "clock *"]] [llength [lsearch -all -inline $reference "case *"]]]
 
 puts "check_handoff_sdc: [expr {[llength $failures] == 0 ? "pass" : "[llength $failures] failed"}]"
 if {[llength $failures] > 0} {
