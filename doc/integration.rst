@@ -243,6 +243,11 @@ a setup uncertainty of 3% of each period (0.218 ns for ``clk``), a hold
 uncertainty of 50 ps and on-chip variation derates of 5%, so the jitter of
 the chip's clock sources has to fit in those margins.
 
+Each clock may stop in its low phase between operations of its own domain
+and start again later. A request into a stopped clock waits for it, and the
+4 ``clk`` periods after a ring update request count ``clk`` periods in which
+``clk`` runs.
+
 The insertion delay of each clock is the mean arrival of its edge at the
 block's registers, counted from the clock pin. It leaves out the SRAMs,
 which are clocked earlier on purpose (the *ALWAR-SCC specification*, section
@@ -466,8 +471,11 @@ The shift protocol:
   which takes in one rising edge of each clock.
 - In release 1.1, one ``NCOTRIM`` scan after the power-up resets loads the
   readback's tone select, which has no reset and is not scanned, so that a
-  capture into the snapshot is known; and ``trst_n`` and ``rst_n`` follow
-  the scan test before any ``NCOTRIM`` read.
+  capture into the snapshot is known.
+- A scan load also leaves the update stage, which ``rst_n`` does not reach,
+  and the ring's shift stage in any state. After the scan test, apply
+  ``trst_n``, ``rst_n`` and ``ring_rst_n``, and load the image again,
+  before frames or ``NCOTRIM`` reads.
 
 Since no sign-off mode lets ``scan_en`` or ``test_mode`` change, no timing
 check covers their changes. We keep half a shift period between a change of

@@ -490,8 +490,10 @@ A start raises a BIST request in ``clk`` at the third rising ``clk`` edge
 after the falling ``tck`` edge of Update-DR, or the fourth if the first edge
 misses it. The frame port then refuses frames, and the run waits until the
 datapath is idle and the weight clear after ``rst_n`` has finished. The
-controller takes the idle datapath at edge ``i``, at least one edge after the
-request and at least 49 edges after the last accepted frame's capture edge.
+controller takes the idle datapath at edge ``i``, the latest of ``q + 1``,
+the last accepted frame's capture edge + 49 and, after ``rst_n``,
+``e0 + 260``, where ``q`` is the ``clk`` edge at which the BIST request
+rises.
 ``done`` rises at edge ``i + 2566``, 18.7 us later (15.8 us at release 1.4's
 162.5 MHz), and the TAP sees it two or
 three ``tck`` edges after that. The specification's section *Memory BIST*
@@ -588,8 +590,9 @@ answers within 36.4 ns, inside the minimum ``trst_n`` length.
 
 A scan load leaves the ``clk`` half in any state while the TAP, which is
 not scanned, keeps its own, so a capture after a scan test may show a word
-marked valid that no request produced. After a scan test the host applies
-``trst_n`` and ``rst_n`` before it reads trims.
+marked valid that no request produced. After a scan test the host
+restores the block as the shift protocol gives (*ALWAR-SCC integration
+notes*, section *Scan chains*) before it reads trims.
 
 ``rst_n`` clears ``trim`` (and ``I``) over the spread of the datapath's
 reset tree, so a snapshot taken while it asserts may hold a partly cleared
@@ -724,7 +727,9 @@ Memory and BIST
    * - BIST start during the weight clear
      - the run waits for the clear to finish
    * - BIST start while ``rst_n`` is low
-     - ignored
+     - ignored, and so is a start whose request would rise in ``clk`` (the
+       third ``clk`` edge after the falling ``tck`` edge of Update-DR)
+       before edge ``e0 + 2``. A later one waits for the weight clear.
    * - second start while a run is requested or active
      - ignored, and the first run completes
    * - start after a run
@@ -737,6 +742,9 @@ Memory and BIST
      - the run stops through its quiet exit within five edges, ``done``
        reads 0 and ``fail`` keeps its old value without showing it. The
        run does not resume, and the weight clear follows the release.
+       ``rst_n`` clears ``done`` at the third ``clk`` edge after its
+       assertion (the fourth if the assertion misses one). A run that ends
+       before that edge shows ``done``, with its result, until then.
    * - MBIST capture while ``done`` is low
      - 15 zeros
    * - MBIST capture after a run
@@ -752,6 +760,10 @@ Memory and BIST
        release.
    * - ``trst_n`` before the falling edge of Update-DR
      - no start
+   * - ``trst_n`` within one ``clk`` period after that falling edge
+     - the start may be lost. The run request crosses into ``clk`` as a
+       level, so a ``trst_n`` that clears it before the first ``clk`` edge
+       samples it leaves no start and no ``done``.
 
 Trim readback (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -516,7 +516,10 @@ so ``rst_n`` can never drop ``*_BIST_EN`` out of turn. The controller sees
 ``rst_n`` through its own synchronizer, which passes both assertion and
 release, and a reset during a run leaves through ABORT_ENABLE, ABORT_QUIET
 and IDLE, five edges after ``rst_n`` falls, with ``done`` low. While the run
-is requested or active the frame timer is idle, and after it the first frame
+is requested or active the frame timer is idle. A period start due at edge
+``q``, where the request rises, still happens, with its swap and base, and a
+frame at ``q`` is accepted as usual; from ``q + 1`` until the run ends the
+timer is idle. After the run the first frame
 starts the timer again as after a reset. The weights are zero then, and the
 reference banks keep their contents. ``fail`` is held until the next result,
 so it is stable whenever ``done`` is high.
