@@ -53,8 +53,9 @@ record in ``runs/``.
        n+3, because the phase step was pinned to a fixed cycle.
      - moderate
      - The loop's PI step loads at 36 + k and the increment changes from
-       37 + k; the phase for frame n+2 is sampled at 38 + k. The schedule
-       gives every register its cycle.
+       37 + k; the phase for frame n+2 is sampled at 38 + k, and in release
+       1.4 and ALWAR-SCC-SP 1.0 at 36 + T + k, after the last step. The
+       schedule gives every register its cycle.
      - ``loop`` (the generator checks that a loop one frame late changes
        the outputs, and the bench compares them bit for bit)
    * - O3

@@ -814,6 +814,12 @@ function, cycle for cycle at the ports, laid out anew on release 1.3's
 footprint (the same ports, pins, pin order and outline) and signed off with
 ``clk`` at 6.1538 ns. Its IDCODE is ``0x6A5C0001``. The chip takes either
 grade with only its clock changed; what changes with the clock is below.
+One change does not come with the clock: frame n's loop steps reach a tone
+in frame n+2 whichever slot that frame's map gives it, where release 1.3.1
+takes a frame more for a tone moved two or more slots down or named in a
+lower second slot (the *ALWAR-SCC interface*, section
+*Configuration and ring*). Firmware that moves stepping tones in the map
+sees the loop act one frame sooner there.
 
 - The clock. ``clk`` runs at 162.5 MHz (6.1538 ns) in the functional and
   BIST modes; scan shift stays at 40 ns, ``ring_clk`` at 25 MHz and
@@ -851,8 +857,8 @@ ALWAR-SCC-SP 1.0
 ----------------
 
 ALWAR-SCC-SP 1.0 is a part of its own: release 1.3.1's function, cycle for
-cycle at the ports, with single-port weight SRAMs on a smaller outline, at
-137.5 MHz. The ports, their names, directions and timing budgets, the modes
+cycle at the ports but with release 1.4's loop steps, with single-port
+weight SRAMs on a smaller outline, at 137.5 MHz. The ports, their names, directions and timing budgets, the modes
 and the clocks are release 1.3.1's; the chip sees a new footprint.
 
 - The outline. The block is 1346.40 um wide by 2154.24 um high (2,900,469

@@ -682,10 +682,15 @@ Configuration and ring
    * - tone-map change
      - applies whole to one frame, to its references, weight addresses and
        loop steps. A tone that moves to another slot keeps its weights and
-       its reference phase.
+       its reference phase, and frame n's loop steps reach it in frame n+2
+       whatever slot frame n+2 gives it. In releases 1.0 to 1.3.1 they
+       reach it in frame n+3 where it moves two or more slots down.
    * - one NCO tone named in two slots
      - both slots read the same old word, the higher slot's write-back
-       stays, and the loop steps the tone twice in slot order
+       stays, and the loop steps the tone twice in slot order. Both steps
+       reach both slots in the frame after next; in releases 1.0 to 1.3.1
+       a slot two or more below the stepping one gets that step a frame
+       later.
    * - gain-state change of a channel
      - the frame uses the new state's weights at once, and the old state's
        words stay unchanged
@@ -880,7 +885,9 @@ Release 1.4 (162.5 MHz)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 keeps release 1.3.1's interface, cycle for cycle at the ports,
-with ``clk`` at 162.5 MHz and its IDCODE at ``0x6A5C0001`` (version 6).
+with ``clk`` at 162.5 MHz and its IDCODE at ``0x6A5C0001`` (version 6),
+except for the loop steps that reach a tone in a lower slot one frame
+sooner (`Configuration and ring`_).
 The base increments and the trims count in units of 162.5 MHz / 2**32, and
 BIST takes 15.8 us. With ``clk`` at 6.1538 ns, a new start's ``done`` falls
 at the fourth ``clk`` edge after the falling ``tck`` edge of Update-DR, 18.5
@@ -895,8 +902,8 @@ ALWAR-SCC-SP 1.0
 ~~~~~~~~~~~~~~~~
 
 ALWAR-SCC-SP 1.0 keeps release 1.3.1's interface, cycle for cycle at the
-ports, at 137.5 MHz, with its IDCODE at ``0x1A5C1001`` (part ``0xA5C1``,
-version 1). Frames, the ring and its image, the hold field, ``NCOTRIM``,
+ports, at 137.5 MHz, with release 1.4's loop steps (`Configuration and
+ring`_) and its IDCODE at ``0x1A5C1001`` (part ``0xA5C1``, version 1). Frames, the ring and its image, the hold field, ``NCOTRIM``,
 ``MBIST`` and its 15-bit register, the BIST run of 2,560 operations in
 18.7 us and the outcomes where requests meet are release 1.3.1's. The weights
 now live in single-port macros, which the schedule never asks for a read

@@ -163,10 +163,11 @@ Loop delay
 ~~~~~~~~~~
 
 The requirement is that frame n's summed error steers the references of frame
-n+2 at the latest. The table follows tone slot ``k`` of the last channel slot
+n+2 at the latest, in whichever slots frame n+2's map names the stepped
+tones. The table follows tone slot ``k`` of the last channel slot
 (``j = C - 1``, slot ``s = 24 - T + k``) of frame n, captured on the grid at
-edge 0, through every register to its first use in frame n+2. The edges hold
-for both values of ``LANES``, since ``C * T = 24``.
+edge 0, through every register to tone slot ``k'`` of frame n+2. Up to the
+trim the edges hold for both values of ``LANES``, since ``C * T = 24``.
 
 =================================================  ===========  ==========
 Register                                           Unit         Edge
@@ -191,32 +192,32 @@ Loop sum ``R_k``                                   loop         34 + k
 Shifted PI terms                                   loop         35 + k
 ``I[t]`` and ``trim[t]``                           loop         36 + k
 Increment ``inc[t]`` with the new trim             NCO          37 + k
-Phase sampled for frame n+2 (cycle 38 + k)         NCO          38 + k
-Projection register                                NCO          39 + k
-CORDIC stages 1 to 6                               CORDIC       40 + k to
-                                                                45 + k
-CORDIC output register                             CORDIC       46 + k
-Reference in the write bank                        buffer       47 + k
+Increment after the last step (slot ``T - 1``)     NCO          36 + T
+Phase of slot ``k'`` for frame n+2 (cycle)         NCO          36 + T + k'
+Projection register                                NCO          37 + T + k'
+CORDIC stages 1 to 6                               CORDIC       38 + T + k'
+                                                                to
+                                                                43 + T + k'
+CORDIC output register                             CORDIC       44 + T + k'
+Reference in the write bank                        buffer       45 + T + k'
 Input register, frame n+2                          frame input  48
-Product reference of slot ``k``, frame n+2         buffer       52 + k
+Product reference of slot ``k'``, frame n+2        buffer       52 + k'
 =================================================  ===========  ==========
 
-The phase sampled in cycle 38 + k is ``phi`` in that cycle, which has already
-advanced once by the new increment, and the projection multiplies the new
-increment as well. Two margins remain, and together they are the loop's
-slack:
-
-- The trim could load one edge later, at 37 + k. The increment would then
-  change from cycle 38 + k, which the projection still uses. That is one
-  cycle.
-- The reference reaches its bank at edge 47 + k, and frame n+2 reads it for
-  its product reference at edge 52 + k, so the bank could be written as late
-  as edge 51 + k. That is four cycles, which a later phase sample can use.
-
-If ``g`` registers were added between the rotation sums and the trim and
-``b`` on the reference path, the design would still close the loop in time
-while ``g + b <= 5``. Frame n+1 cannot see frame n's trim, because its
-references were sampled in cycles 14 + k.
+Every slot of frame n+2 is sampled after the last step of frame n has
+reached the increments, so a tone carries frame n's steps in every slot that
+names it, whether the map moves it or names it twice. The projection
+multiplies the new increment. The slack lies on the reference side: the
+reference reaches its bank at edge ``45 + T + k'``, and frame n+2 reads it
+for its product reference at edge ``52 + k'``, so the bank could be written
+as late as edge ``51 + k'``. That is two cycles with two lanes and none with
+three. The trim side has none, since a trim of slot ``T - 1`` one edge later
+would change the increment after slot 0's sample. If ``g`` registers were
+added between the rotation sums and the trim and ``b`` on the reference
+path, the phase sample would move ``g`` cycles later, and the design would
+still close the loop in time while ``g + b <= 6 - T``. Frame n+1 cannot see
+frame n's trim, because its references were sampled in cycles
+``12 + T + k``, before frame n's first step.
 
 NCO timebase and CORDIC
 -----------------------
@@ -238,18 +239,22 @@ cycle ``G0`` and ``inc`` takes ``base`` in cycle ``G0 + 1``. Nothing but
 
 The reference of tone slot ``k`` for the frame at the next grid point
 ``G + 24`` is made from the registers of tone ``t = map[k]`` in cycle
-``G + 14 + k``, where ``map`` is the tone map of the write bank. The phase is
-carried forward to the grid point:
+``G + 12 + T + k``, where ``map`` is the tone map of the write bank. The
+frame captured at ``G - 24`` makes its loop steps at edges ``G + 12`` to
+``G + 11 + T``, so the first sample, in cycle ``G + 12 + T``, already reads
+the increment that the last of them gave. The phase is carried forward to
+the grid point:
 
 .. code-block:: text
 
-   p = phi[t] + (10 - k) * inc[t]        mod 2**32, both in cycle G + 14 + k
+   p = phi[t] + (12 - T - k) * inc[t]    mod 2**32, both in cycle G + 12 + T + k
 
 ``p`` is the phase that tone ``t`` reaches at edge ``G + 24`` if its
 increment does not change. A tone thus gets the same reference phase in
 whichever slot the map puts it, and the weights it learned stay valid when it
-moves. The projection register loads ``p[31:16]`` at edge ``G + 15 + k``, and
-the CORDIC returns the reference seven cycles later, in cycle ``G + 22 + k``.
+moves. The projection register loads ``p[31:16]`` at edge ``G + 13 + T + k``,
+and the CORDIC returns the reference seven cycles later, in cycle
+``G + 20 + T + k``.
 
 The CORDIC turns the 16-bit phase ``a0 = p[31:16]`` into cosine and sine:
 
@@ -312,9 +317,12 @@ the banks swap roles. At a realignment and at a start from idle they keep
 them. The frame that realigns then reads the bank that the cut period was
 reading, and the new period writes the bank that the cut period was writing.
 At every period start the write bank takes the frame configuration and tone
-map from the update stage of the configuration ring, and the reference of
-slot ``k`` arrives at edge ``G + 23 + k``. A reference that the cut period
-wrote late is overwritten before any frame reads it.
+map from the update stage of the configuration ring. The reference of slot
+``k`` arrives at edge ``G + 21 + T + k``, early in the next period, and
+always before the frame captured at ``G + 24`` reads it at edge
+``G + 28 + k``; it carries its bank as a tag, so the swap at ``G + 24`` does
+not redirect it. A reference that the cut period wrote late is overwritten
+before any frame reads it.
 
 A frame copies the configuration of its read bank at its capture edge, into
 one of two copies chosen by frame parity, and uses that copy until its last
@@ -322,9 +330,10 @@ write-back and loop step. The weight address of slot ``k`` and the loop step
 take the NCO tone from the copied map. The lanes read each slot's reference
 from the frame's bank twice, once for the product and once more for the
 gradient, instead of carrying it down the lane. A read bank is rewritten no
-sooner than 47 cycles after its frame's capture edge (period start plus 24,
-plus 23 for the first reference), while the frame's last read of it is in
-cycle 33 with three lanes, so the two reads see the same value.
+sooner than ``45 + T`` cycles after its frame's capture edge (period start
+plus 24, plus ``21 + T`` for the first reference), while the frame's last
+read of it is in cycle 33 with three lanes, so the two reads see the same
+value.
 
 Before the first frame after ``rst_n`` both banks hold zeros, which is
 cancel = 0 with zero references. After a BIST run they keep their contents.
@@ -399,10 +408,10 @@ Edge or cycle   Event
 ==============  ===========================================================
 edge G          banks swap (on the grid), write bank takes the frame
                 configuration and map, ``base`` becomes active
-cycle G+14+k    phase of tone ``map[k]`` sampled
-edge G+15+k     projection register
-cycle G+22+k    CORDIC result
-edge G+23+k     reference of slot ``k`` in the write bank
+cycle G+12+T+k  phase of tone ``map[k]`` sampled
+edge G+13+T+k   projection register
+cycle G+20+T+k  CORDIC result
+edge G+21+T+k   reference of slot ``k`` in the write bank
 edge G+24       next period start
 ==============  ===========================================================
 
@@ -1553,10 +1562,13 @@ pattern it uses.
 Speed grade (release 1.4)
 -------------------------
 
-Release 1.4 is release 1.3.1's function at 162.5 MHz: the same RTL,
-synthesized and laid out anew on release 1.3's footprint, with ``clk`` at
-6.1538 ns. It behaves cycle for cycle as release 1.3.1 at its ports, so a
-chip takes either grade with only its clock changed. A frame still takes 24
+Release 1.4 is release 1.3.1's function at 162.5 MHz: the same RTL but
+for the phase sample after the loop's last step (*Loop delay*), synthesized
+and laid out anew on release 1.3's footprint, with ``clk`` at 6.1538 ns. It
+behaves cycle for cycle as release 1.3.1 at its ports, except that a loop
+step reaches frame n+2 in a slot two or more below the one that made it,
+where release 1.3.1 takes a frame more (*Known limitations*), so a chip
+takes either grade with only its clock changed. A frame still takes 24
 cycles (6.77 MS/s per channel), the latency is 31 cycles (190.8 ns against
 225.5 ns), each channel cancels 4 tones at 20 dB, frame n's summed error
 steers frame n+2, and the ring's hold field and ``NCOTRIM`` work as before.
@@ -1773,8 +1785,11 @@ write-address buffers, the worst strap 53.5% and the worst via 26.0%.
 RTL, tests and views
 ~~~~~~~~~~~~~~~~~~~~
 
-The RTL changes in its version field alone. The bench, its vectors and the
-model are release 1.3.1's; the patches in ``eco/1.4/`` set the period in
+The RTL changes in its version field and in the phase sample, which comes
+after the loop's last step (*Loop delay*; patches in ``eco/sample/``, which
+ALWAR-SCC-SP 1.0 takes too, with the model, the ``tone_move`` vectors and
+their bench run). The rest of the bench, its vectors and the model are
+release 1.3.1's; the patches in ``eco/1.4/`` set the period in
 ``design.json`` and the constraints, the version and the benches' IDCODE
 checks, the gate-level BIST and reset benches' period (``tck`` stays at 50
 ns, 8.125 ``clk`` periods), and three test plans that release 1.3.1's
@@ -1815,8 +1830,9 @@ shrinks from 3.97 to 2.90 mm2. The schedule never needed two ports: a
 macro's reads and its write-backs fall in different cycles, and memory BIST
 does one operation a cycle.
 
-The derivative behaves as release 1.3.1 cycle for cycle at its ports, as
-the bench and the model judge it: a frame every 24 cycles, latency 31
+The derivative behaves as release 1.4 cycle for cycle at its ports, as
+the bench and the model judge it, and so as release 1.3.1 but for the loop
+step that reaches frame n+2 in a lower slot (*Loop delay*): a frame every 24 cycles, latency 31
 cycles, 4 tones per channel at 20 dB, frame n's error steering frame n+2,
 the ring's hold field, ``NCOTRIM``, and memory BIST through the TAP at
 speed with the same 15-bit register, the same March C- of 2,560 operations
@@ -2306,10 +2322,11 @@ been judged again this way.
 Tests, views and what changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL changes in the weight wrapper and the IDCODE alone (patches in
-``eco/sp/`` on release 1.3.1's copy). The locked bench and vectors run
-unchanged at 7.2727 ns; only the bench's IDCODE checks and the macro model
-are new:
+The RTL changes in the weight wrapper and the IDCODE (patches in
+``eco/sp/`` on release 1.3.1's copy) and in the phase sample, as release
+1.4's (patches in ``eco/sample/``). The locked bench and vectors run
+unchanged at 7.2727 ns; the bench's IDCODE checks, the ``tone_move`` run
+and the macro model are new:
 
 - ``tb/sram_1p_256x32_model.sv`` models the single-port macro from its
   datasheet and Liberty: the pin sets chosen by ``A_BIST_EN``, reads,
@@ -2400,6 +2417,14 @@ release 1.3.1's vectors and bench fix for 137.5 MHz. The layout is a full
 one on release 1.3's footprint under settings whose defaults keep the
 earlier layouts.
 
+Release 1.4 and ALWAR-SCC-SP 1.0 share a sixth change. Its reason is the
+loop delay: frame n's step did not reach frame n+2 in a slot two or more
+below the one that made it (*Known limitations*), and its failing test is
+the ``tone_move`` run, which fails on both copies without the change. The
+sequencer samples the phases after the last loop step, as patches in
+``eco/sample/`` to the RTL, the model, the vectors and the bench, which
+both copies take last; both parts are laid out anew.
+
 ALWAR-SCC-SP 1.0 is a derivative on release 1.3.1's copy. Its reason is the
 cost of the die: the two-port weight SRAMs set it, and the schedule needs
 one port (*ALWAR-SCC-SP 1.0 (single-port derivative)*). The RTL change is
@@ -2411,6 +2436,13 @@ releases' layouts.
 
 Known limitations
 -----------------
+
+- Releases 1.0 to 1.3.1 sample slot ``k`` in cycle ``G + 14 + k`` and carry
+  the phase ``10 - k`` increments forward. A step that frame n makes in
+  slot ``k`` then reaches frame n+2 only in slots ``k - 1`` and later; a
+  tone that frame n+2's map names two or more slots lower, after a map
+  change or in a second slot, gets it in frame n+3. Release 1.4 and
+  ALWAR-SCC-SP 1.0 sample after the last step (*Loop delay*).
 
 - Release 1.2's partial sums and integrals have one gate each, which opens
   whenever any of their elements loads (20 and 4 edges in 24 in the
