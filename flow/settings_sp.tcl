@@ -42,19 +42,23 @@ set tm1_at_column 1
 set spare_core_inset 15.0
 
 # SRAM taps
-# Each tap drives its pair's four clock pins over its trunk, hangs below the
-# root net, and stands two rows from the other taps within 50 um along the
-# rows, as in release 1.4. The lead window at 7.2727 ns is 0.68 to 3.2 ns at
-# the slow corner: the floor is the single-port macro's input hold (A_DIN
-# and A_ADDR) met by the lead itself against the wrapper flops'
-# clock-to-output, the ceiling the read capture's hold at the fast corner.
-# The net below the root gives 0.76 to 0.87 ns on the estimate and the level
-# after it 0.67 to 0.80, so the taps aim a little over the floor and half of
-# them hang a level lower. The stages' bar stands under the floor,
-# since their extraction reads the leads up to 0.08 ns lower than the clock
-# report, which holds the final layout to the window.
+# Each tap drives its pair's four clock pins over its trunk and stands two
+# rows from the other taps within 50 um along the rows, as in release 1.4.
+# The lead window at 7.2727 ns is 0.68 to 3.2 ns at the slow corner: the
+# floor is the single-port macro's input hold (A_DIN and A_ADDR) met by the
+# lead itself against the wrapper flops' clock-to-output, the ceiling the
+# read capture's hold at the fast corner. The taps aim a little over the
+# floor. In this netlist's tree the level after the net below the root
+# buffer gives 0.59 to 0.67 ns on the estimate, so every pair needs that
+# net, which has room for four taps beside its four branches under the
+# fanout of 8. The last pairs therefore climb to the root net, whose one
+# load is the buffer that drives the net below it: every register's clock
+# passes through both, so the two places differ by that buffer's delay
+# alone. The stages' bar stands under the floor, since their extraction
+# reads the leads up to 0.08 ns lower than the clock report, which holds the
+# final layout to the window.
 set sram_clock_drivers 0
-set sram_tap_top_level 2
+set sram_tap_top_level 1
 set sram_tap_skew 0.05
 set sram_tap_rows_apart 2
 set sram_clock_lead_aim 0.72
