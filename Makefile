@@ -37,6 +37,7 @@ include tools/eco.mk
 include tools/release_1v2.mk
 include tools/release_1v3.mk
 include tools/release_1v3v1.mk
+include tools/sample.mk
 include tools/release_1v4.mk
 include tools/release_sp.mk
 include tools/release_sp_function.mk

@@ -13,7 +13,7 @@ R14_SRC := $(R14)/src
 R14_LAYOUT := $(R14)/layout
 R14_STAMPS := $(R14)/stamps
 R14_PATCHES := eco/1.4/rtl.patch eco/1.4/idcode.patch eco/1.4/period.patch eco/1.4/constraints.patch \
-  eco/1.4/gate.patch eco/1.4/cases.patch eco/1.4/bench.patch
+  eco/1.4/gate.patch eco/1.4/cases.patch eco/1.4/bench.patch $(SAMPLE_PATCHES)
 R14_CONFIG := signoff/alwar_scc_1v4.toml
 R14_SETTINGS := $(R13_SETTINGS) flow/settings_1v4.tcl
 R14_SIGNOFF_OUT := $(BUILD)/signoff/alwar_scc_1v4
@@ -226,7 +226,7 @@ R14_LOCKED_SRC := $(R14_LOCKED)/src
 R14_LOCKED_LOGS := $(R14_LOCKED)
 R14_LOCKED_RUNS := readback hold bist_fault
 R14_LOCKED_ARGS := readback:+test=readback hold:+test=hold bist_fault:+test=bist_fault+sram_fault=5
-R14_LOCKED_PATCHES := $(filter-out eco/1.4/cases.patch eco/1.4/bench.patch,$(R14_PATCHES))
+R14_LOCKED_PATCHES := $(filter-out eco/1.4/cases.patch eco/1.4/bench.patch $(SAMPLE_BENCH_PATCHES),$(R14_PATCHES))
 R14_LOCKED_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 R14_CLK_NS = $$(python3 -c "import json; print('%.4f' % [c['period_ns'] for c in json.load(open('$(abspath $(R14))/design.json'))['clocks'] if c['port'] == 'clk'][0])")
 
