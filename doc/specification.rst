@@ -2424,10 +2424,11 @@ earlier layouts.
 Release 1.4 and ALWAR-SCC-SP 1.0 share a sixth change. Its reason is the
 loop delay: frame n's step did not reach frame n+2 in a slot two or more
 below the one that made it (*Known limitations*), and its failing test is
-the ``tone_move`` run, which fails on both copies without the change. The
-sequencer samples the phases after the last loop step, as patches in
-``eco/sample/`` to the RTL, the model, the vectors and the bench, which
-both copies take last; both parts are laid out anew.
+the ``tone_move`` run, which fails at frame n+2 on both copies without the
+change (``make sample-bench-fails``; ``make sample-lanes3`` runs it with
+three lanes). The sequencer samples the phases after the last loop step, as
+patches in ``eco/sample/`` to the RTL, the model, the vectors and the bench,
+which both copies take last; both parts are laid out anew.
 
 ALWAR-SCC-SP 1.0 is a derivative on release 1.3.1's copy. Its reason is the
 cost of the die: the two-port weight SRAMs set it, and the schedule needs
