@@ -175,12 +175,15 @@ ci-function-1v3v1: r131-src
 	$(MAKE) --no-print-directory r131-function
 	$(MAKE) --no-print-directory r131-bench-fails
 
-# Release 1.4's bench, coverage and mutants on its patched copy, and the
-# locked vectors at 162.5 MHz, which must fail on the bench's planning alone
+# Release 1.4's bench, coverage and mutants on its patched copy, the locked
+# vectors at 162.5 MHz, which must fail on the bench's planning alone, and
+# the tone_move run on both copies without the phase-sample change, which
+# must fail at frame n + 2
 ci-function-1v4: r14-src
 	cd $(R14_SRC) && python3 model/make_cases.py --check
 	$(MAKE) --no-print-directory r14-function
 	$(MAKE) --no-print-directory r14-bench-locked
+	$(MAKE) --no-print-directory sample-bench-fails
 
 # The derivative's bench, coverage and mutants on its patched copy, its SRAM
 # model against the kit's, and the write-on-read copy that the locked bench
