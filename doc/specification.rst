@@ -1787,8 +1787,9 @@ RTL, tests and views
 
 The RTL changes in its version field and in the phase sample, which comes
 after the loop's last step (*Loop delay*; patches in ``eco/sample/``, which
-ALWAR-SCC-SP 1.0 takes too, with the model, the ``tone_move`` vectors and
-their bench run). The rest of the bench, its vectors and the model are
+ALWAR-SCC-SP 1.0 takes too, with the model and the ``tone_move`` vectors,
+which the bench's ``hold`` run replays as its sixth scenario, since the
+bench may have twelve runs). The rest of the bench, its vectors and the model are
 release 1.3.1's; the patches in ``eco/1.4/`` set the period in
 ``design.json`` and the constraints, the version and the benches' IDCODE
 checks, the gate-level BIST and reset benches' period (``tck`` stays at 50
@@ -2329,8 +2330,8 @@ Tests, views and what changed
 The RTL changes in the weight wrapper and the IDCODE (patches in
 ``eco/sp/`` on release 1.3.1's copy) and in the phase sample, as release
 1.4's (patches in ``eco/sample/``). The locked bench and vectors run
-unchanged at 7.2727 ns; the bench's IDCODE checks, the ``tone_move`` run
-and the macro model are new:
+unchanged at 7.2727 ns; the bench's IDCODE checks, the ``tone_move``
+scenario and the macro model are new:
 
 - ``tb/sram_1p_256x32_model.sv`` models the single-port macro from its
   datasheet and Liberty: the pin sets chosen by ``A_BIST_EN``, reads,
@@ -2424,7 +2425,7 @@ earlier layouts.
 Release 1.4 and ALWAR-SCC-SP 1.0 share a sixth change. Its reason is the
 loop delay: frame n's step did not reach frame n+2 in a slot two or more
 below the one that made it (*Known limitations*), and its failing test is
-the ``tone_move`` run, which fails at frame n+2 on both copies without the
+the ``tone_move`` scenario, which fails at frame n+2 on both copies without the
 change (``make sample-bench-fails``; ``make sample-lanes3`` runs it with
 three lanes). The sequencer samples the phases after the last loop step, as
 patches in ``eco/sample/`` to the RTL, the model, the vectors and the bench,
