@@ -1133,10 +1133,35 @@ proc extract_routed {stage} {
     set ::extraction_corner routed
   }
   extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) $::extraction_rules]
-  set spef [layout_file ${stage}_extracted spef]
-  write_spef $spef
-  read_spef $spef
+  write_spef [layout_file ${stage}_extracted spef]
+  read_routed_spef $stage
   read_tree_constraints
+}
+
+# The extraction rules are nominal, and sign-off takes 1.12 times their
+# capacitance at the slow corner and 0.88 at the fast one. A release that
+# sets routed_corner_capacitance reads a copy of the wires for each corner
+# with that scale; the others read the nominal wires at both.
+proc read_routed_spef {stage} {
+  set spef [layout_file ${stage}_extracted spef]
+  if {[llength $::routed_corner_capacitance] == 0} {
+    read_spef $spef
+    return
+  }
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  dict for {corner scale} $::routed_corner_capacitance {
+    set scaled $text
+    if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+      error "$spef: no '*C_UNIT 1 PF' line to scale"
+    }
+    set corner_spef [layout_file ${stage}_extracted_$corner spef]
+    set stream [open $corner_spef w]
+    puts -nonewline $stream $scaled
+    close $stream
+    read_spef -corner $corner $corner_spef
+  }
 }
 
 proc read_tree_constraints {} {

@@ -5,7 +5,7 @@ set stage $::env(MODE_STAGE)
 set mode $::env(MODE_NAME)
 load_views
 read_db [layout_file $stage odb]
-read_spef [layout_file ${stage}_extracted spef]
+read_routed_spef $stage
 set ::clock_tree_built 1
 read_constraints [file join [file dirname $::env(LAYOUT_SDC)] $mode.sdc]
 set_propagated_clock [all_clocks]

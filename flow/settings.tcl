@@ -172,6 +172,10 @@ set hold_margin 0.1
 set recover_power 0
 # and the setup slack that the recovery on the routed wires keeps (ns)
 set recover_power_margin 0.0
+# Capacitance of the routed wires at each corner against the nominal
+# extraction, as corner and scale pairs; empty reads the nominal wires at
+# both corners
+set routed_corner_capacitance {}
 set port_buffer sg13g2_buf_4
 
 # Routing

@@ -33,3 +33,10 @@ set sram_tap_rows_apart 2
 # (15 um). Once the repairs have placed it, each pair moves beside its
 # reader.
 set version_pairs_to_readers 1
+
+# Routed wires at the sign-off's corners
+# On the nominal wires the routed setup repair left a lane's weight path at
+# +0.016 ns, whose weak gates drive 0.1 pF of wire, and sign-off, with 12%
+# more capacitance at the slow corner, read it at -0.274 ns. The release's
+# routed stages read the wires as sign-off does.
+set routed_corner_capacitance {slow 1.12 fast 0.88}
