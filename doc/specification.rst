@@ -2235,7 +2235,8 @@ SRAM clock and lead window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each pair hangs on a tap that drives its four clock pins (``A_CLK`` and
-``A_BIST_CLK`` of each macro) itself, as in release 1.4. At 7.2727 ns the window of the lead ``L`` (*SRAM read and
+``A_BIST_CLK`` of each macro) itself, as in release 1.4, and no tap stands
+on the root net. At 7.2727 ns the window of the lead ``L`` (*SRAM read and
 write* of the speed grade) is, at the slow corner:
 
 - floor 0.68 ns: the worst input of the worst macro (``A_DIN[31]`` of SRAM
@@ -2252,15 +2253,10 @@ write* of the speed grade) is, at the slow corner:
   its data, the clock report also holds the widest lead at the fast corner
   itself to 1.7 ns.
 
-The taps aim at 0.72 ns on the estimate. The level after the net below the
-root buffer gives 0.59 to 0.67 ns, so every pair needs that net, which has
-room for four taps beside its four branches under the fanout of 8. SRAMs 0
-to 7 tap it, and SRAMs 8 to 11 the root net, whose one load is the buffer
-that drives the net below. Every register's clock passes through both
-nets, so a tap on the root net leads by that buffer's delay more and adds
-no skew among the registers. The stages hold the taps to 0.64 ns, since
-their extraction reads leads up to 0.08 ns lower than the clock report,
-which holds the final layout to the window.
+Two pairs (SRAMs 8 to 11) tap the net below the root buffer and four a
+level lower, aiming at 0.72 ns on the estimate. The stages hold the
+taps to 0.64 ns, since their extraction reads leads up to 0.08 ns lower
+than the clock report, which holds the final layout to the window.
 
 The floor is the slow corner's. At the fast corner the macros' inputs
 need 0.26 to 0.30 ns of fast lead for their hold, 0.65 to 0.73 ns at the

@@ -16,10 +16,11 @@ set corner_libs(fast) [list \
 set sram_clock_pins {A_CLK A_BIST_CLK}
 
 # Outline and pins
-# The derivative has an outline of its own, 1.6 to 1 at 53% from its
-# netlist, and its pins follow the floorplan as release 1.0's did.
-set outline_from_lef ""
-set pins_from_lef ""
+# The derivative's outline is its own, 1.6 to 1, set at 53% by its first
+# netlist, and it keeps that outline and the pins where its released
+# abstract has them, whatever a later netlist's area.
+set outline_from_lef [file join [file dirname $flow_dir] views sp alwar_scc.lef]
+set pins_from_lef $outline_from_lef
 
 # Channel fences
 # Each fence keeps the area that a pair's wrappers had beside the two-port
@@ -42,23 +43,19 @@ set tm1_at_column 1
 set spare_core_inset 15.0
 
 # SRAM taps
-# Each tap drives its pair's four clock pins over its trunk and stands two
-# rows from the other taps within 50 um along the rows, as in release 1.4.
-# The lead window at 7.2727 ns is 0.68 to 3.2 ns at the slow corner: the
-# floor is the single-port macro's input hold (A_DIN and A_ADDR) met by the
-# lead itself against the wrapper flops' clock-to-output, the ceiling the
-# read capture's hold at the fast corner. The taps aim a little over the
-# floor. In this netlist's tree the level after the net below the root
-# buffer gives 0.59 to 0.67 ns on the estimate, so every pair needs that
-# net, which has room for four taps beside its four branches under the
-# fanout of 8. The last pairs therefore climb to the root net, whose one
-# load is the buffer that drives the net below it: every register's clock
-# passes through both, so the two places differ by that buffer's delay
-# alone. The stages' bar stands under the floor, since their extraction
-# reads the leads up to 0.08 ns lower than the clock report, which holds the
-# final layout to the window.
+# Each tap drives its pair's four clock pins over its trunk, hangs below the
+# root net, and stands two rows from the other taps within 50 um along the
+# rows, as in release 1.4. The lead window at 7.2727 ns is 0.68 to 3.2 ns at
+# the slow corner: the floor is the single-port macro's input hold (A_DIN
+# and A_ADDR) met by the lead itself against the wrapper flops'
+# clock-to-output, the ceiling the read capture's hold at the fast corner.
+# The taps aim a little over the floor, and each climbs from the deepest
+# level until it reaches the aim, at most to the net below the root. The
+# stages' bar stands under the floor, since their extraction reads the
+# leads up to 0.08 ns lower than the clock report, which holds the final
+# layout to the window.
 set sram_clock_drivers 0
-set sram_tap_top_level 1
+set sram_tap_top_level 2
 set sram_tap_skew 0.05
 set sram_tap_rows_apart 2
 set sram_clock_lead_aim 0.72
