@@ -99,6 +99,80 @@ proc tie_readers {ties} {
   return $readers
 }
 
+proc pair_together {ties} {
+  lassign $ties high low
+  lassign [$high getLocation] high_x high_y
+  lassign [$low getLocation] low_x low_y
+  return [expr {$high_y == $low_y && abs($high_x - $low_x) <= [dbu 4.0]}]
+}
+
+# A free stretch of one row near the reader for both ties, as {x y orient}
+# nearest the reader first, or an empty list. Only empty sites count, so
+# that no other cell has to move.
+proc pair_slot {ties reader reach} {
+  set block [ord::get_db_block]
+  lassign [inst_center $reader] reader_x reader_y
+  set width 0
+  foreach tie $ties {
+    set width [expr {$width + [[$tie getMaster] getWidth]}]
+  }
+  set window [dbu [expr {$reach + 10.0}]]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $ties $inst] >= 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [expr {[[$inst getMaster] isBlock] ? [dbu $::macro_halo] : 0}]
+    if {[$box xMax] + $halo > $reader_x - $window && [$box xMin] - $halo < $reader_x + $window
+        && [$box yMax] + $halo > $reader_y - $window && [$box yMin] - $halo < $reader_y + $window} {
+      lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    if {abs(($y + [$box dy] / 2) - $reader_y) > [dbu $reach]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set first [expr {max([$box xMin], $origin_x + (($reader_x - [dbu $reach] - $origin_x) / $site) * $site)}]
+    for {set x $first} {$x + $width <= [$box xMax] && $x <= $reader_x + [dbu $reach]} {incr x $site} {
+      set free 1
+      foreach box_taken $taken {
+        lassign $box_taken x1 y1 x2 y2
+        if {$x < $x2 && $x + $width > $x1 && $y < $y2 && $y + [$box dy] > $y1} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set distance [expr {hypot($x + $width / 2 - $reader_x, $y + [$box dy] / 2 - $reader_y)}]
+      if {$distance > [dbu [expr {$reach - 1.0}]]} {
+        continue
+      }
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y [$row getOrient]]
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 if {$version_pairs_to_readers} {
   set pairs {}
   for {set bit 0} {$bit < 4} {incr bit} {
@@ -116,6 +190,32 @@ if {$version_pairs_to_readers} {
   }
   detailed_placement
   check_placement -verbose
+
+  # The legalizer may set the two ties of a pair in different rows, where
+  # a metal-only change can no longer swap them locally. Such a pair moves
+  # to the nearest empty stretch of one row within the reach of its reader,
+  # so that no other cell moves.
+  foreach {bit ties reader} $pairs {
+    if {[pair_together $ties]} {
+      continue
+    }
+    set slot [pair_slot $ties $reader $version_reader_reach]
+    if {$slot eq ""} {
+      error "version bit $bit: no empty stretch for the pair within $version_reader_reach um of its reader"
+    }
+    lassign $slot x y orient
+    foreach tie $ties {
+      $tie setOrient $orient
+      $tie setLocation $x $y
+      set x [expr {$x + [[$tie getMaster] getWidth]}]
+    }
+    if {![pair_together $ties]} {
+      error "version bit $bit: the ties stand apart in their new row"
+    }
+    puts "version bit $bit: pair set side by side again in an empty stretch of a row"
+  }
+  check_placement -verbose
+
   set table_lines {}
   foreach {bit ties reader} $pairs {
     lassign [inst_center $reader] reader_x reader_y
