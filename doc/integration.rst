@@ -845,8 +845,8 @@ sees the loop act one frame sooner there.
   reads the 15 zeros of a run under way (the interface's *Release 1.4
   (162.5 MHz)*); firmware that polls for the result reads it after
   ``done`` rises, as before.
-- Power. Over the frames at the fast corner the block draws 104.17 mW (run
-  r22), 15.38 nJ a frame against release 1.3.1's 15.03 nJ; the supply pins
+- Power. Over the frames at the fast corner the block draws 108.23 mW (run
+  r31), 15.98 nJ a frame against release 1.3.1's 15.03 nJ; the supply pins
   and their feed points are release 1.3's.
 - The views. ``views/1.4/`` holds release 1.4's LEF abstract and its slow
   and fast Liberty views, each written in a session of its own; they carry
@@ -885,9 +885,12 @@ and the clocks are release 1.3.1's; the chip sees a new footprint.
   programs that check the part number must accept the new one.
 - Firmware is unchanged: the ring image, the NCO plan (137.5 MHz / 2**32),
   the hold field, ``NCOTRIM`` and the BIST procedure are release 1.3.1's.
+  As in release 1.4, the loop's steps reach a tone that the map moves down
+  one frame sooner.
 - The views. ``views/sp/`` holds the derivative's LEF abstract and its slow
   and fast Liberty views; they are not interchangeable with release
-  1.3.1's, and come from the layout of run r28. The hand-off is
+  1.3.1's, and come from the layout of run r31, in the outline and with
+  the pins of the first release of the derivative. The hand-off is
   ``build/sp/handoff/``.
 
 Hand-off views

@@ -1600,8 +1600,12 @@ capture flop's setup and the skew between the two clock pins, 1.12 ns less
 than at 137.5 MHz. Synthesis maps for the new period. After global placement
 with ideal clocks 61 endpoints missed, by 0.963 ns at worst (the lanes'
 read enables into the wrappers' address registers, run r21); the placement's
-repair met them all, and the routed layout keeps 0.355 ns of setup at the
-slow corner (run r22).
+repair met them all. The routed stages read the extracted wires scaled as
+sign-off scales them (1.12 times the nominal capacitance at the slow corner,
+0.88 at the fast one), since on the nominal wires the routed repair had left
+a lane's weight path, whose weak gates drive 0.1 pF, at +0.016 ns, and
+sign-off read it at -0.274 ns. The routed layout keeps 0.149 ns of setup at
+the slow corner (run r31).
 
 SRAM read and write
 ~~~~~~~~~~~~~~~~~~~
@@ -1729,23 +1733,21 @@ carries a single buffer, and the net below it the tree's first three
 branches, through which every ``clk`` register's clock passes; a tap there
 costs a load of the eight that the Liberty allows. Release 1.4 lets each tap drive its pair's eight clock pins
 over its trunk itself, a buffer stage less, hangs no tap on the root net,
-and climbs until both macros lead by 0.85 ns on the estimate: SRAMs 0 and 1,
-4 to 11 tap the level below the root and SRAMs 2 and 3 the level after it.
+and climbs until both macros lead by 0.85 ns on the estimate: in the tree of
+run r31 every pair reaches it two levels below the root net, SRAMs 0 to 3
+on one branch and SRAMs 4 to 11 on another, at 0.86 to 0.94 ns.
 The stages' own bar stands at 0.80 ns, since their extraction read the
 longer trunk of SRAMs 2 and 3 0.1 ns slower than the clock report's; the
 clock report holds the final layout to the window. The taps may add 0.05 ns
-to the registers' skew (release 1.3: 0.03 ns), since five of them share one
-net, and they stand two rows apart within 50 um along the rows: side by side
+to the registers' skew (release 1.3: 0.03 ns), since up to four of them
+share one net, and they stand two rows apart within 50 um along the rows: side by side
 on one Metal1 rail, three of them had taken that rail to 82% of the current
-bar. The routed leads are 0.913 to 1.119 ns at the slow corner, the widest
-1.032 to 1.242 ns (run r22). Five taps on the net below the root hold it at
-the fanout limit, so the rule of no tap on the root net is one of name: any
-change to a tap moves every register's insertion, and that net takes no
-further load. The taps stand at the tapped net's pin nearest their pair, so
-four trunks run 0.8 to 1.4 mm, two of them round the macros, and the
-macros' clock pins see up to 0.32 ns of slew at the slow corner, the
-slowest edges of the block, inside the Liberty's limit (design review, W4
-and W5).
+bar. The routed leads are 0.980 to 1.074 ns at the slow corner, the widest
+1.119 to 1.191 ns (run r31). The taps stand at the tapped net's pin nearest
+their pair, so their trunks can be long: on run r22's layout four ran 0.8
+to 1.4 mm, two of them round the macros, and the macros' clock pins saw up
+to 0.32 ns of slew at the slow corner, inside the Liberty's limit (design
+review, W4 and W5); run r31's trunks were not measured so.
 
 Ports
 ~~~~~
@@ -1776,11 +1778,11 @@ current density bar is 0.35 of the LEF's DC limit at 1.25 times the
 simulated power (*Power*), and a first layout of release 1.3 had reached
 85.4% of it at 85.6 mW, so every trial of release 1.4 is checked against it,
 not only the final layout. Release 1.3's measures at the channel mouths
-stand (45% density at global placement, the middle column of rail vias). In the final layout (run r22) the block draws 104.17 mW over the
-frames, 15.38 nJ a frame against release 1.3.1's 15.03 nJ, with 0.43% of
-static drop; the worst Metal1 rail carries 80.9% of the bar, a VSS rail end
-west of SRAM 5 that has no via for its last 26 um and feeds lane 0's
-write-address buffers, the worst strap 53.5% and the worst via 26.0%.
+stand (45% density at global placement, the middle column of rail vias).
+In the final layout (run r31) the block draws 108.23 mW over the frames,
+15.98 nJ a frame against release 1.3.1's 15.03 nJ, with 0.45% of static
+drop; the worst Metal1 rail carries 72.7% of the bar (a VSS rail at y =
+1239.84 um), the worst strap 55.8% and the worst via 26.8%.
 
 RTL, tests and views
 ~~~~~~~~~~~~~~~~~~~~
@@ -2133,10 +2135,13 @@ of their pipeline in cycle ``c + 3``, together with the word captured at
 Outline
 ~~~~~~~
 
-The outline follows the derivative's own netlist, as release 1.0's followed
-its netlist (*Floorplan*): the floorplan script sums the synthesized cells
-and macros, before the spares are placed, and sizes a 1.6 to 1 core at 53%
-within its margins of 45.12 um. The derivative's netlist has 51,618 cells
+The derivative's first netlist set its outline, as release 1.0's set its
+own (*Floorplan*): the floorplan script sums the synthesized cells and
+macros, before the spares are placed, and sizes a 1.6 to 1 core at 53%
+within its margins of 45.12 um. Later layouts keep that outline and the
+pins where the released abstract (``views/sp/alwar_scc.lef``) has them, so
+the netlist of run r31 (1,365,131 um2 of cells and macros) fills the core
+to 52.75%. The first netlist had 51,618 cells
 of 778,085 um2 and twelve macros of 49,489 um2 each, 593,862 um2 in all, so
 1,371,947 um2 over 0.53 asks for a core of 2,588,579 um2. In whole steps of
 2.4 um of die width that gives:
@@ -2265,8 +2270,8 @@ the hold repair puts delay on some macro inputs. With the flow's margin of
 0.1 ns it put 557 cells there, which served the margin alone; the
 derivative repairs hold to 0.05 ns (the flow's extraction read hold within
 3 ps of the sign-off's), which left 326 of them and 1,357 hold cells in
-all, against 2,987 (run r26); with the power recovery below, 328 and 1,569
-(run r28).
+all, against 2,987 (run r26). The layout of run r31 has 1,168 hold cells,
+143 of them on macro input nets.
 
 Power of the weight SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2304,19 +2309,19 @@ slack behind the setup repair and again on the routed wires, where it
 keeps 0.05 ns of setup on the flow's extraction (settings
 ``recover_power`` and ``recover_power_margin``). Run r27 tried it in
 steps: 86.100 mW with the first recovery alone, 85.639 mW with both.
-Signed off (run r28): 85.639 mW, with clock 13.28 mW, registers 36.91 mW
-and logic 28.04 mW against release 1.3.1's 14.56, 37.19 and 29.91 mW, and
-setup +0.168 ns at the slow corner. Counted with the SRAMs by joint state,
-the derivative draws 99.71 mW against release 1.3.1's 103.14 mW.
+Signed off (run r31): 85.737 mW, with clock 13.40 mW, registers 36.94 mW
+and logic 27.99 mW against release 1.3.1's 14.56, 37.19 and 29.91 mW, and
+setup +0.467 ns at the slow corner. Counted with the SRAMs by joint state,
+the derivative draws 99.80 mW against release 1.3.1's 103.14 mW.
 
 The drop and the current density are judged at the sign-off's power, so
 they miss the SRAMs' 14.1 mW too. ``make sp-joint-power`` runs the power
 and drop checks again on a copy of the derivative's configuration that
 adds to each macro the 1.172 mW that the joint count finds above the
 sign-off's figure (the power check's own key for a macro's power), and the
-current-density check reads their currents: at 99.71 mW the drop is 0.42%
-and the worst rail, strap and via carry 59.7%, 49.8% and 24.8% of the bar
-(run r28; 100.78 mW, 59.6%, 50.4% and 25.1% on run r26's layout).
+current-density check reads their currents: at 99.80 mW the drop is 0.41%
+and the worst rail, strap and via carry 45.6%, 50.0% and 24.6% of the bar
+(run r31).
 The released layouts were judged at their sign-offs' power and have not
 been judged again this way.
 

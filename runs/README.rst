@@ -118,3 +118,13 @@ clean checkout: 1.0 to 1.4 byte for byte as before and SIGNOFF PASS with
 the release bars; the derivative as r28, failing only the record of a
 commit that predated r28's figures, then SIGNOFF PASS with the bars at the
 next commit in the same clone (``r29_release_sp.rst``).
+r30 is the phase sample after the loop step in release 1.4 and the
+derivative: the ``tone_move`` vectors and scenario, their failing runs
+without the change, the layouts and the trial sign-offs that set release
+1.4's corner-scaled routed wires, the derivative's released outline and
+pins, and the version pairs' rejoining (``r30_trials_sample.rst``).
+r31 is the whole sign-offs of release 1.4 and the derivative with
+``--record`` on those layouts, with their own checks and hand-offs, and
+release 1.3's sign-off and hand-off from its own constraints; its rows give
+release 1.4's and the derivative's figures (``r31_signoff_sample.rst``,
+with ``r31_paths_1v4.rst`` and ``r31_paths_sp.rst``).

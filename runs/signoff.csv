@@ -98,32 +98,32 @@ alwar_scc_1v3v1,wire_length_um,4.29129e+06
 alwar_scc_1v4,bench_frame_interval_cycles,24
 alwar_scc_1v4,bench_latency_cycles,31
 alwar_scc_1v4,bench_tones_per_channel,4
-alwar_scc_1v4,cell_area_um2,1.08799e+06
+alwar_scc_1v4,cell_area_um2,1.103e+06
 alwar_scc_1v4,core_area_um2,3.6017e+06
 alwar_scc_1v4,die_area_um2,3.96598e+06
 alwar_scc_1v4,excepted_endpoints,7472
 alwar_scc_1v4,exceptions,22
-alwar_scc_1v4,hold_slack_ns,0.109673
+alwar_scc_1v4,hold_slack_ns,0.109962
 alwar_scc_1v4,max_delays_ns,224.461
 alwar_scc_1v4,period_ns,6.1538
-alwar_scc_1v4,power_mw,104.168
-alwar_scc_1v4,setup_slack_ns,0.355498
-alwar_scc_1v4,synth_cells,52157
+alwar_scc_1v4,power_mw,108.23
+alwar_scc_1v4,setup_slack_ns,0.149175
+alwar_scc_1v4,synth_cells,52714
 alwar_scc_1v4,timed_endpoints,54920
-alwar_scc_1v4,wire_length_um,4.34369e+06
+alwar_scc_1v4,wire_length_um,4.50965e+06
 alwar_scc_sp,bench_frame_interval_cycles,24
 alwar_scc_sp,bench_latency_cycles,31
 alwar_scc_sp,bench_tones_per_channel,4
-alwar_scc_sp,cell_area_um2,1.00504e+06
+alwar_scc_sp,cell_area_um2,995144
 alwar_scc_sp,core_area_um2,2.58782e+06
 alwar_scc_sp,die_area_um2,2.90047e+06
 alwar_scc_sp,excepted_endpoints,7504
 alwar_scc_sp,exceptions,22
-alwar_scc_sp,hold_slack_ns,0.076243
+alwar_scc_sp,hold_slack_ns,0.077366
 alwar_scc_sp,max_delays_ns,227.818
 alwar_scc_sp,period_ns,7.2727
-alwar_scc_sp,power_mw,85.6388
-alwar_scc_sp,setup_slack_ns,0.167509
-alwar_scc_sp,synth_cells,51606
+alwar_scc_sp,power_mw,85.7373
+alwar_scc_sp,setup_slack_ns,0.466947
+alwar_scc_sp,synth_cells,50765
 alwar_scc_sp,timed_endpoints,53946
-alwar_scc_sp,wire_length_um,3.97219e+06
+alwar_scc_sp,wire_length_um,3.84211e+06
